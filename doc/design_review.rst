@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and saw only the requirements and the plan. They worked concrete cases
+through it and reported only faults that they could show. A second round on
+the same documents added cases S1 to S6. Each row gives the failing case, its
+severity, the fix now in the specification, and the test or run that covers
+it. Runs are named as in the testbench (``test=NAME``); the Murphi models are
+described in ``doc/protocol_models.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Two lanes name bank 2, entry 5. The first misses and the second takes
+       the slot, so the first one's replay finds its slot and crossbar output
+       taken: deadlock. The same rule let more requests be in flight than the
+       waiting store holds.
+     - serious
+     - At most one request per (bank, entry) in flight over all lanes; the
+       crossbar holds the second in its port register. Replays enter their
+       slot on their own path.
+     - ``test=miss`` (two lanes on one entry); Murphi pipeline model
+   * - R2
+     - A request reads the tags one cycle before its line's fill writes the
+       tag, misses after the slot is freed, and installs the line in a second
+       way. The next lookup hits two ways.
+     - serious
+     - A slot is freed only by the bank's ack, which follows every miss
+       issued before it; a miss that meets a filled slot is replayed at once.
+       Multi-way hit is an assertion.
+     - ``test=miss`` (fill race); assertion in the tag stage; Murphi message model
+   * - R3
+     - Valid bits in the tag macros survive reset and an aborted BIST, so the
+       first lookup can hit on garbage.
+     - serious
+     - Valid bits in flops, cleared by reset, invalidate-all and every BIST
+       exit; request ready waits for every bank's reset done.
+     - ``test=reset_core``, ``test=mbist``; four-state simulation after reset
+   * - R4
+     - ``rst_n`` alone with a read outstanding; a new miss reuses its ID and
+       the old beats install the old line under the new tag.
+     - serious
+     - ``rst_n`` is also the reset of the AXI link; integration drives L2's
+       end from it.
+     - ``test=reset_core`` (the bench's L2 drops its reads on ``rst_n``)
+   * - R5
+     - A bank holds a result for a stalled port while five lines of one set
+       are outstanding; the fifth fill has no way and either blocks the shared
+       fill bus or evicts a protected way.
+     - serious
+     - The victim way is chosen and reserved when a miss takes a table slot;
+       a miss with no free way is bounced back to its slot and retried.
+     - ``test=miss`` (one-set thrash with a held return port)
+   * - R6
+     - An idle bank with its root gate closed receives a request before its
+       enable flop has seen anything.
+     - serious
+     - Wake flag from a top register one cycle ahead of any delivery.
+     - ``test=workload`` and ``test=order`` (tree walks from idle banks); root-gate enable timing report
+   * - R7
+     - TCK is stopped in functional use, so a synchronously reset TAP never
+       sees ``trst_n``, and test mode or BIST can power up on.
+     - serious
+     - TAP state, IR, ``SCAN_CFG`` and ``MBIST_CTRL`` reset asynchronously on
+       ``trst_n`` and stay out of the scan chains.
+     - ``test=tap``, ``test=reset_other``; four-state simulation with TCK stopped
+   * - R8
+     - The fakeram Liberty charges clock power on every edge, so quarter-load
+       power lands near 70% of full load.
+     - serious
+     - A clock gate in front of each macro group, enabled a cycle ahead.
+     - power figures at idle, quarter and full load; memory-enable assertions
+   * - R9
+     - With one bump per rail per 5,000 um2 the top grid drops about 2.1%
+       against a 1.8% share.
+     - serious
+     - Split 0.4% bank and 2.0% top at full load; bumps as feed points across
+       each pad; straps sized from a grid-only IR run.
+     - grid-only IR run at the floorplan; ``signoff`` ir at both levels
+   * - R10
+     - Bank flops have synchronous resets but the root gate opened only for
+       traffic, so no bank flop saw a clock during reset.
+     - serious
+     - The root gate and every gate in front of a reset register are open
+       while reset is asserted.
+     - four-state simulation: every bank register known after reset
+   * - R11
+     - The pipeline table counted 12 cycles where it has 11, and with both
+       reserve stages the loop missed the throughput for ``ENTRIES`` of 12 to 14.
+     - minor
+     - Hit latency 11, at most two wire stages and only where placement
+       proves them.
+     - bench figures ``hit_latency`` and ``lookups_per_kcycle``
+   * - R12
+     - Children at ``base + i`` fall in four banks and decode against
+       unrelated parent boxes.
+     - minor
+     - Child ``i`` is at ``base + 4*i``.
+     - reference model and bench trees built by that rule
+   * - R13
+     - Request registers 180 um from their pins, and a notch of 22.5%.
+     - minor
+     - Each arm lengthened by the other strip's width; a band along the top
+       edge holds the request registers.
+     - floorplan check script
+   * - R14
+     - A 5% derate on typical-only SRAM views.
+     - minor
+     - 10% derate in the budgets and the SDC.
+     - ``signoff`` sdc check; placed timing at SS
+   * - S1
+     - Entry 5 holds P's box; X (parent 5) misses; Y for entry 5 hits and
+       overwrites the box before X's replay decodes against it.
+     - serious
+     - The crossbar also holds a request whose entry is the parent of another
+       unfinished request of the same bank.
+     - ``test=order`` (parent rule); Murphi pipeline model
+   * - S2
+     - With the table full, a miss to a new line waits at the head of the
+       miss queue, the second misses to pending lines queue behind it, and
+       the acks that would free a slot wait behind them: all banks hang.
+     - serious
+     - A miss that finds no slot or way is bounced to its slot, so the miss
+       FIFO never waits.
+     - ``test=miss`` (table-full case); Murphi message model
+   * - S3
+     - Line A still hits in the way reserved for B; B's fill lands between
+       A's tag compare and its line read, and A returns B's node.
+     - serious
+     - The bank clears the way's valid bit when the reservation arrives,
+       before the read to L2 is issued.
+     - ``test=miss`` (victim-line hits); Murphi pipeline model
+   * - S4
+     - Invalidate-all is applied while idle, when every root gate is closed,
+       so the valid flops get no edge.
+     - serious
+     - A pending configuration action raises the wake flag, and the gate
+       stays open until every bank confirms the clear.
+     - ``test=regs`` (invalidate after a long idle)
+   * - S5
+     - A core reset alone clears the core copy of the scene box while the AHB
+       register still shows it, and root requests decode against zero.
+     - serious
+     - After a core reset the configuration is copied again before request
+       ready rises; both single-domain resets are defined.
+     - ``test=reset_core``, ``test=reset_all``
+   * - S6
+     - An AXI error frees neither its table slot nor its reserved way; 16
+       errors hang every later miss.
+     - serious
+     - The error replays every waiting request with the error flag and ends
+       with the ack, which frees slot and way.
+     - ``test=axi`` (more than 16 errors, four in one set); Murphi message model
