@@ -458,7 +458,7 @@ CFG_BUSY has fallen uses the new one. Between the two, the order is free.
 
 Events counted in the core are handed to the fabric counters in batches.
 None is lost while ``hclk`` runs at least 1/20 of the ``clk`` frequency. A
-counter can lag its events by about 20 ``clk`` cycles. ``CTRL.CLEAR`` clears
+counter can lag its events by up to 30 ``clk`` cycles at the nominal clocks. ``CTRL.CLEAR`` clears
 the counters; events in a batch that arrives after the clear are counted.
 
 TAP
@@ -514,7 +514,10 @@ bits; Capture-IR loads 0b0001. There is no boundary register.
 ``SCAN_CFG`` and ``MBIST_CTRL`` take the shifted value on Update-DR and
 capture their current value on Capture-DR. TEST_MODE keeps every
 ``reqN_ready`` and ``m_axi_arvalid`` low. CG_OVERRIDE holds every clock
-gate open.
+gate open, but only while TEST_MODE is also set, because most registers take
+their enable from their clock gate alone. With TEST_MODE clear it has no
+effect. Register and cache contents are not kept through TEST_MODE with
+CG_OVERRIDE; a core reset is needed before traffic.
 
 Memory BIST: setting RUN starts one March C- pass over all 30 macros, once
 the cache is idle; requests are refused from the moment RUN is seen.

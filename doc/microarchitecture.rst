@@ -292,9 +292,20 @@ the ack), with an error flag. Outcomes:
 
 A way is free when no occupied slot names the same bank, set and way, so a
 reserved or filled way is never chosen again until its ack. The ``inv``
-message is sent before the slot's AR is issued. After the last beat of a read,
-or its error, the slot becomes FILLED and the waiting list is replayed, one
-request a cycle, to the bank's replay port, then ``done`` is sent. When a
+message is sent before the slot's AR is issued. The slot becomes FILLED when
+the beat with RLAST has been accepted. An error on any beat only sets the
+slot's error flag; no later beat of that read is forwarded to the bank and no
+tag is written, and the ARID is not reused before its RLAST. Once FILLED, the
+waiting list is replayed, one request a cycle, to the bank's replay port, then
+``done`` is sent.
+
+A request sent back at once from a FILLED slot can still be on its way to the
+bank when the slot's ack arrives, since the bank may have issued the ack token
+before that replay reached it. The slot therefore has a ``late`` flag, set
+when a miss meets it FILLED and is sent back. An ack that finds ``late`` set
+clears it and sends ``done`` again instead of freeing the slot, so the bank
+acks once more after the late replay has read its tags. The slot is freed by
+an ack that finds ``late`` clear. When a
 lookup and the replay walk target the same bank in one cycle, the lookup
 waits.
 

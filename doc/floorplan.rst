@@ -1,0 +1,270 @@
+Floorplan
+=========
+
+The cache is built as one hardened bank partition (``bnc_bank``), placed four
+times, and an L-shaped top (``bnc_top``) that wraps the intersection unit.
+This note gives the outlines, macro and pin placement, keep-outs, power grid
+and port budgets of both levels, and how each size follows from the design.
+The scripts that build it are ``flow/scripts/floorplan_bnc_bank.tcl`` and
+``flow/scripts/floorplan_bnc_top.tcl``; every figure named here is a setting
+in ``flow/config/bnc_bank.mk`` or ``flow/config/bnc_top.mk``.
+
+Bank partition
+--------------
+
+Data flows from left to right and back: requests enter on the left edge,
+read the tags, then the line macros at the far right, and the decoded node
+returns to the left edge. The plan therefore puts the logic on the left, the
+tag column in the middle and the three line macros against the right edge,
+every macro with its pins (all on its left edge, on M4) toward the logic.
+
+Outline
+~~~~~~~
+
+The core is sized for 54% utilization, counting standard cells, tap cells
+and macros over the core area, at an aspect of 2:1:
+
+.. math::
+
+   A_{core} = (A_{cells} + A_{taps} + A_{macros}) / 0.54, \qquad
+   H = \sqrt{A_{core} / 2}, \qquad W = A_{core} / H
+
+The tap area is estimated from one tap every 25 um of row plus two end caps.
+The height may not fall below the line macro (84 um), its keep-out and four
+rows, and is rounded to an even number of rows; the width is then rounded to
+the site. The first synthesis of the bank gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells (synthesis, 38,465 cells with macros)
+     - 5,359 um2
+   * - macros (3 x ``fakeram_256x128``, 4 x ``fakeram7_64x28``)
+     - 4,565 um2
+   * - tap cells
+     - 91 um2
+   * - core
+     - 192.08 x 96.66 um (18,566 um2)
+   * - die (2.16 um margin)
+     - 196.40 x 100.98 um
+   * - utilization at the floorplan
+     - 53.9%
+
+Placement buffers and repair add to the cell area after this point; the
+floorplan check allows the placed utilization to rise by
+``PLACE_UTILIZATION_GROWTH`` points over the plan before it fails.
+
+Macros
+~~~~~~
+
+- The three line macros (16.72 x 84 um) stand side by side on the bottom
+  row, the rightmost against the core's right edge, in R0. Each channel
+  between them is 6.48 um: a 1.08 um keep-out on each side and 4.32 um of
+  rows for the hold buffers that the macro inputs need (about five per
+  input, 267 inputs per macro). Wires to the middle and right macros leave
+  their pins on M4, climb in the channel and cross the macro to their left
+  on M5 and M6, which the macros leave free.
+- The four tag macros (14.63 x 6 um) stand in a column, R0, 12.96 um left of
+  the line macros and centred in height, at a pitch of 30 rows. The band
+  between the tags and the lines holds the compare and the line-address
+  registers, and the gaps above and below the column let the fill data and
+  line addresses pass to the line macros.
+- Every macro has a keep-out of 1.08 um (``MACRO_ROW_HALO``): rows are cut
+  back by that much around it when the tap cells are inserted, so no cell
+  can be placed there.
+- The line macros stand on the bottom row, so the rows above them form one
+  band (12.66 um at the current size) that holds the drivers of the macros'
+  upper pins. Were it under eight rows, the script would cover it with a
+  hard placement blockage, because such slivers only crowd the pin access.
+
+Pins
+~~~~
+
+Every signal pin is on the left edge, alternately on M4 and M6, each on its
+own tracks and spread evenly over the edge (1,071 pins; M4 every third
+track, M6 every second). From the top of the edge: configuration, events,
+scan and BIST; then request, replay, ack and miss ports; the clock and reset
+in the middle; then the fill port and the return word at the bottom. Banks 0
+and 1 are mirrored about the vertical axis in the top, which keeps this
+order and puts the return word nearest the elbow.
+
+Top
+---
+
+The top is an L around the intersection unit, which takes the top-right
+quadrant (the notch). The left, vertical arm holds banks 0 and 1, the
+bottom, horizontal arm banks 2 and 3, and the bottom-left quadrant (the
+elbow) holds the crossbars, the miss path with the two waiting-store macros,
+the AXI read master, the AHB registers, the TAP and the BIST engine.
+
+Outline
+~~~~~~~
+
+Let the bank be ``w`` by ``h``, the channel beside each bank ``c``, the
+vertical strip ``s_v`` wide and the horizontal strip ``s_h`` tall. Each arm
+is lengthened by the other arm's strip, so that both halves are equal:
+
+.. math::
+
+   W/2 = 2c + w + s_v, \qquad H/2 = s_h + 2c + 2h
+
+The notch is then exactly the quadrant from (W/2, H/2) to (W, H), a quarter
+of the bounding box. In the vertical arm, from the top: the band of height
+``s_h`` with the request pins and port registers, bank 0, a channel, bank 1,
+which meets the elbow. Bank 0 and 1 are in MY and start one channel from the
+left edge; the rest of the arm's width, ``c + s_v``, is the vertical strip
+on the notch side. In the horizontal arm, from the top: the horizontal strip
+``s_h`` under the notch, a channel, bank 2, a channel, bank 3 on the bottom
+edge, both in R0 one channel right of the elbow; the band of width ``s_v`` at
+the far right end holds decap and spare cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - channel ``c`` (at most 12 um)
+     - 5.4 um
+   * - vertical strip ``s_v``
+     - 80 um
+   * - horizontal strip ``s_h``
+     - 30 um
+   * - bounding box, with the bank of 196.40 x 100.98 um
+     - 2 x (10.8 + 196.40 + 80), 2 x (30 + 10.8 + 201.96)
+
+Strips
+~~~~~~
+
+The strips are sized from the wires that run along them.
+
+- Where the vertical strip meets the elbow it carries the ports of banks 0
+  and 1 (about 1,070 each) and the crossbar's outputs for return ports 0 and
+  1 (2 x 449), about 3,040 wires. Its vertical layers give 28 (M3), 21 (M5)
+  and 16 (M7) tracks per um, 65 in all; at half of them for signals, after
+  the grid and the detours at the pins, that is 32 wires per um, or 95 um.
+  The channel beside the banks adds 5.4 um, and bank 1's own wires leave
+  the strip below bank 0, so 80 um is the first sizing.
+- The horizontal strip carries the crossbar's outputs for return ports 2
+  and 3 (898 wires) on M2, M4 and M6, about 62 tracks per um; at half of them
+  that is 29 um, so 30 um.
+- The top band has the same height as the horizontal strip. It holds the
+  200 request pins and the four two-entry port registers (about 400 flops).
+
+Notch
+~~~~~
+
+Nothing of the top is placed or routed in the notch: the rows there are cut
+back to the arm, a hard placement blockage covers it, and routing
+obstructions on M1 to M9 keep the wiring out. The return pins sit on the
+notch's two edges, inside the top's die box.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layers
+   * - ``req0`` to ``req3``
+     - top edge of the vertical arm, lane 0 on the left
+     - M5, M7
+   * - ``ret0``, ``ret1``
+     - left edge of the notch, port 0 above
+     - M4, M6
+   * - ``ret2``, ``ret3``
+     - bottom edge of the notch, port 2 on the left
+     - M5, M7
+   * - ``m_axi_*``, ``ahb_*``
+     - outer bottom edge of the elbow
+     - M5, M7
+   * - clocks, resets, TAP, scan
+     - left edge of the elbow
+     - M4, M6
+
+The two ``fakeram7_128x64`` macros of the waiting store sit in the lower
+left of the elbow, R0, stacked with a 5.4 um gap, pins toward the miss table.
+
+Routing layers
+--------------
+
+The bank routes on M2 to M6 and the top on M2 to M7. Over a bank the top has
+only M7, which is vertical, so no top-level bus crosses a bank sideways.
+
+Power grid
+----------
+
+The bank has M1 and M2 rails under every row, M5 straps of 0.12 um at a
+2.16 um pitch and M6 straps of 0.288 um at a 4.32 um pitch. The M6 straps are
+its supply pins. The macros' M4 supply bars are taken up by the M5 straps
+that run over them. This is the platform's grid for hardened blocks; its
+rails are fed every 1.08 um, which keeps the rail segment short, and the
+drop inside a bank is expected well under its 0.4% share. It is a first
+sizing, to be checked by a grid-only IR run on the floorplan.
+
+The top repeats the bank's grid in its own standard-cell area and adds M7
+straps of 0.544 um at a 10.8 um pitch over the whole L, banks included,
+where they land on the banks' M6 straps. M8 and M9 carry VDD and VSS from
+bumps on a 50 um grid in a checkerboard: under each row and column of bumps
+lies a pair of 1.6 um straps, one for each supply, so every bump lands on
+its own supply's strap. The vias between M6 and M7 use a cut pitch of 0.34
+by 0.08 um and those between M8 and M9 0.114 um, as the deck's via spacing
+requires.
+
+Bank port budgets
+-----------------
+
+The bank's ports have no budget of their own in the specification, so they
+are derived from the top's plan. Every bank input comes from a register of
+the top at the elbow, and every bank output goes to one. The longest way
+runs from the elbow to the far end of bank 0, about 290 um up the vertical
+strip. With about 60 ps of clock-to-output, about 175 ps of buffered wire at
+the slow corner and the driving buffer, an input arrives within 250 ps; the
+budget is 300 ps. An output needs the same wire and the setup of the top's
+register, so it also gets 300 ps.
+
+``ret_take`` and ``miss_ready`` are formed combinationally in the top from
+``ret_valid`` and ``miss_valid``: the wire to the elbow, about eight gate
+levels of round-robin grant, and the wire back. They arrive at about 570 ps
+and are budgeted at 650 ps, which leaves the bank 490 ps from the pin to its
+registers. For the same reason ``ret_valid`` and ``miss_valid`` must leave
+the bank early: their output delay is 750 ps, which leaves the bank 390 ps
+from the clock to the pin, ample for a register and a buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input delay
+     - output delay
+   * - every input (except below)
+     - 300 ps
+     -
+   * - ``ret_take``, ``miss_ready``
+     - 650 ps
+     -
+   * - every output (except below)
+     -
+     - 300 ps
+   * - ``ret_valid``, ``miss_valid``
+     -
+     - 750 ps
+   * - ``scan_in``, ``scan_out`` in shift
+     - 3,000 ps
+     - 3,000 ps
+
+Minimum delays are 0 ps, inputs are driven by ``BUFx4_ASAP7_75t_R`` and
+outputs see 5 fF, as at the top's ports.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` reads a level's placed DEF and its settings,
+and fails when the floorplan leaves the plan: utilization (bank), cells in a
+macro keep-out, macros that overlap or leave the core, pins off their edge or
+layers, macro and bank orientations, channels over 12 um, routing and supply
+layers above the level's, and at the top the notch's share of the bounding
+box and any row, cell or macro inside it.
