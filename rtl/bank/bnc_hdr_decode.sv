@@ -10,22 +10,20 @@ module bnc_hdr_decode (
   output logic [31:0] header_hi
 );
 
-  logic [31:0] parent_lo_wide;
+  logic [30:0] parent_lo_wide;
   logic [31:0] parent_hi_wide;
-  logic [31:0] delta_lo_wide;
+  logic [30:0] delta_lo_wide;
   logic [31:0] delta_hi_wide;
-  logic [31:0] header_lo_wide;
 
   // PARENT BOUNDS
-  assign parent_lo_wide = {16'b0, parent_lo} << parent_exponent;
+  assign parent_lo_wide = {15'b0, parent_lo} << parent_exponent;
   assign parent_hi_wide = {16'b0, parent_hi} << parent_exponent;
 
   // HEADER OFFSETS
-  assign delta_lo_wide = {24'b0, delta_lo} << scale;
+  assign delta_lo_wide = {23'b0, delta_lo} << scale;
   assign delta_hi_wide = {24'b0, delta_hi} << scale;
 
-  assign header_lo_wide = parent_lo_wide + delta_lo_wide;
-  assign header_lo      = header_lo_wide[30:0];
-  assign header_hi      = parent_hi_wide - delta_hi_wide;
+  assign header_lo = parent_lo_wide + delta_lo_wide;
+  assign header_hi = parent_hi_wide - delta_hi_wide;
 
 endmodule

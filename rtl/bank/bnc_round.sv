@@ -7,15 +7,18 @@ module bnc_round (
   output logic [15:0] hi
 );
 
+  logic [4:0]  position;
   logic [15:0] hi_truncated;
   logic [14:0] remainder_mask;
   logic        remainder;
 
+  assign position = {1'b0, exponent};
+
   // LOW BOUND DOWN
-  assign lo = value_lo[exponent +: 16];
+  assign lo = value_lo[position +: 16];
 
   // HIGH BOUND UP
-  assign hi_truncated   = value_hi[exponent +: 16];
+  assign hi_truncated   = value_hi[position +: 16];
   assign remainder_mask = ~(15'h7fff << exponent);
   assign remainder      = |(value_hi[14:0] & remainder_mask);
   assign hi             = hi_truncated + {15'b0, remainder};

@@ -1,5 +1,7 @@
 // Two-entry request register of one traversal lane.
-module bnc_req_port (
+module bnc_req_port
+  import bnc_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -11,6 +13,10 @@ module bnc_req_port (
   output logic        head_valid,
   output logic [47:0] head_data,
   input  logic        pop,                 // the crossbar forwards the head this cycle
+  output logic        push,                // a request is accepted this cycle
+  output logic        skid_valid,
+  output logic [1:0]  skid_bank,
+  output logic [4:0]  skid_entry,
   output logic [3:0]  bank_pending,        // banks named by a held or arriving request
   output logic        empty
 );
@@ -21,7 +27,6 @@ module bnc_req_port (
   logic [47:0] head_data_q;
   logic [47:0] skid_data_q;
 
-  logic push;
   logic head_valid_next;
   logic skid_valid_next;
   logic head_load;
@@ -81,18 +86,21 @@ module bnc_req_port (
   assign in_ready   = ready_q & rst_n;
   assign head_valid = head_valid_q;
   assign head_data  = head_data_q;
+  assign skid_valid = skid_valid_q;
+  assign skid_bank  = skid_data_q[REQ_NODE_LSB +: 2];
+  assign skid_entry = skid_data_q[REQ_ENTRY_LSB +: 5];
   assign empty      = ~head_valid_q;
 
   always_comb begin
     bank_pending = '0;
     if (head_valid_q) begin
-      bank_pending[head_data_q[1:0]] = 1'b1;
+      bank_pending[head_data_q[REQ_NODE_LSB +: 2]] = 1'b1;
     end
     if (skid_valid_q) begin
-      bank_pending[skid_data_q[1:0]] = 1'b1;
+      bank_pending[skid_data_q[REQ_NODE_LSB +: 2]] = 1'b1;
     end
     if (push) begin
-      bank_pending[in_data[1:0]] = 1'b1;
+      bank_pending[in_data[REQ_NODE_LSB +: 2]] = 1'b1;
     end
   end
 

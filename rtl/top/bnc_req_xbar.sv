@@ -9,6 +9,10 @@ module bnc_req_xbar
   input  logic [LANES-1:0]                       head_valid,
   input  logic [LANES-1:0][REQ_BITS-1:0]         head_data,
   output logic [LANES-1:0]                       pop,
+  input  logic [LANES-1:0]                       push,
+  input  logic [LANES-1:0]                       skid_valid,
+  input  logic [LANES-1:0][1:0]                  skid_bank,
+  input  logic [LANES-1:0][4:0]                  skid_entry,
   input  logic [LANES-1:0][BANKS-1:0]            bank_pending,
   input  logic                                   cfg_wake,     // a configuration action is pending
   input  logic [BANKS-1:0]                       bank_active,  // the miss table holds a slot of the bank
@@ -17,53 +21,121 @@ module bnc_req_xbar
   output logic [BANKS-1:0]                       wake,
   input  logic [BANKS-1:0]                       ret_take,
   input  logic [BANKS-1:0][4:0]                  ret_entry,    // entry of each bank's head result
-  output logic [BANKS-1:0][1:0]                  ret_lane,
+  output logic [BANKS-1:0][LANES-1:0]            ret_lane,     // one-hot
+  input  logic [LANES-1:0]                       port_done,    // a return port hands over its word
+  input  logic [LANES-1:0][1:0]                  port_bank,
+  input  logic [LANES-1:0][4:0]                  port_entry,
   output logic                                   inflight_any
 );
 
   localparam int ENTRY_BITS = $clog2(ENTRIES);
 
-  logic [BANKS-1:0][ENTRIES-1:0]                 inflight_q;
-  logic [BANKS-1:0][ENTRIES-1:0][1:0]            lane_q;
-  logic [BANKS-1:0][ENTRIES-1:0][ENTRY_BITS-1:0] parent_q;
-  logic [BANKS-1:0][ENTRIES-1:0]                 nonroot_q;
-  logic [BANKS-1:0][1:0]                         last_lane_q;
   logic [BANKS-1:0]                              req_valid_q;
-  logic [BANKS-1:0][REQ_BITS-1:0]                req_data_q;
   logic [BANKS-1:0]                              wake_q;
 
-  // BLOCKED ENTRIES
-  // An entry is blocked while it is in flight or while an in-flight non-root request of its bank decodes against it.
-  logic [BANKS-1:0][ENTRIES-1:0] referenced;
-  logic [BANKS-1:0][ENTRIES-1:0] blocked;
-
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        referenced[b][e] = 1'b0;
-        for (int y = 0; y < ENTRIES; y++) begin
-          if (inflight_q[b][y] && nonroot_q[b][y] && parent_q[b][y] == ENTRY_BITS'(e)) begin
-            referenced[b][e] = 1'b1;
-          end
-        end
-        blocked[b][e] = inflight_q[b][e] | referenced[b][e];
-      end
-    end
-  end
+  // per-bank state, registered inside g_bank
+  logic [BANKS-1:0][ENTRIES-1:0]                 inflight;
+  logic [BANKS-1:0][ENTRIES-1:0][1:0]            lane;
+  logic [BANKS-1:0][ENTRIES-1:0][ENTRY_BITS-1:0] parent;
+  logic [BANKS-1:0][ENTRIES-1:0]                 nonroot;
+  logic [BANKS-1:0][LANES-1:0]                   first_lane;
 
   // LANE HEADS
+  // A head is blocked while its entry is in flight, or while an in-flight non-root request of its
+  // bank decodes against that entry. Only the four heads are checked, against their own bank.
   logic [LANES-1:0][1:0] head_bank;
   logic [LANES-1:0][4:0] head_entry;
+  logic [LANES-1:0]      head_inflight;
+  logic [LANES-1:0]      head_referenced;
   logic [LANES-1:0]      head_blocked;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      head_bank[l]    = head_data[l][REQ_NODE_LSB +: 2];
-      head_entry[l]   = head_data[l][REQ_ENTRY_LSB +: 5];
-      head_blocked[l] = 1'b0;
-      for (int e = 0; e < ENTRIES; e++) begin
-        if (head_entry[l] == 5'(e) && blocked[head_bank[l]][e]) begin
-          head_blocked[l] = 1'b1;
+      head_bank[l]       = head_data[l][REQ_NODE_LSB +: 2];
+      head_entry[l]      = head_data[l][REQ_ENTRY_LSB +: 5];
+      head_inflight[l]   = 1'b0;
+      head_referenced[l] = 1'b0;
+      for (int y = 0; y < ENTRIES; y++) begin
+        if (head_entry[l] == 5'(y) && inflight[head_bank[l]][y]) begin
+          head_inflight[l] = 1'b1;
+        end
+        if (inflight[head_bank[l]][y] && nonroot[head_bank[l]][y]
+            && head_entry[l] == 5'(parent[head_bank[l]][y])) begin
+          head_referenced[l] = 1'b1;
+        end
+      end
+      head_blocked[l] = head_inflight[l] | head_referenced[l];
+    end
+  end
+
+  // ACCEPTANCE ORDER
+  // Requests for one (bank, entry) leave in the order the ports accepted them. older_q holds, for
+  // each pair of register slots in different lanes (slot 0 head, 1 skid), whether the first was
+  // accepted at an earlier edge than the second. Slots accepted at one edge are unordered.
+  logic [LANES-1:0]                     keep_head;
+  logic [LANES-1:0][1:0]                from_old;
+  logic [LANES-1:0][1:0]                from_input;
+  logic [LANES-1:0][1:0]                old_slot;
+  logic [LANES-1:0][1:0][LANES-1:0][1:0] older_q;
+  logic [LANES-1:0][1:0][LANES-1:0][1:0] older_next;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      keep_head[l]     = head_valid[l] & ~pop[l];
+      from_old[l][0]   = keep_head[l] | skid_valid[l];
+      old_slot[l][0]   = ~keep_head[l];
+      from_input[l][0] = ~keep_head[l] & ~skid_valid[l] & push[l];
+      from_old[l][1]   = keep_head[l] & skid_valid[l];
+      old_slot[l][1]   = 1'b1;
+      from_input[l][1] = keep_head[l] & ~skid_valid[l] & push[l];
+    end
+  end
+
+  always_comb begin
+    older_next = '0;
+    for (int l = 0; l < LANES; l++) begin
+      for (int i = 0; i < 2; i++) begin
+        for (int m = 0; m < LANES; m++) begin
+          for (int j = 0; j < 2; j++) begin
+            if (l != m) begin
+              older_next[l][i][m][j] = from_old[l][i]
+                                     & (from_input[m][j] | (from_old[m][j] & older_q[l][old_slot[l][i]][m][old_slot[m][j]]));
+            end
+          end
+        end
+      end
+    end
+  end
+
+  logic order_clk;
+  logic order_enable;
+
+  assign order_enable = (|head_valid) | (|push);
+
+  bnc_icg u_order_gate (
+    .clk         (clk),
+    .enable      (order_enable),
+    .test_enable (scan_en | cg_override),
+    .gated_clk   (order_clk)
+  );
+
+  always_ff @(posedge order_clk) begin
+    older_q <= older_next;
+  end
+
+  logic [LANES-1:0] head_younger;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      head_younger[l] = 1'b0;
+      for (int m = 0; m < LANES; m++) begin
+        if (m != l) begin
+          if (head_valid[m] && head_bank[m] == head_bank[l] && head_entry[m] == head_entry[l] && older_q[m][0][l][0]) begin
+            head_younger[l] = 1'b1;
+          end
+          if (skid_valid[m] && skid_bank[m] == head_bank[l] && skid_entry[m] == head_entry[l] && older_q[m][1][l][0]) begin
+            head_younger[l] = 1'b1;
+          end
         end
       end
     end
@@ -79,25 +151,31 @@ module bnc_req_xbar
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       for (int l = 0; l < LANES; l++) begin
-        candidate[b][l] = head_valid[l] & (head_bank[l] == 2'(b)) & ~head_blocked[l];
+        candidate[b][l] = head_valid[l] & (head_bank[l] == 2'(b)) & ~head_blocked[l] & ~head_younger[l];
       end
     end
   end
 
+  // first_lane is the one-hot lane with the highest priority
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      grant[b]      = '0;
-      grant_any[b]  = 1'b0;
-      grant_lane[b] = '0;
-      for (int k = 1; k <= LANES; k++) begin
-        if (!grant_any[b] && candidate[b][2'(last_lane_q[b] + 2'(k))]) begin
-          grant_any[b]  = 1'b1;
-          grant_lane[b] = 2'(last_lane_q[b] + 2'(k));
+      for (int l = 0; l < LANES; l++) begin
+        logic allowed;
+        allowed = 1'b0;
+        for (int k = 0; k < LANES; k++) begin
+          logic passed;
+          passed = 1'b0;
+          for (int d = 0; d < LANES - 1; d++) begin
+            if (d < (l - k + LANES) % LANES) begin
+              passed = passed | candidate[b][(k + d) % LANES];
+            end
+          end
+          allowed = allowed | (first_lane[b][k] & ~passed);
         end
+        grant[b][l] = candidate[b][l] & allowed;
       end
-      if (grant_any[b]) begin
-        grant[b][grant_lane[b]] = 1'b1;
-      end
+      grant_any[b]  = |grant[b];
+      grant_lane[b] = {grant[b][3] | grant[b][2], grant[b][3] | grant[b][1]};
     end
   end
 
@@ -141,19 +219,45 @@ module bnc_req_xbar
     end
   end
 
+  // HANDOVER AT THE RETURN PORTS
+  // An entry stays in flight until its word has left the return port, so that a later request
+  // for the entry can never be presented on another port ahead of it.
+  logic [BANKS-1:0][ENTRIES-1:0] done;
+  logic [BANKS-1:0]              done_any;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        done[b][e] = 1'b0;
+        for (int p = 0; p < LANES; p++) begin
+          if (port_done[p] && port_bank[p] == 2'(b) && port_entry[p] == 5'(e)) begin
+            done[b][e] = 1'b1;
+          end
+        end
+      end
+      done_any[b] = |done[b];
+    end
+  end
+
   // PER-BANK STATE
   logic test_enable;
 
   assign test_enable = scan_en | cg_override;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic write_clk;
-    logic flight_clk;
-    logic write_enable;
-    logic flight_enable;
+    logic                               write_clk;
+    logic                               flight_clk;
+    logic                               write_enable;
+    logic                               flight_enable;
+    logic [ENTRIES-1:0]                 inflight_q;
+    logic [ENTRIES-1:0][1:0]            lane_q;
+    logic [ENTRIES-1:0][ENTRY_BITS-1:0] parent_q;
+    logic [ENTRIES-1:0]                 nonroot_q;
+    logic [LANES-1:0]                   first_lane_q;
+    logic [REQ_BITS-1:0]                req_data_q;
 
     assign write_enable  = grant_any[b] | ~rst_n;
-    assign flight_enable = grant_any[b] | ret_take[b] | ~rst_n;
+    assign flight_enable = grant_any[b] | done_any[b] | ~rst_n;
 
     bnc_icg u_write_gate (
       .clk         (clk),
@@ -169,23 +273,24 @@ module bnc_req_xbar
       .gated_clk   (flight_clk)
     );
 
+    // the lane after the granted one comes first next time
     always_ff @(posedge write_clk) begin
       if (!rst_n) begin
-        last_lane_q[b] <= '0;
+        first_lane_q <= LANES'(1);
       end else if (grant_any[b]) begin
-        last_lane_q[b] <= grant_lane[b];
+        first_lane_q <= {grant[b][LANES-2:0], grant[b][LANES-1]};
       end
     end
 
     // request register and lane, parent and root of the forwarded entry
     always_ff @(posedge write_clk) begin
       if (grant_any[b]) begin
-        req_data_q[b] <= grant_data[b];
+        req_data_q <= grant_data[b];
         for (int e = 0; e < ENTRIES; e++) begin
           if (grant_data[b][REQ_ENTRY_LSB +: 5] == 5'(e)) begin
-            lane_q[b][e]    <= grant_lane[b];
-            parent_q[b][e]  <= grant_data[b][REQ_PARENT_LSB +: ENTRY_BITS];
-            nonroot_q[b][e] <= ~grant_data[b][REQ_ROOT_BIT];
+            lane_q[e]    <= grant_lane[b];
+            parent_q[e]  <= grant_data[b][REQ_PARENT_LSB +: ENTRY_BITS];
+            nonroot_q[e] <= ~grant_data[b][REQ_ROOT_BIT];
           end
         end
       end
@@ -193,26 +298,34 @@ module bnc_req_xbar
 
     always_ff @(posedge flight_clk) begin
       if (!rst_n) begin
-        inflight_q[b] <= '0;
+        inflight_q <= '0;
       end else begin
         for (int e = 0; e < ENTRIES; e++) begin
           if (grant_any[b] && grant_data[b][REQ_ENTRY_LSB +: 5] == 5'(e)) begin
-            inflight_q[b][e] <= 1'b1;
-          end else if (ret_take[b] && ret_entry[b] == 5'(e)) begin
-            inflight_q[b][e] <= 1'b0;
+            inflight_q[e] <= 1'b1;
+          end else if (done[b][e]) begin
+            inflight_q[e] <= 1'b0;
           end
         end
       end
     end
+
+    assign inflight[b]  = inflight_q;
+    assign lane[b]      = lane_q;
+    assign parent[b]    = parent_q;
+    assign nonroot[b]   = nonroot_q;
+    assign first_lane[b] = first_lane_q;
+    assign req_data[b]  = req_data_q;
   end
 
   // LANE OF EACH HEAD RESULT
+  // The lane table is decoded from flops ahead of the entry match, which arrives late from the bank.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      ret_lane[b] = '0;
-      for (int e = 0; e < ENTRIES; e++) begin
-        if (ret_entry[b] == 5'(e)) begin
-          ret_lane[b] = lane_q[b][e];
+      for (int p = 0; p < LANES; p++) begin
+        ret_lane[b][p] = 1'b0;
+        for (int e = 0; e < ENTRIES; e++) begin
+          ret_lane[b][p] = ret_lane[b][p] | ((ret_entry[b] == 5'(e)) & (lane[b][e] == 2'(p)));
         end
       end
     end
@@ -220,9 +333,8 @@ module bnc_req_xbar
 
   // OUTPUTS
   assign req_valid    = req_valid_q;
-  assign req_data     = req_data_q;
   assign wake         = wake_q;
-  assign inflight_any = |inflight_q;
+  assign inflight_any = |inflight;
 
   // CHECKS
   always_ff @(posedge clk) begin
@@ -230,19 +342,21 @@ module bnc_req_xbar
       for (int b = 0; b < BANKS; b++) begin
         for (int e = 0; e < ENTRIES; e++) begin
           if (grant_any[b] && grant_data[b][REQ_ENTRY_LSB +: 5] == 5'(e)) begin
-            assert (!blocked[b][e])
-              else $error("bnc_req_xbar: bank %0d entry %0d forwarded while busy", b, e);
+            assert (!inflight[b][e])
+              else $error("bnc_req_xbar: bank %0d entry %0d forwarded while in flight", b, e);
+            for (int y = 0; y < ENTRIES; y++) begin
+              assert (!(inflight[b][y] && nonroot[b][y] && parent[b][y] == ENTRY_BITS'(e)))
+                else $error("bnc_req_xbar: bank %0d entry %0d forwarded while entry %0d decodes against it", b, e, y);
+            end
           end
           if (ret_take[b] && ret_entry[b] == 5'(e)) begin
-            assert (inflight_q[b][e])
+            assert (inflight[b][e])
               else $error("bnc_req_xbar: bank %0d entry %0d returned with no request in flight", b, e);
           end
-        end
-        if (grant_any[b]) begin
-          assert (grant_data[b][REQ_ENTRY_LSB +: 5] < 5'(ENTRIES))
-            else $error("bnc_req_xbar: bank %0d entry out of range", b);
-          assert (grant_data[b][REQ_ROOT_BIT] || grant_data[b][REQ_PARENT_LSB +: 5] < 5'(ENTRIES))
-            else $error("bnc_req_xbar: bank %0d parent out of range", b);
+          if (done[b][e]) begin
+            assert (inflight[b][e])
+              else $error("bnc_req_xbar: bank %0d entry %0d handed over a second result", b, e);
+          end
         end
       end
     end

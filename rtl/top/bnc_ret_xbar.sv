@@ -1,0 +1,203 @@
+// Return crossbar from the bank output queues to the return port registers.
+module bnc_ret_xbar
+  import bnc_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           scan_en,
+  input  logic                           cg_override,
+  input  logic [BANKS-1:0]               ret_valid,
+  input  logic [BANKS-1:0][RET_BITS-1:0] ret_data,
+  input  logic [BANKS-1:0][LANES-1:0]    ret_lane,     // one-hot lane of each bank's head result
+  output logic [BANKS-1:0]               ret_take,
+  output logic [LANES-1:0]               port_valid,
+  input  logic [LANES-1:0]               port_ready,
+  output logic [LANES-1:0][RET_BITS-1:0] port_data
+);
+
+  logic [LANES-1:0]               cross_valid_q;
+  logic [LANES-1:0]               head_valid_q;
+  logic [LANES-1:0]               skid_valid_q;
+
+  // per-port registers, held inside g_port
+  logic [LANES-1:0][BANKS-1:0]    first_bank;
+  logic [LANES-1:0][RET_BITS-1:0] head_data;
+
+  // ROUND ROBIN PER PORT
+  // The crossbar register of a port is free when it is empty or moves on this cycle; both terms
+  // are flops. first_bank is the one-hot bank with the highest priority, so the grant needs no
+  // pointer arithmetic on the path from the bank pins.
+  logic [LANES-1:0]            cross_free;
+  logic [LANES-1:0][BANKS-1:0] candidate;
+  logic [LANES-1:0][BANKS-1:0] grant;
+  logic [LANES-1:0]            grant_any;
+
+  assign cross_free = ~cross_valid_q | ~skid_valid_q;
+
+  always_comb begin
+    for (int p = 0; p < LANES; p++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        candidate[p][b] = ret_valid[b] & ret_lane[b][p] & cross_free[p];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < LANES; p++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        logic allowed;
+        allowed = 1'b0;
+        for (int k = 0; k < BANKS; k++) begin
+          logic passed;
+          passed = 1'b0;
+          for (int d = 0; d < BANKS - 1; d++) begin
+            if (d < (b - k + BANKS) % BANKS) begin
+              passed = passed | candidate[p][(k + d) % BANKS];
+            end
+          end
+          allowed = allowed | (first_bank[p][k] & ~passed);
+        end
+        grant[p][b] = candidate[p][b] & allowed;
+      end
+      grant_any[p] = |grant[p];
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      ret_take[b] = 1'b0;
+      for (int p = 0; p < LANES; p++) begin
+        ret_take[b] = ret_take[b] | grant[p][b];
+      end
+    end
+  end
+
+  // PORT HANDSHAKE
+  logic [LANES-1:0] move;
+  logic [LANES-1:0] pop;
+  logic [LANES-1:0] head_load;
+  logic [LANES-1:0] skid_load;
+
+  assign move      = cross_valid_q & ~skid_valid_q;
+  assign pop       = head_valid_q & port_ready;
+  assign head_load = (~head_valid_q | pop) & (skid_valid_q | move);
+  assign skid_load = head_valid_q & ~pop & move;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cross_valid_q <= '0;
+      head_valid_q  <= '0;
+      skid_valid_q  <= '0;
+    end else begin
+      cross_valid_q <= grant_any | (cross_valid_q & ~move);
+      head_valid_q  <= (head_valid_q & ~pop) | skid_valid_q | move;
+      skid_valid_q  <= head_valid_q & ~pop & (skid_valid_q | move);
+    end
+  end
+
+  // DATA REGISTERS
+  // The crossbar register sits at the elbow and takes the selected bank word through one AND-OR level.
+  // The head and skid registers sit beside the return pins, and the head drives the pins directly.
+  logic test_enable;
+
+  assign test_enable = scan_en | cg_override;
+
+  for (genvar p = 0; p < LANES; p++) begin : g_port
+    logic                cross_clk;
+    logic                pointer_clk;
+    logic                head_clk;
+    logic                skid_clk;
+    logic                pointer_enable;
+    logic [RET_BITS-1:0] selected;
+    logic [BANKS-1:0]    first_bank_q;
+    logic [RET_BITS-1:0] cross_data_q;
+    logic [RET_BITS-1:0] head_data_q;
+    logic [RET_BITS-1:0] skid_data_q;
+
+    assign pointer_enable = grant_any[p] | ~rst_n;
+
+    always_comb begin
+      selected = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        selected = selected | ({RET_BITS{grant[p][b]}} & ret_data[b]);
+      end
+    end
+
+    bnc_icg u_cross_gate (
+      .clk         (clk),
+      .enable      (grant_any[p]),
+      .test_enable (test_enable),
+      .gated_clk   (cross_clk)
+    );
+
+    bnc_icg u_pointer_gate (
+      .clk         (clk),
+      .enable      (pointer_enable),
+      .test_enable (test_enable),
+      .gated_clk   (pointer_clk)
+    );
+
+    bnc_icg u_head_gate (
+      .clk         (clk),
+      .enable      (head_load[p]),
+      .test_enable (test_enable),
+      .gated_clk   (head_clk)
+    );
+
+    bnc_icg u_skid_gate (
+      .clk         (clk),
+      .enable      (skid_load[p]),
+      .test_enable (test_enable),
+      .gated_clk   (skid_clk)
+    );
+
+    always_ff @(posedge cross_clk) begin
+      cross_data_q <= selected;
+    end
+
+    // the bank after the granted one comes first next time
+    always_ff @(posedge pointer_clk) begin
+      if (!rst_n) begin
+        first_bank_q <= BANKS'(1);
+      end else if (grant_any[p]) begin
+        first_bank_q <= {grant[p][BANKS-2:0], grant[p][BANKS-1]};
+      end
+    end
+
+    always_ff @(posedge head_clk) begin
+      head_data_q <= skid_valid_q[p] ? skid_data_q : cross_data_q;
+    end
+
+    always_ff @(posedge skid_clk) begin
+      skid_data_q <= cross_data_q;
+    end
+
+    assign first_bank[p] = first_bank_q;
+    assign head_data[p]  = head_data_q;
+  end
+
+  // OUTPUTS
+  assign port_valid = head_valid_q;
+  assign port_data  = head_data;
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int p = 0; p < LANES; p++) begin
+        assert (!(grant_any[p] && cross_valid_q[p] && !move[p]))
+          else $error("bnc_ret_xbar: port %0d crossbar register overwritten", p);
+        assert ($onehot(first_bank[p]))
+          else $error("bnc_ret_xbar: port %0d priority pointer lost", p);
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        if (ret_take[b]) begin
+          assert (ret_data[b][RET_BANK_LSB +: 2] == 2'(b))
+            else $error("bnc_ret_xbar: bank %0d result names another bank", b);
+          assert ($onehot(ret_lane[b]))
+            else $error("bnc_ret_xbar: bank %0d result has no single lane", b);
+        end
+      end
+    end
+  end
+
+endmodule
