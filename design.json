@@ -14,6 +14,8 @@
     "rtl/bank/bnc_child_decode.sv",
     "rtl/bank/bnc_round.sv",
     "rtl/bank/bnc_decode.sv",
+    "rtl/bank/bnc_fifo.sv",
+    "rtl/bank/bnc_issue_credit.sv",
     "rtl/bank/bnc_slots.sv",
     "rtl/bank/bnc_tag_stage.sv",
     "rtl/bank/bnc_line_stage.sv",
@@ -107,7 +109,8 @@
   "macros": [
     "fakeram7_64x28",
     "fakeram_256x128",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "bnc_bank"
   ],
   "platform": "asap7",
   "flow": {

@@ -14,6 +14,8 @@
     "rtl/bank/bnc_child_decode.sv",
     "rtl/bank/bnc_round.sv",
     "rtl/bank/bnc_decode.sv",
+    "rtl/bank/bnc_fifo.sv",
+    "rtl/bank/bnc_issue_credit.sv",
     "rtl/bank/bnc_slots.sv",
     "rtl/bank/bnc_tag_stage.sv",
     "rtl/bank/bnc_line_stage.sv",

@@ -1,0 +1,130 @@
+LEVEL ?= bnc_bank
+# A sub-make for another level must not inherit this level's build folder.
+ifneq ($(origin BUILD),command line)
+export BUILD := build/$(LEVEL)
+endif
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export THREADS := 4
+export LEVEL
+
+# PLATFORM
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+lib_files = $(foreach vt,$(1),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(2)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(2)_nldm_220123.lib)
+
+include flow/config/$(LEVEL).mk
+
+PRIMARY_VT := $(word 1,$(VT_LIST))
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEFS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export SLOW_LIB_FILES := $(call lib_files,$(VT_LIST),SS)
+export FAST_LIB_FILES := $(call lib_files,$(VT_LIST),FF)
+export SS_LIB_FILES := $(SLOW_LIB_FILES)
+export TT_LIB_FILES := $(call lib_files,$(VT_LIST),TT)
+export FF_LIB_FILES := $(FAST_LIB_FILES)
+export SYNTH_LIB_FILES := $(SLOW_LIB_FILES)
+export DFF_LIB_FILE := $(LIB_DIR)/asap7sc7p5t_SEQ_$(PRIMARY_VT)VT_SS_nldm_220123.lib
+export MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export MACRO_LIB_FILES := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+export SYNTH_MACRO_LIB_FILES := $(foreach macro,$(SYNTH_MACROS),$(LIB_DIR)/$(macro).lib)
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+export TIEHI_CELL_AND_PORT := TIEHIx1_ASAP7_75t_$(PRIMARY_VT) H
+export TIELO_CELL_AND_PORT := TIELOx1_ASAP7_75t_$(PRIMARY_VT) L
+export MIN_BUF_CELL_AND_PORTS := BUFx2_ASAP7_75t_$(PRIMARY_VT) A Y
+export ABC_DRIVER_CELL := BUFx2_ASAP7_75t_$(PRIMARY_VT)
+export ABC_LOAD_IN_FF := 3.898
+export TAP_CELL := TAPCELL_ASAP7_75t_$(PRIMARY_VT)
+export SITE := asap7sc7p5t
+export SDC_FILE := flow/sdc/$(LEVEL).sdc
+SLVT_LIMIT := 35
+
+STAMP := python3 flow/scripts/stamp.py
+OPENROAD := openroad -threads $(THREADS) -no_init -no_splash -exit
+COMMON := flow/scripts/stamp.py
+OR_COMMON := $(COMMON) flow/scripts/load.tcl $(SDC_FILE) flow/sdc/$(LEVEL)_views.sdc
+PLATFORM_VARS := VT_LIST SLOW_LIB_FILES MACROS DONT_USE_CELLS SITE TAP_CELL
+
+.PHONY: synth floorplan pdn place cts route eco finish views bank-views ci-flow checks tcl image clean-level
+
+# SYNTHESIS
+synth:
+	$(STAMP) --stage $@ --dir $(BUILD)/synth --json $(DESIGN_JSON) \
+	  --inputs $(COMMON) $(DESIGN_JSON) flow/scripts/synth.tcl flow/scripts/design_files.py flow/scripts/vt_mix.py flow/scripts/strip_parameters.py \
+	  --vars $(PLATFORM_VARS) SYNTH_MACROS $(SYNTH_VARS) \
+	  -- sh -c 'STAGE_DIR=$(BUILD)/synth yosys -c flow/scripts/synth.tcl && \
+	    python3 flow/scripts/vt_mix.py $(BUILD)/synth/stat.txt $(SLVT_LIMIT) $(BUILD)/synth/vt.txt'
+
+# FLOORPLAN
+floorplan: synth $(FLOORPLAN_DEPENDS)
+	$(STAMP) --stage $@ --dir $(BUILD)/floorplan \
+	  --inputs $(OR_COMMON) $(BUILD)/synth/$(DESIGN_NAME).v flow/scripts/floorplan.tcl \
+	    flow/scripts/floorplan_$(LEVEL).tcl flow/scripts/pins.tcl $(FLOORPLAN_INPUTS) \
+	  --vars $(PLATFORM_VARS) $(FLOORPLAN_VARS) \
+	  -- sh -c 'STAGE_DIR=$(BUILD)/floorplan $(OPENROAD) flow/scripts/floorplan.tcl'
+
+# POWER GRID
+pdn: floorplan
+	$(STAMP) --stage $@ --dir $(BUILD)/pdn \
+	  --inputs $(OR_COMMON) $(BUILD)/floorplan/floorplan.odb flow/scripts/pdn.tcl flow/scripts/pdn_$(LEVEL).tcl \
+	  --vars $(PLATFORM_VARS) $(PDN_VARS) \
+	  -- sh -c 'STAGE_DIR=$(BUILD)/pdn $(OPENROAD) flow/scripts/pdn.tcl'
+
+# PLACEMENT
+place: pdn
+	$(STAMP) --stage $@ --dir $(BUILD)/place \
+	  --inputs $(OR_COMMON) $(BUILD)/pdn/pdn.odb flow/scripts/place.tcl \
+	  --vars $(PLATFORM_VARS) $(PLACE_VARS) \
+	  -- sh -c 'STAGE_DIR=$(BUILD)/place $(OPENROAD) flow/scripts/place.tcl'
+
+# Clock tree, routing, ECO and finishing follow the same pattern, each from the checkpoint before it.
+cts route eco finish:
+	@echo "$@: not part of the flow yet" >&2; exit 1
+
+# BLOCK VIEWS
+# From the placed database for now; from the routed one once routing exists.
+views: place
+	$(STAMP) --stage $@ --dir $(BUILD)/views \
+	  --inputs $(OR_COMMON) $(BUILD)/place/place.odb flow/scripts/views.tcl \
+	  --vars $(PLATFORM_VARS) \
+	  -- sh -c 'for corner in SS TT FF; do VIEW_CORNER=$$corner STAGE_DIR=$(BUILD)/views \
+	    $(OPENROAD) flow/scripts/views.tcl || exit 1; done'
+
+bank-views:
+	$(MAKE) -f flow/flow.mk LEVEL=bnc_bank BUILD=build/bnc_bank DESIGN_JSON=designs/bnc_bank.json views
+
+# CI
+# The CI runs the bank through placement and fails on an unconstrained endpoint, a constraint that
+# matches nothing, an illegal macro or an unconnected supply pin, in every mode.
+ci-flow:
+	$(MAKE) -f flow/flow.mk LEVEL=bnc_bank place
+	$(MAKE) -f flow/flow.mk LEVEL=bnc_bank checks
+
+checks:
+	mkdir -p $(BUILD)/checks
+	for mode in func shift mbist; do \
+	  SIGNOFF_MODE=$$mode STAGE_DIR=$(BUILD)/checks $(OPENROAD) \
+	    -log $(BUILD)/checks/$$mode.log flow/scripts/ci_checks.tcl > /dev/null || \
+	    { tail -20 $(BUILD)/checks/$$mode.log; exit 1; }; \
+	  tail -1 $(BUILD)/checks/$$mode.log; \
+	done
+	python3 scripts/check_floorplan.py --level $(LEVEL)
+
+# ANALYSIS
+# Runs one Tcl script in the level's settings, for reading paths by hand: make ... tcl SCRIPT=file.
+tcl:
+	STAGE_DIR=$(BUILD)/analysis $(OPENROAD) $(SCRIPT)
+
+# PICTURES
+image:
+	mkdir -p $(BUILD)/image
+	QT_QPA_PLATFORM=offscreen STAGE_DIR=$(BUILD)/image openroad -threads $(THREADS) -no_init -no_splash -gui \
+	  flow/scripts/image.tcl > $(BUILD)/image/log.txt 2>&1
+	test -s $(BUILD)/image/$(LEVEL).png
+
+clean-level:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/views

@@ -1,0 +1,9 @@
+import json
+import sys
+
+with open(sys.argv[1]) as handle:
+    design = json.load(handle)
+
+field = sys.argv[2] if len(sys.argv) > 2 else "files"
+value = design[field]
+print(" ".join(value) if isinstance(value, list) else value)

@@ -1,0 +1,84 @@
+source flow/scripts/pins.tcl
+
+set banks [macros_of bnc_bank]
+set stores [macros_of fakeram7_128x64]
+if {[llength $banks] != 4 || [llength $stores] != 2} {
+  error "top floorplan: expected 4 banks and 2 waiting-store macros, found [llength $banks] and [llength $stores]"
+}
+set bank_master [[lindex $banks 0] getMaster]
+set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+
+# OUTLINE
+# Each arm holds two banks, a channel beside each and the other arm's strip, so the notch is exactly
+# half the width and half the height of the bounding box.
+set channel $::env(CHANNEL)
+set strip_width $::env(V_STRIP_WIDTH)
+set strip_height $::env(H_STRIP_HEIGHT)
+set half_width [snap [expr {2 * $channel + $bank_width + $strip_width}] [expr {2 * $site_width}]]
+set half_height [snap [expr {$strip_height + 2 * $channel + 2 * $bank_height}] [expr {2 * $row_height}]]
+set die_width [expr {2 * $half_width}]
+set die_height [expr {2 * $half_height}]
+puts [format "top %.3f x %.3f um, notch from (%.3f, %.3f)" $die_width $die_height $half_width $half_height]
+
+initialize_floorplan -site $::env(SITE) -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# NOTCH
+# The intersection unit owns the notch: its rows are cut back to the arm, a hard blockage keeps the
+# placer out, and routing obstructions keep the top's wires out.
+set site [[lindex [$block getRows] 0] getSite]
+set notch [list [expr {round($half_width * $dbu)}] [expr {round($half_height * $dbu)}] \
+  [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]
+foreach row [$block getRows] {
+  set origin [$row getOrigin]
+  if {[lindex $origin 1] < [lindex $notch 1]} continue
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  set sites [expr {([lindex $notch 0] - [lindex $origin 0]) / [$site getWidth]}]
+  odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites [$site getWidth]
+}
+odb::dbBlockage_create $block {*}$notch
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$notch
+}
+
+# BANKS
+# Banks 0 and 1 are mirrored so that their pins face the vertical strip on the notch side; banks 2
+# and 3 face the elbow as they are.
+set column_x $channel
+set bank0_y [expr {$die_height - $strip_height - $channel - $bank_height}]
+set bank1_y [expr {$bank0_y - $channel - $bank_height}]
+set arm_x [expr {$half_width + $channel}]
+set bank2_y [expr {$half_height - $strip_height - $channel - $bank_height}]
+set bank3_y [expr {$bank2_y - $channel - $bank_height}]
+foreach {name x y orientation} [list u_bank0 $column_x $bank0_y MY u_bank1 $column_x $bank1_y MY \
+                                     u_bank2 $arm_x $bank2_y R0 u_bank3 $arm_x $bank3_y R0] {
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+}
+
+# WAITING STORE
+# The two waiting-store macros sit low in the elbow beside the miss table, pins facing the elbow's logic.
+set store_master [[lindex $stores 0] getMaster]
+set store_height [expr {[$store_master getHeight] / double($dbu)}]
+set store_x $::env(STORE_X)
+set store_y $::env(STORE_Y)
+foreach inst $stores {
+  place_macro -macro_name [$inst getName] -location [list $store_x $store_y] -orientation R0
+  set store_y [expr {$store_y + $store_height + $::env(STORE_GAP)}]
+}
+
+# PINS
+# Requests on the top edge of the vertical arm, returns 0 and 1 on the notch's left edge, returns 2
+# and 3 on its bottom edge, AXI and AHB on the outer bottom edge of the elbow, and clocks, resets and
+# test on the left edge of the elbow.
+set vertical_layers $::env(PIN_LAYERS_VERTICAL)
+set horizontal_layers $::env(PIN_LAYERS_HORIZONTAL)
+place_edge_pins [ports_in_order {req0_* req1_* req2_* req3_*}] top $vertical_layers 0 $half_width
+place_edge_pins [ports_in_order {ret0_* ret1_*}] right $horizontal_layers $die_height $half_height $half_width
+place_edge_pins [ports_in_order {ret2_* ret3_*}] top $vertical_layers $half_width $die_width $half_height
+place_edge_pins [ports_in_order {m_axi_* ahb_*}] bottom $vertical_layers $channel [expr {$half_width - $channel}]
+place_edge_pins [ports_in_order {scan_out scan_in scan_en tdo tdi tms trst_n tck hresetn hclk rst_n clk}] left \
+  $horizontal_layers [expr {$half_height - $channel}] $channel

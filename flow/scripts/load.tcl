@@ -1,0 +1,56 @@
+set design $::env(DESIGN_NAME)
+set build $::env(BUILD)
+set stage_dir $::env(STAGE_DIR)
+file mkdir $stage_dir
+
+# LIBRARIES
+# Standard cells first, so that the session's units are picoseconds and femtofarads.
+proc read_libraries {} {
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS) [env_list BLOCK_LEFS]] {
+    read_lef $lef
+  }
+  foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIB_FILES) [env_list BLOCK_LIB_FILES]] {
+    read_liberty $lib
+  }
+}
+
+proc env_list {name} {
+  if {[info exists ::env($name)]} { return $::env($name) }
+  return {}
+}
+
+# PARASITIC ESTIMATES
+# Layer values are the platform's correlated ones. Clock wires are estimated on M5, where the tree will run.
+proc set_parasitic_estimates {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  # The platform gives M8 and M9 no resistance, which stops the grid's drop analysis.
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
+  set_wire_rc -clock -layer M5
+  set_wire_rc -signal -layer M4
+}
+
+proc read_checkpoint {odb} {
+  read_libraries
+  read_db $odb
+  read_sdc $::env(SDC_FILE)
+  set_parasitic_estimates
+}
+
+proc write_checkpoint {name} {
+  set base [file join $::stage_dir $name]
+  write_db $base.odb
+  write_verilog $base.v
+  write_def $base.def
+  write_sdc -no_timestamp $base.sdc
+}
+
+proc report_setup {file} {
+  set handle [open $file w]
+  puts $handle "worst setup slack [format %.1f [sta::worst_slack -max]] ps"
+  puts $handle "total negative slack [format %.1f [sta::total_negative_slack -max]] ps"
+  close $handle
+  report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 >> $file
+}

@@ -1,0 +1,27 @@
+source flow/scripts/load.tcl
+
+# One session for each corner: with several corners loaded, every view would get the slow
+# corner's clock-to-output and hide hold misses at the top.
+set corner $::env(VIEW_CORNER)
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+  read_lef $lef
+}
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach lib [concat $::env(${corner}_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+  read_liberty $lib
+}
+read_db [file join $build place place.odb]
+
+# TIMING VIEW
+# The SDC variant leaves the clock port undriven, because write_timing_model would count its
+# driver into every arc.
+read_sdc flow/sdc/${design}_views.sdc
+set_parasitic_estimates
+estimate_parasitics -placement
+write_timing_model -library_name ${design}_$corner [file join $stage_dir ${design}_$corner.lib]
+
+# PHYSICAL VIEW
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers [file join $stage_dir $design.lef]
+}

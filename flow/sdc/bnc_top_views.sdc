@@ -1,0 +1,2 @@
+set ::bnc_views 1
+source flow/sdc/bnc_top.sdc

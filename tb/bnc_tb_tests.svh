@@ -1,0 +1,1319 @@
+// START-UP
+
+localparam int ENTRIES = 16;
+
+bit expect_ready_low = 1'b0;
+
+always @(negedge clk) begin
+  #0.1;
+  if (expect_ready_low && bench_checks) begin
+    for (int l = 0; l < 4; l++) begin
+      if (req_ready[l]) begin
+        fail($sformatf("req%0d_ready high while requests must be refused", l));
+      end
+    end
+    if (m_axi_arvalid) begin
+      fail("m_axi_arvalid high while reads must be held");
+    end
+  end
+end
+
+task automatic drive_idle_inputs();
+  for (int l = 0; l < 4; l++) begin
+    req_valid[l] = 1'b0;
+    req_data[l] = '0;
+    ret_ready[l] = 1'b1;
+  end
+  m_axi_arready = 1'b0;
+  m_axi_rvalid = 1'b0;
+  m_axi_rdata = '0;
+  m_axi_rid = '0;
+  m_axi_rresp = '0;
+  m_axi_rlast = 1'b0;
+  ahb_idle();
+  ahb_hwdata = '0;
+  tms = 1'b1;
+  tdi = 1'b0;
+  scan_en = 1'b0;
+  scan_in = '0;
+endtask
+
+task automatic drive_random_inputs();
+  ahb_hsel = 1'($urandom());
+  ahb_haddr = 12'($urandom());
+  ahb_htrans = 2'($urandom());
+  ahb_hwrite = 1'($urandom());
+  ahb_hsize = 3'($urandom());
+  ahb_hwdata = $urandom();
+  ahb_hready = 1'($urandom());
+  tms = 1'($urandom());
+  tdi = 1'($urandom());
+  scan_en = 1'($urandom());
+  scan_in = 11'($urandom());
+endtask
+
+// All three resets asserted together, each released after its own length.
+task automatic reset_all_domains(input int clk_cycles, input int hclk_cycles, input real tck_ns);
+  fork
+    begin
+      rst_n = 1'b0;
+      repeat (clk_cycles) @(posedge clk);
+      #(clk_period * 0.3);
+      rst_n = 1'b1;
+    end
+    begin
+      hresetn = 1'b0;
+      repeat (hclk_cycles) @(posedge hclk);
+      #0.6;
+      hresetn = 1'b1;
+    end
+    begin
+      trst_n = 1'b0;
+      #(tck_ns);
+      trst_n = 1'b1;
+    end
+  join
+endtask
+
+task automatic wait_ready(input int timeout = 3000);
+  int waited;
+  waited = 0;
+  while (!(req_ready[0] && req_ready[1] && req_ready[2] && req_ready[3])) begin
+    @(negedge clk);
+    waited++;
+    if (waited > timeout) begin
+      fail("request ready did not rise after reset");
+    end
+  end
+endtask
+
+task automatic load_cases();
+  $readmemh("tests/cases/l2_image.hex", l2_image);
+  $readmemh("tests/cases/trees.hex", trees);
+  $readmemh("tests/cases/scene.hex", scene_file);
+  for (int b = 0; b < 4; b++) begin
+    hot_root[b] = longint'(trees[b][35:0]);
+    cold_root[b] = longint'(trees[b][71:36]);
+    if (hot_root[b][1:0] != 2'(b) || cold_root[b][1:0] != 2'(b) || ^l2_image[hot_root[b]] === 1'bx) begin
+      fail("tests/cases: tree roots or node image not loaded");
+    end
+  end
+  if (^scene_file[0] === 1'bx) begin
+    fail("tests/cases: scene box not loaded");
+  end
+endtask
+
+task automatic start_up();
+  drive_idle_inputs();
+  scene_now = '0;
+  scene_other = '0;
+  if (test_name == "reset_all") begin
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    trst_n = 1'b1;
+    random_start = 1'b1;
+    for (int i = 0; i < 40; i++) begin
+      drive_random_inputs();
+      #(clk_period * ($urandom_range(100, 30) / 100.0));
+    end
+    fork
+      reset_all_domains(8, 8, 20.0);
+      begin
+        wait_cycles(3);
+        random_start = 1'b0;
+        drive_idle_inputs();
+        bench_checks = 1'b1;
+      end
+    join
+  end else begin
+    fork
+      reset_all_domains(16, 16, 45.0);
+      begin
+        wait_cycles(3);
+        bench_checks = 1'b1;
+      end
+    join
+  end
+  tap_checks = 1'b1;
+  tap_move(1'b0);
+  wait_ready();
+  apply_scene(scene_file[0]);
+endtask
+
+// HIT LATENCY PROBE
+
+task automatic probe_latency(input int entry = 0);
+  for (int b = 0; b < 4; b++) begin
+    send(b, hot_root[b], entry);
+    drain();
+    wait_cycles(40);
+    send(b, hot_root[b], entry, 0, 1'b1, 1'b1);
+    drain();
+    wait_cycles(20);
+  end
+endtask
+
+// WALKS
+
+task automatic start_walks(input int planned);
+  contexts_clear();
+  walk_mode = WALK_HOT;
+  for (int p = 0; p < 4; p++) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      context_add(p, p, e, planned);
+    end
+  end
+endtask
+
+task automatic wait_warm(input int timeout = 4000);
+  int waited;
+  waited = 0;
+  while (contexts_planning()) begin
+    @(negedge clk);
+    waited++;
+    if (waited > timeout) begin
+      for (int c = 0; c < context_count; c++) begin
+        if (ctx_plan[c] > 0) begin
+          $display("context %0d lane %0d entry %0d: plan %0d walks %0d depth %0d node %h busy %0d", c, ctx_lane[c],
+                   ctx_entry[c], ctx_plan[c], ctx_walks[c], ctx_depth[c], ctx_node[c], ctx_busy[c]);
+          foreach (inflight[ctx_bank[c]][ctx_entry[c]][k]) begin
+            $display("  in flight: request %0d accepted at %0d", inflight[ctx_bank[c]][ctx_entry[c]][k],
+                     rq[inflight[ctx_bank[c]][ctx_entry[c]][k]].accept_edge);
+          end
+        end
+      end
+      $display("L2 reads open %0d", reads.size());
+      fail("warm-up walks did not finish");
+    end
+  end
+endtask
+
+task automatic finish_walks();
+  stop_contexts();
+  drain();
+  contexts_clear();
+endtask
+
+function automatic longint fresh_node(input int bank, input int set_index, input int way_tag);
+  return node_in(bank, 64 * (16 + way_tag) + set_index);
+endfunction
+
+longint fresh_counter = 0;
+
+function automatic longint next_fresh(input int bank);
+  fresh_counter++;
+  return node_in(bank, 4096 + int'(fresh_counter) * 7);
+endfunction
+
+// WORKLOAD, QUARTER AND IDLE
+
+// Walk restarts that go to the cold tree or to a node never seen, so fills run beside hits.
+task automatic load_mix();
+  walk_mode = WALK_MIXED;
+  cold_pct = 4;
+  fresh_pct = 4;
+endtask
+
+task automatic test_workload();
+  longint start_counts [4];
+  longint window_start;
+  longint window;
+  longint rate;
+  longint minimum;
+  longint reads_before;
+
+  start_walks(4);
+  wait_warm();
+  expect_all_hits = 1'b1;
+  wait_cycles(40);
+  window_start = cycle;
+  for (int b = 0; b < 4; b++) begin
+    start_counts[b] = returns_per_bank[b];
+  end
+  wait_cycles(2400);
+  window = cycle - window_start;
+  minimum = -1;
+  for (int b = 0; b < 4; b++) begin
+    rate = (returns_per_bank[b] - start_counts[b]) * 1000 / window;
+    $display("bank %0d: %0d lookups in %0d cycles", b, returns_per_bank[b] - start_counts[b], window);
+    if (minimum < 0 || rate < minimum) begin
+      minimum = rate;
+    end
+  end
+  expect_all_hits = 1'b0;
+  $display("FIGURE lookups_per_kcycle %0d", minimum);
+  $display("FIGURE entries %0d", ENTRIES);
+
+  load_mix();
+  wait_cycles(300);
+  reads_before = ar_count;
+  for (int b = 0; b < 4; b++) begin
+    start_counts[b] = returns_per_bank[b];
+  end
+  $display("FIGURE full_load_start_ns %0.3f", $realtime);
+  wait_cycles(2400);
+  $display("FIGURE full_load_end_ns %0.3f", $realtime);
+  for (int b = 0; b < 4; b++) begin
+    $display("full load, bank %0d: %0d lookups in 2400 cycles", b, returns_per_bank[b] - start_counts[b]);
+  end
+  $display("full load: %0d L2 reads", ar_count - reads_before);
+  if (ar_count - reads_before < 100) begin
+    fail("full-load phase had too few fills");
+  end
+  finish_walks();
+  cold_pct = 20;
+  fresh_pct = 10;
+endtask
+
+task automatic test_quarter();
+  longint reads_before;
+  start_walks(4);
+  wait_warm();
+  load_mix();
+  lane_period = 4;
+  for (int l = 0; l < 4; l++) begin
+    lane_last_offer[l] = cycle - 4 + l;
+  end
+  wait_cycles(300);
+  reads_before = ar_count;
+  $display("FIGURE quarter_start_ns %0.3f", $realtime);
+  wait_cycles(2400);
+  $display("FIGURE quarter_end_ns %0.3f", $realtime);
+  $display("quarter load: %0d L2 reads", ar_count - reads_before);
+  if (ar_count - reads_before < 20) begin
+    fail("quarter-load phase had too few fills");
+  end
+  finish_walks();
+  lane_period = 1;
+  cold_pct = 20;
+  fresh_pct = 10;
+endtask
+
+task automatic test_idle();
+  start_walks(4);
+  wait_warm();
+  finish_walks();
+  $display("FIGURE idle_start_ns %0.3f", $realtime);
+  wait_cycles(2400);
+  $display("FIGURE idle_end_ns %0.3f", $realtime);
+  for (int b = 0; b < 4; b++) begin
+    send(b, hot_root[b], 3, 0, 1'b1, 1'b1);
+  end
+  drain();
+  for (int b = 0; b < 4; b++) begin
+    send(3 - b, hot_root[b], 4, 0, 1'b1, 1'b1);
+    drain();
+    wait_cycles(100);
+  end
+endtask
+
+// MISS
+
+longint race_nodes [$];
+
+task automatic race_lane(input int lane);
+  longint race;
+  for (int d = 0; d < 12; d++) begin
+    race = fresh_node(lane, 20 + d, 9 + lane);
+    race_nodes.push_back(race);
+    send(lane, race, 0);
+    wait_cycles(20 + d * 2 + lane);
+    send(lane, race, 1);
+    wait_cycles(80);
+    send(lane, race, 2, 0, 1'b1, 1'b1);
+    wait_cycles(30);
+  end
+endtask
+
+task automatic test_miss();
+  longint node;
+  longint reads_before;
+  int     count;
+
+  // several lanes and entries waiting for one line
+  l2_latency_min = 60;
+  l2_latency_spread = 20;
+  for (int b = 0; b < 4; b++) begin
+    node = next_fresh(b);
+    reads_before = ar_count;
+    for (int l = 0; l < 4; l++) begin
+      send(l, node, 1 + l);
+    end
+    send(b, node, 6);
+    send(b, node, 7);
+    drain();
+    if (ar_count - reads_before != 1) begin
+      fail($sformatf("merge: %0d reads of one line", ar_count - reads_before));
+    end
+    for (int l = 0; l < 4; l++) begin
+      send(l, node, 1 + l, 0, 1'b1, 1'b1);
+    end
+    drain();
+  end
+
+  // more than four lines of one set while a return port is held
+  l2_latency_min = 20;
+  l2_latency_spread = 30;
+  ret_hold[1] = 1'b1;
+  for (int j = 0; j < 6; j++) begin
+    send(1, fresh_node(1, 5, j), j);
+  end
+  for (int l = 0; l < 4; l++) begin
+    if (l != 1) begin
+      for (int j = 0; j < 6; j++) begin
+        send(l, fresh_node(l, 5, j), j);
+      end
+    end
+  end
+  count = 0;
+  while (lane_open[0] + lane_open[2] + lane_open[3] > 0 || lane_q[0].size() + lane_q[2].size() + lane_q[3].size() > 0
+         || lane_presenting[0] || lane_presenting[2] || lane_presenting[3]) begin
+    wait_cycles(1);
+    count++;
+    if (count > 4000) begin
+      fail("fills of other banks stopped while return port 1 was held");
+    end
+  end
+  if (lane_open[1] + lane_q[1].size() + (lane_presenting[1] && !lane_committed[1]) != 6) begin
+    fail("port 1 returned a result while held");
+  end
+  wait_cycles(200);
+  ret_hold[1] = 1'b0;
+  drain();
+
+  // fill race: a second request at every offset around its line's fill
+  l2_latency_min = 24;
+  l2_latency_spread = 0;
+  race_nodes.delete();
+  fork
+    race_lane(0);
+    race_lane(1);
+    race_lane(2);
+    race_lane(3);
+  join
+  drain();
+  l2_latency_spread = 12;
+  foreach (race_nodes[k]) begin
+    if (!fill_ok_edge.exists(race_nodes[k]) || reads_of_node[race_nodes[k]] != 1) begin
+      fail($sformatf("fill race: node %h read %0d times", race_nodes[k], reads_of_node[race_nodes[k]]));
+    end
+  end
+
+  // hits on a victim line while its set is refilled
+  for (int j = 0; j < 4; j++) begin
+    send(3, fresh_node(2, 9, j), 8 + j);
+  end
+  drain();
+  count = 0;
+  for (int j = 4; j < 10; j++) begin
+    send(3, fresh_node(2, 9, j), 12);
+  end
+  while (lane_q[3].size() > 0 || outstanding > 0 || count < 200) begin
+    if (lane_q[2].size() < 2) begin
+      send(2, fresh_node(2, 9, 0), count % 8);
+    end
+    wait_cycles(1);
+    count++;
+    if (count > 5000) begin
+      fail("victim-line test did not finish");
+    end
+    if (count > 200 && lane_q[3].size() == 0) begin
+      break;
+    end
+  end
+  drain();
+
+  // two lanes name one (bank, entry) while the first misses
+  l2_latency_min = 40;
+  for (int b = 0; b < 4; b++) begin
+    send(b, next_fresh(b), 7);
+    wait_cycles(3);
+    send((b + 1) % 4, hot_root[b], 7);
+    wait_cycles(2);
+    send((b + 2) % 4, next_fresh(b), 7);
+    drain();
+  end
+
+  // miss table full: four lines pending per bank, a fifth, then second misses
+  l2_latency_min = 150;
+  l2_latency_spread = 10;
+  reads_before = ar_count;
+  for (int b = 0; b < 4; b++) begin
+    for (int j = 0; j < 4; j++) begin
+      send(b, fresh_node(b, 40 + j, 12), j);
+    end
+    send(b, fresh_node(b, 50, 12), 4);
+    for (int j = 0; j < 4; j++) begin
+      send(b, fresh_node(b, 40 + j, 12), 5 + j);
+    end
+  end
+  drain(4000);
+  if (ar_count - reads_before != 20) begin
+    fail($sformatf("table full: %0d reads, expected 20", ar_count - reads_before));
+  end
+
+  // one (bank, entry) from three lanes while two of the lanes wait behind other entries
+  l2_latency_min = 40;
+  l2_latency_spread = 12;
+  for (int b = 0; b < 4; b++) begin
+    send(b, next_fresh(b), 7);
+    wait_cycles(3);
+    send((b + 1) % 4, hot_root[b], 7);
+    wait_cycles(2);
+    send((b + 2) % 4, next_fresh(b), 7);
+  end
+  drain();
+  l2_latency_min = 12;
+  l2_latency_spread = 12;
+endtask
+
+// ORDER
+
+task automatic test_order();
+  int x;
+  int y;
+  longint node;
+
+  // all lanes into one bank, random return ready
+  ret_random_pct = 30;
+  contexts_clear();
+  for (int l = 0; l < 4; l++) begin
+    for (int e = 0; e < 4; e++) begin
+      context_add(l, 0, 4 * l + e, 0);
+    end
+  end
+  wait_cycles(1200);
+  finish_walks();
+
+  // all lanes into all banks
+  for (int l = 0; l < 4; l++) begin
+    for (int b = 0; b < 4; b++) begin
+      for (int e = 0; e < 4; e++) begin
+        context_add(l, b, 4 * l + e, 0);
+      end
+    end
+  end
+  walk_mode = WALK_MIXED;
+  wait_cycles(1500);
+  finish_walks();
+  walk_mode = WALK_HOT;
+  ret_random_pct = 0;
+
+  // parent box overwritten while a child waits on a miss
+  l2_latency_min = 100;
+  for (int b = 0; b < 4; b++) begin
+    send(b, hot_root[b], 5);
+    drain();
+    x = next_id;
+    send(b, next_fresh(b), 6, 5, 1'b0);
+    while (next_id == x) begin
+      wait_cycles(1);
+    end
+    wait_cycles(6);
+    y = next_id;
+    send((b + 1) % 4, hot_root[b] + 4, 5);
+    drain();
+    if (!(rq[y].return_edge > rq[x].return_edge)) begin
+      fail($sformatf("bank %0d: entry 5 rewritten (request %0d) before its child %0d completed", b, y, x));
+    end
+  end
+
+  // a child sent while its parent entry is still in flight
+  for (int b = 0; b < 4; b++) begin
+    send(b, next_fresh(b), 2);
+    send(b, hot_root[b] + 4, 3, 2, 1'b0);
+    wait_cycles(3);
+    send((b + 2) % 4, hot_root[b] + 8, 4, 2, 1'b0);
+  end
+  drain();
+  l2_latency_min = 12;
+
+  // same with random return ready
+  ret_random_pct = 50;
+  for (int b = 0; b < 4; b++) begin
+    send(b, next_fresh(b), 9);
+    send(b, hot_root[b] + 4, 10, 9, 1'b0);
+    send(b, hot_root[b] + 8, 9, 10, 1'b0);
+    send(b, hot_root[b] + 12, 11, 9, 1'b0);
+  end
+  drain();
+  ret_random_pct = 0;
+endtask
+
+// AXI
+
+task automatic test_axi();
+  longint errored [$];
+  int     ids [$];
+  int     first;
+  longint node;
+
+  // random latency, stalls and interleaving
+  l2_latency_min = 4;
+  l2_latency_spread = 60;
+  ar_stall_pct = 30;
+  r_stall_pct = 30;
+  error_pct = 8;
+  start_walks(0);
+  walk_mode = WALK_MIXED;
+  fresh_pct = 40;
+  cold_pct = 40;
+  ret_random_pct = 10;
+  wait_cycles(2000);
+  finish_walks();
+  error_pct = 0;
+  fresh_pct = 10;
+  cold_pct = 20;
+  ret_random_pct = 0;
+
+  // more than sixteen errors
+  first = next_id;
+  for (int k = 0; k < 20; k++) begin
+    node = next_fresh(k % 4);
+    error_next[node] = 1;
+    errored.push_back(node);
+    send(k % 4, node, k / 4);
+  end
+  drain();
+  for (int id = first; id < next_id; id++) begin
+    if (!rq[id].word[436]) begin
+      fail($sformatf("request %0d to an erroring line returned without error", id));
+    end
+  end
+
+  // four errors in one set, then good lines in that set
+  first = next_id;
+  for (int j = 0; j < 4; j++) begin
+    node = fresh_node(1, 7, j);
+    error_next[node] = 1;
+    send(1, node, j);
+  end
+  drain();
+  for (int id = first; id < next_id; id++) begin
+    if (!rq[id].word[436]) begin
+      fail($sformatf("request %0d to an erroring line returned without error", id));
+    end
+  end
+  for (int j = 4; j < 8; j++) begin
+    send(1, fresh_node(1, 7, j), j);
+  end
+  drain();
+  for (int j = 4; j < 8; j++) begin
+    send(1, fresh_node(1, 7, j), j, 0, 1'b1, 1'b1);
+  end
+  drain();
+
+  // a late miss to an errored line
+  l2_latency_min = 30;
+  l2_latency_spread = 0;
+  for (int d = 0; d < 16; d++) begin
+    node = next_fresh(d % 4);
+    error_next[node] = 1;
+    send(d % 4, node, 0);
+    wait_cycles(24 + d);
+    send((d + 1) % 4, node, 1);
+    wait_cycles(60);
+  end
+  drain();
+
+  // slots and ways are free again
+  l2_latency_min = 8;
+  l2_latency_spread = 30;
+  for (int k = 0; k < 40; k++) begin
+    send(k % 4, next_fresh(k % 4), k / 4);
+  end
+  drain();
+  foreach (errored[k]) begin
+    send(k % 4, errored[k], 15);
+  end
+  drain();
+  for (int k = 0; k < errored.size(); k++) begin
+    if (!fill_ok_edge.exists(errored[k])) begin
+      fail("an errored line was not read again");
+    end
+  end
+  l2_latency_min = 12;
+  l2_latency_spread = 12;
+  ar_stall_pct = 0;
+  r_stall_pct = 0;
+endtask
+
+// REGISTERS
+
+localparam int COUNTERS = 7;
+
+task automatic read_counters(output longint values [4][COUNTERS]);
+  logic [31:0] data;
+  for (int b = 0; b < 4; b++) begin
+    for (int k = 0; k < COUNTERS; k++) begin
+      ahb_read(count_address(b, k), data);
+      values[b][k] = longint'(data);
+    end
+  end
+endtask
+
+task automatic test_regs();
+  logic [31:0]  data;
+  logic [107:0] box;
+  longint       counts [4][COUNTERS];
+  longint       hits0 [4];
+  longint       misses0 [4];
+  longint       reads0 [4];
+  longint       errors0 [4];
+  longint       errors_returned0 [4];
+  longint       stall0;
+  longint       stall_sum;
+  longint       misses;
+  longint       node;
+  longint       cached [$];
+
+  // identification and reset values
+  ahb_expect(REG_ID, 32'h424E4301, "ID");
+  ahb_expect(REG_CTRL, 32'h0, "CTRL");
+  ahb_expect(REG_STATUS, 32'h1, "STATUS idle");
+  ahb_expect(REG_SCENE_X, scene_now[31:0], "SCENE_X");
+  ahb_expect(REG_SCENE_Y, scene_now[63:32], "SCENE_Y");
+  ahb_expect(REG_SCENE_Z, scene_now[95:64], "SCENE_Z");
+  ahb_expect(REG_SCENE_EXP, {20'd0, scene_now[107:96]}, "SCENE_EXP");
+  for (int k = 0; k < 7; k++) begin
+    logic [11:0] address;
+    address = (k == 0) ? 12'h00C : (k == 1) ? 12'h020 : (k == 2) ? 12'h0FC : (k == 3) ? 12'h11C
+              : (k == 4) ? 12'h180 : (k == 5) ? 12'h200 : 12'hFFC;
+    ahb_write(address, 32'hFFFFFFFF);
+    ahb_expect(address, 32'h0, "unmapped offset");
+  end
+  ahb_write(REG_ID, 32'h0);
+  ahb_expect(REG_ID, 32'h424E4301, "ID after write");
+
+  // scene box by narrow writes
+  box = scene_now;
+  box[15:0] = box[15:0] + 16'd3;
+  box[31:16] = box[31:16] - 16'd5;
+  box[107:104] = box[107:104] - 4'd1;
+  scene_other = box;
+  scene_window = 1'b1;
+  ahb_write(REG_SCENE_X, box[31:0], 3'd0);
+  ahb_write(REG_SCENE_Y, box[63:32], 3'd1);
+  ahb_write(REG_SCENE_Z, box[95:64], 3'd2);
+  ahb_write(REG_SCENE_EXP, {20'd0, box[107:96]}, 3'd0);
+  wait_config_applied();
+  scene_now = box;
+  scene_window = 1'b0;
+  ahb_expect(REG_SCENE_X, box[31:0], "SCENE_X narrow write");
+  ahb_expect(REG_SCENE_EXP, {20'd0, box[107:96]}, "SCENE_EXP narrow write");
+  for (int b = 0; b < 4; b++) begin
+    send(b, hot_root[b], 1);
+    send(b, cold_root[b], 2);
+  end
+  drain();
+  apply_scene(scene_file[0]);
+
+  // counters against the bench's own counts
+  ahb_write(REG_CTRL, 32'h2);
+  wait_cycles(60);
+  read_counters(counts);
+  for (int b = 0; b < 4; b++) begin
+    for (int k = 0; k < COUNTERS; k++) begin
+      if (counts[b][k] != 0) begin
+        fail($sformatf("counter %0d of bank %0d is %0d after CTRL.CLEAR", k, b, counts[b][k]));
+      end
+    end
+    hits0[b] = hit_returns[b];
+    misses0[b] = miss_returns[b] + error_returns[b];
+    reads0[b] = reads_per_bank[b];
+    errors0[b] = error_reads_per_bank[b];
+    errors_returned0[b] = error_returns[b];
+  end
+  stall0 = port_stall_cycles[0] + port_stall_cycles[1] + port_stall_cycles[2] + port_stall_cycles[3];
+
+  l2_latency_min = 60;
+  for (int b = 0; b < 4; b++) begin
+    for (int k = 0; k < 3; k++) begin
+      node = next_fresh(b);
+      cached.push_back(node);
+      send(b, node, k);
+      drain();
+    end
+    node = next_fresh(b);
+    send(b, node, 4);
+    send(b, node, 5);
+    drain();
+    for (int k = 0; k < 5; k++) begin
+      send(b, cached[cached.size() - 1], 6 + k, 0, 1'b1, 1'b1);
+    end
+    drain();
+    node = next_fresh(b);
+    error_next[node] = 1;
+    send(b, node, 12);
+    drain();
+  end
+  l2_latency_min = 12;
+
+  // stall cycles: results held behind a port that does not take them
+  for (int l = 0; l < 4; l++) begin
+    ret_hold[l] = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      send(l, hot_root[l], k);
+    end
+  end
+  wait_cycles(150);
+  for (int l = 0; l < 4; l++) begin
+    ret_hold[l] = 1'b0;
+  end
+  drain();
+  wait_cycles(100);
+  stall_sum = port_stall_cycles[0] + port_stall_cycles[1] + port_stall_cycles[2] + port_stall_cycles[3] - stall0;
+
+  read_counters(counts);
+  for (int b = 0; b < 4; b++) begin
+    misses = miss_returns[b] + error_returns[b] - misses0[b];
+    if (counts[b][0] != hit_returns[b] - hits0[b]) begin
+      fail($sformatf("bank %0d hits counter %0d, bench counted %0d", b, counts[b][0], hit_returns[b] - hits0[b]));
+    end
+    if (counts[b][1] != misses) begin
+      fail($sformatf("bank %0d misses counter %0d, bench counted %0d", b, counts[b][1], misses));
+    end
+    if (counts[b][2] != misses - (reads_per_bank[b] - reads0[b])) begin
+      fail($sformatf("bank %0d merges counter %0d, bench counted %0d", b, counts[b][2],
+                     misses - (reads_per_bank[b] - reads0[b])));
+    end
+    if (counts[b][3] != misses && counts[b][3] != misses - (error_returns[b] - errors_returned0[b])) begin
+      fail($sformatf("bank %0d replays counter %0d, bench counted %0d misses, %0d of them errors", b,
+                     counts[b][3], misses, error_returns[b] - errors_returned0[b]));
+    end
+    if (counts[b][4] == 0 || counts[b][4] > stall_sum) begin
+      fail($sformatf("bank %0d stall counter %0d, port stall cycles %0d", b, counts[b][4], stall_sum));
+    end
+    if (counts[b][5] != error_reads_per_bank[b] - errors0[b]) begin
+      fail($sformatf("bank %0d AXI error counter %0d, bench counted %0d", b, counts[b][5],
+                     error_reads_per_bank[b] - errors0[b]));
+    end
+    if (counts[b][6] != 0) begin
+      fail($sformatf("bank %0d parity counter %0d", b, counts[b][6]));
+    end
+  end
+  ahb_write(REG_CTRL, 32'h2);
+  wait_cycles(60);
+  read_counters(counts);
+  for (int b = 0; b < 4; b++) begin
+    for (int k = 0; k < COUNTERS; k++) begin
+      if (counts[b][k] != 0) begin
+        fail($sformatf("counter %0d of bank %0d is %0d after the second CTRL.CLEAR", k, b, counts[b][k]));
+      end
+    end
+  end
+
+  // STATUS while an invalidate waits for a miss in flight
+  l2_latency_min = 400;
+  l2_latency_spread = 0;
+  node = next_fresh(0);
+  send(0, node, 0);
+  wait_cycles(20);
+  box = scene_now;
+  box[63:48] = box[63:48] - 16'd7;
+  write_scene(box);
+  ahb_write(REG_CTRL, 32'h1);
+  inval_edge = cycle;
+  wait_cycles(30);
+  ahb_read(REG_STATUS, data);
+  if (data[1] !== 1'b1 || data[0] !== 1'b0) begin
+    fail($sformatf("STATUS %h while an invalidate waits: CFG_BUSY must be set and READY clear", data));
+  end
+  ahb_expect(REG_CTRL, 32'h0, "CTRL reads zero");
+  drain();
+  wait_config_applied();
+  scene_now = box;
+  scene_window = 1'b0;
+  for (int b = 0; b < 4; b++) begin
+    send(b, cold_root[b], 3);
+  end
+  drain();
+  apply_scene(scene_file[0]);
+  l2_latency_min = 12;
+  l2_latency_spread = 12;
+
+  // invalidate-all after a long idle time
+  cached.delete();
+  for (int b = 0; b < 4; b++) begin
+    cached.push_back(hot_root[b]);
+    cached.push_back(cold_root[b]);
+    cached.push_back(next_fresh(b));
+  end
+  foreach (cached[k]) begin
+    send(k % 4, cached[k], k / 4 + 1);
+  end
+  drain();
+  foreach (cached[k]) begin
+    send(k % 4, cached[k], k / 4 + 1, 0, 1'b1, 1'b1);
+  end
+  drain();
+  wait_cycles(1500);
+  ahb_write(REG_CTRL, 32'h1);
+  inval_edge = cycle;
+  wait_config_applied();
+  ahb_expect(REG_STATUS, 32'h1, "STATUS after invalidate");
+  first_after_invalidate(cached);
+endtask
+
+// Every listed node must miss once and then hit.
+task automatic first_after_invalidate(input longint nodes [$]);
+  int first;
+  first = next_id;
+  foreach (nodes[k]) begin
+    send(k % 4, nodes[k], k / 4 + 1);
+  end
+  drain();
+  for (int id = first; id < next_id; id++) begin
+    if (rq[id].hit) begin
+      fail($sformatf("request %0d hit after an invalidation", id));
+    end
+  end
+  foreach (nodes[k]) begin
+    send(k % 4, nodes[k], k / 4 + 1, 0, 1'b1, 1'b1);
+  end
+  drain();
+endtask
+
+// TAP
+
+task automatic scan_cfg(input logic [1:0] value, output logic [1:0] previous);
+  logic [63:0] captured;
+  tap_ir(IR_SCAN_CFG);
+  tap_shift_dr(2, {62'd0, value}, captured);
+  previous = captured[1:0];
+endtask
+
+task automatic mbist_status(output logic [44:0] status);
+  logic [63:0] captured;
+  tap_ir(IR_MBIST_STATUS);
+  tap_shift_dr(45, '0, captured);
+  status = captured[44:0];
+endtask
+
+task automatic mbist_run(input logic value);
+  logic [63:0] captured;
+  tap_ir(IR_MBIST_CTRL);
+  tap_shift_dr(1, {63'd0, value}, captured);
+endtask
+
+task automatic check_idcode(input string how);
+  logic [63:0] captured;
+  tap_shift_dr(32, 64'h0, captured);
+  if (captured[31:0] !== IDCODE_VALUE) begin
+    fail($sformatf("IDCODE after %s: %h", how, captured[31:0]));
+  end
+endtask
+
+task automatic test_tap();
+  logic [63:0] captured;
+  logic [1:0]  previous;
+  logic [44:0] status;
+  int          first;
+
+  // IDCODE after trst_n
+  tap_move(1'b0);
+  check_idcode("trst_n");
+
+  // BYPASS for its own code and an unused one
+  for (int k = 0; k < 2; k++) begin
+    tap_ir(k == 0 ? IR_BYPASS : 4'b0110);
+    tap_shift_dr(12, 64'hA5C, captured);
+    if (captured[11:0] !== 12'h4B8) begin
+      fail($sformatf("BYPASS shifted out %h", captured[11:0]));
+    end
+  end
+
+  // reset by five TMS highs, then by trst_n
+  tap_reset_by_tms();
+  check_idcode("five TMS highs");
+  tap_ir(IR_BYPASS);
+  @(negedge tck);
+  #3.0;
+  trst_n = 1'b0;
+  #20.0;
+  trst_n = 1'b1;
+  tap_move(1'b0);
+  check_idcode("trst_n pulse");
+
+  // SCAN_CFG write and read back
+  scan_cfg(2'b10, previous);
+  if (previous !== 2'b00) begin
+    fail($sformatf("SCAN_CFG captured %b after reset", previous));
+  end
+  scan_cfg(2'b10, previous);
+  if (previous !== 2'b10) begin
+    fail($sformatf("SCAN_CFG captured %b, expected 10", previous));
+  end
+
+  // traffic with every clock gate open
+  start_walks(0);
+  wait_cycles(600);
+  finish_walks();
+
+  // TEST_MODE refuses requests
+  scan_cfg(2'b01, previous);
+  wait_cycles(20);
+  expect_ready_low = 1'b1;
+  first = next_id;
+  for (int b = 0; b < 4; b++) begin
+    send(b, hot_root[b], 6);
+  end
+  wait_cycles(300);
+  if (next_id != first) begin
+    fail("a request was accepted in TEST_MODE");
+  end
+  scan_cfg(2'b00, previous);
+  if (previous !== 2'b01) begin
+    fail($sformatf("SCAN_CFG captured %b, expected 01", previous));
+  end
+  expect_ready_low = 1'b0;
+  drain();
+
+  // MBIST_CTRL and MBIST_STATUS before any pass
+  tap_ir(IR_MBIST_CTRL);
+  tap_shift_dr(1, 64'h0, captured);
+  if (captured[0] !== 1'b0) begin
+    fail("MBIST_CTRL captured RUN set after reset");
+  end
+  mbist_status(status);
+  if (status !== 45'd0) begin
+    fail($sformatf("MBIST_STATUS %h before any pass", status));
+  end
+  tap_reset_by_tms();
+endtask
+
+// MEMORY BIST
+
+task automatic run_bist(input bit abort_by_trst);
+  logic [44:0] status;
+  logic [31:0] data;
+  int          polls;
+
+  mbist_run(1'b1);
+  inval_edge = cycle;
+  wait_cycles(40);
+  expect_ready_low = 1'b1;
+  ahb_read(REG_STATUS, data);
+  if (data[2] !== 1'b1 || data[0] !== 1'b0) begin
+    fail($sformatf("STATUS %h during BIST", data));
+  end
+  if (abort_by_trst) begin
+    wait_cycles(700);
+    expect_ready_low = 1'b0;
+    @(negedge tck);
+    #7.0;
+    trst_n = 1'b0;
+    #20.0;
+    trst_n = 1'b1;
+    tap_move(1'b0);
+    tap_ir(IR_MBIST_CTRL);
+    begin
+      logic [63:0] captured;
+      tap_shift_dr(1, 64'h0, captured);
+      if (captured[0] !== 1'b0) begin
+        fail("MBIST_CTRL.RUN survived trst_n");
+      end
+    end
+  end else begin
+    polls = 0;
+    do begin
+      mbist_status(status);
+      polls++;
+      if (polls > 20) begin
+        fail("MBIST_STATUS.DONE never set");
+      end
+    end while (!status[0]);
+    $display("MBIST_STATUS %h after %0d polls", status, polls);
+    if (status[44:1] !== 44'd0) begin
+      fail($sformatf("MBIST_STATUS %h: a macro failed", status));
+    end
+    mbist_run(1'b0);
+  end
+  expect_ready_low = 1'b0;
+  wait_ready(6000);
+endtask
+
+task automatic cache_some(output longint nodes [$]);
+  nodes.delete();
+  for (int b = 0; b < 4; b++) begin
+    nodes.push_back(hot_root[b]);
+    nodes.push_back(cold_root[b]);
+    nodes.push_back(next_fresh(b));
+  end
+  foreach (nodes[k]) begin
+    send(k % 4, nodes[k], k / 4 + 1);
+  end
+  drain();
+endtask
+
+task automatic test_mbist();
+  longint nodes [$];
+  cache_some(nodes);
+  run_bist(1'b0);
+  first_after_invalidate(nodes);
+  start_walks(0);
+  wait_cycles(500);
+  finish_walks();
+endtask
+
+// RESETS
+
+task automatic core_reset(input int length);
+  #(clk_period * ($urandom_range(90, 10) / 100.0));
+  rst_n = 1'b0;
+  repeat (length) @(posedge clk);
+  #(clk_period * ($urandom_range(90, 10) / 100.0));
+  rst_n = 1'b1;
+endtask
+
+task automatic fabric_reset(input int length);
+  #($urandom_range(200, 10) / 100.0);
+  hresetn = 1'b0;
+  repeat (length) @(posedge hclk);
+  #($urandom_range(200, 10) / 100.0);
+  hresetn = 1'b1;
+  repeat (4) @(posedge hclk);
+endtask
+
+task automatic test_reset_core();
+  longint open_nodes [$];
+  longint nodes [$];
+  int     waited;
+  int     first;
+
+  // mid-traffic with reads outstanding
+  l2_latency_min = 40;
+  l2_latency_spread = 20;
+  start_walks(0);
+  walk_mode = WALK_MIXED;
+  fresh_pct = 30;
+  wait_cycles(300);
+  waited = 0;
+  while (reads.size() < 3) begin
+    wait_cycles(1);
+    waited++;
+    if (waited > 2000) begin
+      fail("no L2 reads outstanding to cut");
+    end
+  end
+  foreach (reads[k]) begin
+    open_nodes.push_back(longint'(reads[k].node));
+  end
+  fork
+    core_reset(8);
+    begin
+      @(posedge rst_n);
+      for (int b = 0; b < 4; b++) begin
+        send(b, hot_root[b], 15);
+      end
+    end
+  join
+  first = next_id;
+  wait_cycles(400);
+  finish_walks();
+  fresh_pct = 10;
+  if (rq[first].accept_edge == 0 || rq[first].node != 34'(hot_root[rq[first].bank])) begin
+    fail("request offered after the core reset was not the first accepted");
+  end
+
+  // the cut reads again, from L2
+  foreach (open_nodes[k]) begin
+    send(k % 4, open_nodes[k], k % 16);
+  end
+  drain();
+
+  // idle core reset: scene kept, lines invalid, first request after reset
+  cache_some(nodes);
+  fork
+    core_reset(8);
+    begin
+      @(posedge rst_n);
+      for (int b = 0; b < 4; b++) begin
+        send(3 - b, next_fresh(b), 9);
+      end
+    end
+  join
+  drain();
+  for (int id = next_id - 4; id < next_id; id++) begin
+    if (rq[id].hit) begin
+      fail($sformatf("request %0d hit after a core reset", id));
+    end
+  end
+  first_after_invalidate(nodes);
+  probe_latency(11);
+endtask
+
+task automatic test_reset_other();
+  longint       counts [4][COUNTERS];
+  longint       hits_before [4];
+  longint       hits_after [4];
+  longint       nodes [$];
+  logic [31:0]  data;
+
+  // fabric reset in mid-traffic
+  start_walks(0);
+  wait_cycles(200);
+  for (int b = 0; b < 4; b++) begin
+    hits_before[b] = hit_returns[b];
+  end
+  wait_cycles(100);
+  scene_other = '0;
+  scene_window = 1'b1;
+  fabric_reset(8);
+  wait_cycles(100);
+  for (int b = 0; b < 4; b++) begin
+    hits_after[b] = hit_returns[b];
+  end
+  wait_cycles(200);
+  finish_walks();
+  ahb_expect(REG_ID, 32'h424E4301, "ID after hresetn");
+  ahb_expect(REG_SCENE_X, 32'h0, "SCENE_X after hresetn");
+  ahb_expect(REG_SCENE_EXP, 32'h0, "SCENE_EXP after hresetn");
+  wait_cycles(60);
+  read_counters(counts);
+  for (int b = 0; b < 4; b++) begin
+    if (counts[b][0] < hit_returns[b] - hits_after[b] || counts[b][0] > hit_returns[b] - hits_before[b]) begin
+      fail($sformatf("bank %0d hits counter %0d after hresetn, bench counted %0d from 100 cycles before and %0d from 100 cycles after",
+                     b, counts[b][0], hit_returns[b] - hits_before[b], hit_returns[b] - hits_after[b]));
+    end
+    if (counts[b][5] != 0 || counts[b][6] != 0) begin
+      fail($sformatf("bank %0d error counters %0d %0d after hresetn", b, counts[b][5], counts[b][6]));
+    end
+  end
+  apply_scene(scene_file[0]);
+  for (int b = 0; b < 4; b++) begin
+    send(b, hot_root[b], 0);
+  end
+  drain();
+
+  // TAP reset in mid-BIST
+  cache_some(nodes);
+  run_bist(1'b1);
+  first_after_invalidate(nodes);
+  start_walks(0);
+  wait_cycles(400);
+  finish_walks();
+endtask
+
+task automatic test_reset_all();
+  logic [107:0] box;
+  logic [107:0] written;
+
+  // a reset in each cycle of a configuration transfer
+  for (int k = 0; k < 40; k++) begin
+    for (int which = 0; which < 2; which++) begin
+      box = scene_now;
+      box[15:0] = 16'(box[15:0] + 16'(k + 1));
+      written = box;
+      scene_other = box;
+      scene_window = 1'b1;
+      ahb_write(REG_SCENE_X, box[31:0]);
+      wait_cycles(k);
+      if (which == 0) begin
+        core_reset(8);
+      end else begin
+        fabric_reset(8);
+        written = '0;
+      end
+      wait_ready(3000);
+      if (which == 1) begin
+        apply_scene(scene_file[0]);
+        written = scene_file[0];
+      end else begin
+        wait_config_applied();
+        scene_now = written;
+        scene_other = written;
+        scene_window = 1'b0;
+      end
+      for (int b = 0; b < 4; b++) begin
+        send(b, hot_root[b], 1);
+      end
+      drain();
+    end
+  end
+  apply_scene(scene_file[0]);
+
+  // a reset in each cycle of an event handover
+  for (int k = 0; k < 20; k++) begin
+    for (int b = 0; b < 4; b++) begin
+      send(b, hot_root[b], 2);
+    end
+    drain();
+    wait_cycles(k);
+    if (k % 2 == 0) begin
+      fabric_reset(8);
+      apply_scene(scene_file[0]);
+    end else begin
+      core_reset(8);
+      wait_ready(3000);
+      for (int b = 0; b < 4; b++) begin
+        send(b, hot_root[b], 2);
+      end
+      drain();
+    end
+    ahb_write(REG_CTRL, 32'h2);
+    wait_cycles(60);
+    for (int b = 0; b < 4; b++) begin
+      send(b, hot_root[b], 3, 0, 1'b1, 1'b1);
+    end
+    drain();
+    wait_cycles(60);
+    for (int b = 0; b < 4; b++) begin
+      logic [31:0] count;
+      ahb_read(count_address(b, 0), count);
+      if (count !== 32'd1) begin
+        fail($sformatf("reset %0d cycles into an event handover: bank %0d hits counter %0d, expected 1", k, b, count));
+      end
+    end
+  end
+
+  // normal traffic afterwards
+  start_walks(0);
+  walk_mode = WALK_MIXED;
+  wait_cycles(800);
+  finish_walks();
+  probe_latency(12);
+endtask
+
+// SEQUENCE
+
+initial begin
+  int seed;
+  seed = 1;
+  void'($value$plusargs("test=%s", test_name));
+  if ($value$plusargs("seed=%d", seed)) begin
+  end
+  void'($urandom(seed));
+  clear_bench_state();
+  check_golden();
+  load_cases();
+  start_up();
+  probe_latency();
+  case (test_name)
+    "workload":    test_workload();
+    "quarter":     test_quarter();
+    "idle":        test_idle();
+    "miss":        test_miss();
+    "order":       test_order();
+    "axi":         test_axi();
+    "regs":        test_regs();
+    "tap":         test_tap();
+    "reset_core":  test_reset_core();
+    "reset_other": test_reset_other();
+    "reset_all":   test_reset_all();
+    "mbist":       test_mbist();
+    default:       fail($sformatf("unknown test %s", test_name));
+  endcase
+  drain();
+  if (isolated_hits == 0) begin
+    fail("no hit without conflict was measured");
+  end
+  $display("FIGURE hit_latency %0d", max_hit_latency);
+  $display("requests %0d, isolated hits %0d, L2 reads %0d, cycles %0d", next_id, isolated_hits, ar_count, cycle);
+  if (failures == 0) begin
+    $display("BENCH PASS");
+  end else begin
+    $display("BENCH FAIL");
+  end
+  $finish;
+end
