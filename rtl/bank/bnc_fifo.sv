@@ -60,8 +60,6 @@ module bnc_fifo #(
   assign count = COUNT_BITS'(head_valid) + COUNT_BITS'(ring_count);
 
   // RING ENTRIES
-  // Every gated register repeats its enable, because CG_OVERRIDE holds the gates open during
-  // functional traffic.
   logic [RING-1:0][WIDTH-1:0] ring;
 
   for (genvar i = 0; i < RING; i++) begin : g_ring
@@ -79,9 +77,7 @@ module bnc_fifo #(
     );
 
     always_ff @(posedge entry_clk) begin
-      if (entry_write) begin
-        entry <= push_data;
-      end
+      entry <= push_data;
     end
 
     assign ring[i] = entry;
@@ -99,9 +95,7 @@ module bnc_fifo #(
   );
 
   always_ff @(posedge head_clk) begin
-    if (head_load) begin
-      head_data <= ring_empty ? push_data : ring[read_ptr];
-    end
+    head_data <= ring_empty ? push_data : ring[read_ptr];
   end
 
   // CHECKS

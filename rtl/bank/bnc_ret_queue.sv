@@ -50,12 +50,8 @@ module bnc_ret_queue
     .gated_clk   (head_clk)
   );
 
-  // Both registers repeat their enables, because CG_OVERRIDE holds the gates open during
-  // functional traffic.
   always_ff @(posedge head_clk) begin
-    if (head_load) begin
-      ret_data <= tail_valid ? tail_data : push_data;
-    end
+    ret_data <= tail_valid ? tail_data : push_data;
   end
 
   // TAIL
@@ -69,9 +65,7 @@ module bnc_ret_queue
   );
 
   always_ff @(posedge tail_clk) begin
-    if (tail_load) begin
-      tail_data <= push_data;
-    end
+    tail_data <= push_data;
   end
 
   // CHECKS

@@ -140,8 +140,6 @@ module bnc_slots
     assign is_issued[e]  = state == ISSUED;
 
     // Request word, written by a new request or by a replay
-    // The write enable is repeated inside the register, because CG_OVERRIDE holds every gate open
-    // during functional traffic.
     logic                slot_clk;
     logic                slot_write;
     logic [REQ_BITS-1:0] slot_request;
@@ -156,9 +154,7 @@ module bnc_slots
     );
 
     always_ff @(posedge slot_clk) begin
-      if (slot_write) begin
-        slot_request <= write_rpl[e] ? rpl_data : req_data;
-      end
+      slot_request <= write_rpl[e] ? rpl_data : req_data;
     end
 
     assign request[e]  = slot_request;

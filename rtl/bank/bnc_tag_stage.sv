@@ -89,17 +89,13 @@ module bnc_tag_stage
     .gated_clk   (fill_clk)
   );
 
-  // The enable is repeated inside the register, because CG_OVERRIDE holds the gate open and
-  // the shared fill bus carries other banks' beats.
   always_ff @(posedge fill_clk) begin
-    if (fill_valid) begin
-      buffer_set       <= fill_set;
-      buffer_way       <= fill_way;
-      buffer_tag       <= fill_tag;
-      buffer_last      <= fill_last;
-      buffer_tag_write <= fill_tag_write;
-      buffer_data      <= fill_data;
-    end
+    buffer_set       <= fill_set;
+    buffer_way       <= fill_way;
+    buffer_tag       <= fill_tag;
+    buffer_last      <= fill_last;
+    buffer_tag_write <= fill_tag_write;
+    buffer_data      <= fill_data;
   end
 
   always_ff @(posedge clk) begin
