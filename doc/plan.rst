@@ -204,3 +204,34 @@ Sizes
 
 The first synthesis of each level is recorded here with the choice of
 ``ENTRIES`` that it led to.
+
+.. list-table:: First synthesis of the bank (flow synthesis, SS, LVT/RVT/SLVT)
+   :header-rows: 1
+
+   * - ``ENTRIES``
+     - standard cells
+     - cell area (um2)
+     - SLVT share
+   * - 12
+     - 36,552
+     - 9,487
+     - 15.5%
+   * - 16
+     - 38,606
+     - 9,815
+     - 15.7%
+   * - 20
+     - 40,893
+     - 10,182
+     - 16.0%
+
+Every value of ``ENTRIES`` leaves the bank above its estimate of 26,000 cells,
+so we take the one nearest to it, 12. The bank stays about 40% over the
+estimate and below the ceiling of 52,000. The excess is in the decode
+datapath (about 15,000 cells for 24 shift-and-add bounds, three bit-lengths
+and 30 rounding shifters) and in the node FIFO and output queue that keep the
+macro reads from stalling. None of it is padding, and no function was cut to
+approach the estimate.
+
+With 12 entries a context's loop of 12 cycles just covers one lookup a cycle,
+and the specification asks for 12/14 of a lookup a cycle.
