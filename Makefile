@@ -5,6 +5,7 @@ PYTHON ?= python3
 
 -include flow/flow.mk
 -include murphi/model.mk
+-include scripts/checks.mk
 
 test:
 	bash scripts/ci_test.sh

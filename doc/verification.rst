@@ -152,16 +152,19 @@ Runs
        response; 40 misses afterwards and a fresh read of every errored line.
      - S6, AXI rules
    * - ``regs``
-     - Every register and its reset value, unmapped offsets, narrow writes of
-       the scene box and root requests against it, counters against the
+     - Every register and its reset value, unmapped offsets, address phases
+       that must be ignored (not selected, IDLE, HREADY low), a read right
+       behind a write, narrow writes of the scene box and root requests
+       against it, counters against the
        bench's own counts (hits, misses, merges, replays, stall cycles, AXI
-       errors, parity), ``CTRL.CLEAR``, STATUS while an invalidate waits for a
-       miss, invalidate-all after 1,500 idle cycles (every cached node must
-       then miss).
+       errors, parity), ``CTRL.CLEAR``, STATUS and a scene write while an
+       invalidate waits for a root request that misses (that request keeps
+       the old box), invalidate-all after 1,500 idle cycles (every cached
+       node must then miss).
      - S4, register map
    * - ``tap``
-     - IDCODE after ``trst_n``, after five TMS highs and after a ``trst_n``
-       pulse; BYPASS for 1111 and an unused code; SCAN_CFG write and capture;
+     - IDCODE after ``trst_n``, through Pause-DR, after five TMS highs and
+       after a ``trst_n`` pulse; BYPASS for 1111 and an unused code; SCAN_CFG write and capture;
        walks with CG_OVERRIDE set; TEST_MODE refusing requests for 300
        cycles; MBIST_CTRL and MBIST_STATUS before any pass.
      - R7, TAP
@@ -180,10 +183,32 @@ Runs
    * - ``reset_all``
      - All three resets together at their minimum lengths from random input
        values; a scene write followed by ``rst_n`` or ``hresetn`` after 0 to
-       39 cycles, sweeping the reset across the configuration transfer; walks
-       afterwards.
+       39 cycles, sweeping the reset across the configuration transfer; hits
+       followed by a reset after 0 to 19 cycles, sweeping it across the event
+       handover, after which a cleared counter must count exactly the new
+       hits; walks afterwards.
      - reset rules, S5
    * - ``mbist``
      - RUN through the TAP, STATUS.BIST, polling DONE, MBIST_STATUS pass,
        RUN cleared; cached lines miss once and then hit.
      - R3, BIST
+
+Every run also prints ``FIGURE cycles`` (clk cycles simulated).
+
+Checking the checks
+-------------------
+
+Each check above was seen to fail once. A copy of the bench was built with 29
+numbered faults, each selected by a plusarg, and the run that exercises it was
+repeated with that fault alone: a wrong rounding step (the golden vectors
+fail), a flipped expected bit, a wrong tag, every hit treated as illegal,
+every lookup required to hit, one corrupted L2 beat, a counter expected one
+too high, a wrong IDCODE and ID, a wrong ARLEN, a return dropped by the bench,
+a latency limit of 10, the wrong parent box, a wrong scene box, HREADYOUT
+expected low, TDO expected high, MBIST FAIL expected, requests required to be
+refused, error status never legal, a second read expected in the fill race,
+the wrong request matched to a return, the held return word and read address
+compared against flipped copies, the event-handover count, STATUS during a
+waiting invalidate, the parent-rule order, ignored AHB address phases made
+real and IDCODE through Pause-DR. Every one ended in ``BENCH FAIL`` with a
+message naming the check.

@@ -120,10 +120,14 @@ tcl:
 	STAGE_DIR=$(BUILD)/analysis $(OPENROAD) $(SCRIPT)
 
 # PICTURES
+# KLayout draws the latest checkpoint's DEF; the rails and the lower vias are hidden so that macros,
+# straps and cells stay readable.
+IMAGE_STAGE = $(lastword $(foreach stage,floorplan pdn place,$(if $(wildcard $(BUILD)/$(stage)/$(stage).def),$(stage))))
 image:
 	mkdir -p $(BUILD)/image
-	QT_QPA_PLATFORM=offscreen STAGE_DIR=$(BUILD)/image openroad -threads $(THREADS) -no_init -no_splash -gui \
-	  flow/scripts/image.tcl > $(BUILD)/image/log.txt 2>&1
+	klayout -zz -r flow/scripts/image.py -rd def_file=$(BUILD)/$(IMAGE_STAGE)/$(IMAGE_STAGE).def \
+	  -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS)" -rd out=$(BUILD)/image/$(LEVEL).png \
+	  -rd width=1600 -rd height=$(IMAGE_HEIGHT) -rd hide="M1 M2 V1 V2 LVTN LVTP" > $(BUILD)/image/log.txt 2>&1
 	test -s $(BUILD)/image/$(LEVEL).png
 
 clean-level:

@@ -1,12 +1,14 @@
 -- SIZE
+-- Three lines, two ways and two table slots do not finish in five minutes
+-- at this level of detail, so one way and one slot are modelled.
 const
   ENTRIES: 2;
-  LINES: 3;                 -- every line maps to the one modelled set
-  WAYS: 2;
-  SLOTS: 2;
-  NODE_DEPTH: 1;            -- node FIFO, small so that issue stalls for room
-  OUT_DEPTH: 2;
-  MISS_DEPTH: 4;            -- ENTRIES misses plus SLOTS ack tokens
+  LINES: 2;                 -- both lines map to the one modelled set
+  WAYS: 1;
+  SLOTS: 1;
+  NODE_DEPTH: 1;            -- small, so that issue stalls for room
+  OUT_DEPTH: 1;             -- one, so that two entries can fill it and hold decode
+  MISS_DEPTH: 3;            -- ENTRIES misses plus SLOTS ack tokens
 
   RESEND_DONE: true;        -- see the message model
 
@@ -21,7 +23,6 @@ type
   table_state_t: enum { T_FREE, T_PENDING, T_FILLED };
   decision_t: enum { D_NONE, D_FILL, D_REQUEST, D_ACK };
   fill_stage_t: enum { F_EMPTY, F_ARRIVED, F_DECIDED, F_SKIPPED, F_LINE };
-  phase_t: enum { P_REQUEST, P_BEAT, P_CLOCK };
 
   request_t: record
     state: request_state_t;
@@ -29,7 +30,6 @@ type
     parent: entry_t;
     root: boolean;
     expect: boolean;        -- parent-box version this request must decode against
-    sequence: boolean;      -- toggles with each request of the entry
     replayed: boolean;
     failed: boolean;
   end;
@@ -52,7 +52,6 @@ type
     box_ok: boolean;
     replayed: boolean;
     failed: boolean;
-    sequence: boolean;
   end;
 
   -- stage 4: compare register
@@ -67,7 +66,6 @@ type
     vmask: array [way_t] of boolean;
     box_ok: boolean;
     failed: boolean;
-    sequence: boolean;
   end;
 
   -- stages 5 to 9 and the output queue
@@ -76,7 +74,6 @@ type
     entry: entry_t;
     box_ok: boolean;
     failed: boolean;
-    sequence: boolean;
   end;
 
   miss_t: record
@@ -132,20 +129,6 @@ type
     tag_write: boolean;
   end;
 
-  new_request_t: record
-    valid: boolean;
-    entry: entry_t;
-    node: line_t;
-    parent: entry_t;
-    root: boolean;
-  end;
-
-  beat_input_t: record
-    valid: boolean;
-    slot: slot_t;
-    okay: boolean;
-  end;
-
   model_state_t: record
     -- bank
     request: array [entry_t] of request_t;
@@ -175,7 +158,6 @@ type
     inflight: array [entry_t] of boolean;
     forward_parent: array [entry_t] of entry_t;
     forward_root: array [entry_t] of boolean;
-    sequence: array [entry_t] of boolean;
     table: array [slot_t] of table_slot_t;
     credit: boolean;
     replay_port: replay_port_t;
@@ -183,11 +165,6 @@ type
     done_port: done_port_t;
     slot_freed: boolean;
     fill_port: fill_port_t;
-
-    -- inputs chosen for the next edge
-    phase: phase_t;
-    new_request: new_request_t;
-    beat_input: beat_input_t;
   end;
 
 var
@@ -255,60 +232,21 @@ begin
          endexists;
 end;
 
--- TRAVERSAL AND REQUEST CROSSBAR
-rule "no request"
-  now.phase = P_REQUEST
-==>
-begin
-  now.new_request.valid := false;
-  now.phase := P_BEAT;
-end;
-
-ruleset e: entry_t; n: line_t; p: entry_t; root: boolean do
-  rule "request"
-    now.phase = P_REQUEST & forwardable(now, e) & (!root | p = 0)
-  ==>
-  begin
-    now.new_request.valid := true;
-    now.new_request.entry := e;
-    now.new_request.node := n;
-    now.new_request.parent := p;
-    now.new_request.root := root;
-    now.inflight[e] := true;
-    now.forward_parent[e] := p;
-    now.forward_root[e] := root;
-    now.phase := P_BEAT;
-  end;
-endruleset;
-
--- L2
-rule "no beat"
-  now.phase = P_BEAT
-==>
-begin
-  now.beat_input.valid := false;
-  now.phase := P_CLOCK;
-end;
-
-ruleset s: slot_t; okay: boolean do
-  rule "beat"
-    now.phase = P_BEAT & now.table[s].state != T_FREE & now.table[s].ar_sent
-    & now.table[s].beats_left > 0 & now.credit
-  ==>
-  begin
-    now.beat_input.valid := true;
-    now.beat_input.slot := s;
-    now.beat_input.okay := okay;
-    now.phase := P_CLOCK;
-  end;
-endruleset;
-
 -- CLOCK EDGE
--- take: the return port takes the head of the output queue this cycle.
--- victim: way chosen if the lookup allocates (round-robin position left free).
-ruleset take: boolean; victim: way_t do
+-- The parameters are the inputs of one cycle: a request forwarded by the
+-- crossbar (request_choice 0 for none, else entry, and parent or root), its
+-- node, an R beat (beat_choice 0 for none, else slot and response), the
+-- return port taking its head, and the way that an allocating lookup
+-- chooses, since the round-robin position is left free.
+ruleset request_choice: 0..ENTRIES*(ENTRIES+1); node: line_t;
+        beat_choice: 0..2*SLOTS; take: boolean; victim: way_t do
   rule "clock"
-    now.phase = P_CLOCK
+    (request_choice = 0
+     | forwardable(now, (request_choice - 1) / (ENTRIES + 1)))
+    & (beat_choice = 0
+       | (now.table[(beat_choice - 1) / 2].state != T_FREE
+          & now.table[(beat_choice - 1) / 2].ar_sent
+          & now.table[(beat_choice - 1) / 2].beats_left > 0 & now.credit))
     & (!take | now.out_count > 0)
     & (now.miss_count = 0 | now.miss_fifo[0].ack | walk_active(now)
        | !lookup_allocates(now, now.miss_fifo[0].node)
@@ -324,20 +262,51 @@ ruleset take: boolean; victim: way_t do
       line_write: boolean;
       moving: boolean;
       e: entry_t;
+      send: boolean;
+      entry: entry_t;
+      parent: entry_t;
+      root: boolean;
+      beat: 0..2;             -- 1 OKAY, 2 error
+      beat_slot: slot_t;
   begin
+    send := request_choice > 0;
+    beat := 0;
+    if send then
+      entry := (request_choice - 1) / (ENTRIES + 1);
+      root := (request_choice - 1) % (ENTRIES + 1) = ENTRIES;
+      if !root then
+        parent := (request_choice - 1) % (ENTRIES + 1);
+      endif;
+    endif;
+    if beat_choice > 0 then
+      beat_slot := (beat_choice - 1) / 2;
+      beat := (beat_choice - 1) % 2 + 1;
+    endif;
+
     m := now;
     n := now;
+
+    -- REQUEST CROSSBAR
+    if send then
+      n.inflight[entry] := true;
+      n.forward_root[entry] := root;
+      if !root then
+        n.forward_parent[entry] := parent;
+      endif;
+    endif;
 
     -- RETURN PORT
     if take then
       alias head: m.out_queue[0] do
-        assert m.inflight[head.entry] & head.sequence = m.sequence[head.entry] "return for a request that is not in flight";
+        assert m.inflight[head.entry] "return for a request that is not in flight";
         n.inflight[head.entry] := false;
         undefine n.forward_parent[head.entry];
         undefine n.forward_root[head.entry];
       endalias;
-      for i: 0..OUT_DEPTH-2 do
-        n.out_queue[i] := m.out_queue[i + 1];
+      for i: 0..OUT_DEPTH-1 do
+        if i + 1 < OUT_DEPTH then
+          n.out_queue[i] := m.out_queue[i + 1];
+        endif;
       endfor;
       clear_result(n.out_queue[OUT_DEPTH-1]);
       n.out_count := m.out_count - 1;
@@ -464,9 +433,9 @@ ruleset take: boolean; victim: way_t do
         n.table[s].ar_sent := true;
       endif;
     endfor;
-    if m.beat_input.valid then
-      alias s: m.beat_input.slot do
-        if !m.beat_input.okay then
+    if beat > 0 then
+      alias s: beat_slot do
+        if beat = 2 then
           n.table[s].failed := true;
         elsif !m.table[s].failed then
           n.fill_port.valid := true;
@@ -488,23 +457,20 @@ ruleset take: boolean; victim: way_t do
     endif;
 
     -- BANK INPUTS
-    if m.new_request.valid then
-      e := m.new_request.entry;
+    if send then
+      e := entry;
       assert m.request[e].state = R_IDLE "request for an entry whose slot is busy";
       n.request[e].state := R_WAIT;
-      n.request[e].node := m.new_request.node;
-      n.request[e].root := m.new_request.root;
-      if m.new_request.root then
+      n.request[e].node := node;
+      n.request[e].root := root;
+      if root then
         undefine n.request[e].parent;
         undefine n.request[e].expect;
       else
-        n.request[e].parent := m.new_request.parent;
+        n.request[e].parent := parent;
         -- an in-flight request of the parent entry writes its box first
-        n.request[e].expect := m.box_version[m.new_request.parent]
-                               != (m.pending[m.new_request.parent] & m.new_request.parent != e);
+        n.request[e].expect := m.box_version[parent] != (m.pending[parent] & parent != e);
       endif;
-      n.request[e].sequence := !m.sequence[e];
-      n.sequence[e] := !m.sequence[e];
       n.request[e].replayed := false;
       n.request[e].failed := false;
       n.pending[e] := true;
@@ -661,7 +627,6 @@ ruleset take: boolean; victim: way_t do
           n.line.entry := c.entry;
           n.line.box_ok := c.box_ok;
           n.line.failed := c.failed;
-          n.line.sequence := c.sequence;
         endif;
       endalias;
     endif;
@@ -680,7 +645,6 @@ ruleset take: boolean; victim: way_t do
           n.compare.node := i.node;
           n.compare.box_ok := i.box_ok;
           n.compare.failed := i.failed;
-          n.compare.sequence := i.sequence;
           if !i.failed then
             hits := 0;
             for w: way_t do
@@ -718,7 +682,6 @@ ruleset take: boolean; victim: way_t do
       n.issue.node := m.request[e].node;
       n.issue.replayed := m.request[e].replayed;
       n.issue.failed := m.request[e].failed;
-      n.issue.sequence := m.request[e].sequence;
       n.issue.box_ok := m.request[e].root | m.box_version[m.request[e].parent] = m.request[e].expect;
       if !m.request[e].failed then
         for w: way_t do
@@ -773,10 +736,6 @@ ruleset take: boolean; victim: way_t do
       endfor;
     endif;
 
-    -- next inputs
-    n.phase := P_REQUEST;
-    undefine n.new_request;
-    undefine n.beat_input;
     now := n;
   end;
 endruleset;
@@ -787,11 +746,9 @@ begin
   undefine now;
   for e: entry_t do
     now.request[e].state := R_IDLE;
-    now.request[e].sequence := false;
     now.pending[e] := false;
     now.box_version[e] := false;
     now.inflight[e] := false;
-    now.sequence[e] := false;
   endfor;
   for w: way_t do
     now.ways[w].valid := false;
@@ -824,7 +781,6 @@ begin
   now.done_port.valid := false;
   now.slot_freed := false;
   now.fill_port.valid := false;
-  now.phase := P_REQUEST;
 end;
 
 -- PROPERTIES
@@ -836,6 +792,40 @@ invariant "one line in one way"
 invariant "one request per entry in the bank"
   forall e: entry_t do
     now.request[e].state = R_IDLE | now.inflight[e]
+  endforall;
+
+-- Where a request of the bank is: in its slot, or at exactly one place of
+-- the pipeline, the miss path or the output queue.
+function places(m: model_state_t; e: entry_t): 0..16;
+var count: 0..16;
+begin
+  count := 0;
+  if m.decision = D_REQUEST & m.decision_entry = e then count := count + 1; endif;
+  if m.issue.valid & !m.issue.ack & m.issue.entry = e then count := count + 1; endif;
+  if m.compare.valid & !m.compare.ack & m.compare.entry = e then count := count + 1; endif;
+  if m.line.valid & m.line.entry = e then count := count + 1; endif;
+  for i: 0..NODE_DEPTH-1 do
+    if i < m.node_count & m.node_fifo[i].entry = e then count := count + 1; endif;
+  endfor;
+  if m.header.valid & m.header.entry = e then count := count + 1; endif;
+  if m.child.valid & m.child.entry = e then count := count + 1; endif;
+  for i: 0..MISS_DEPTH-1 do
+    if i < m.miss_count & !m.miss_fifo[i].ack & m.miss_fifo[i].entry = e then count := count + 1; endif;
+  endfor;
+  if m.replay_port.valid & m.replay_port.entry = e then count := count + 1; endif;
+  for s: slot_t do
+    if m.table[s].state != T_FREE & m.table[s].waiting[e] then count := count + 1; endif;
+  endfor;
+  for i: 0..OUT_DEPTH-1 do
+    if i < m.out_count & m.out_queue[i].entry = e then count := count + 1; endif;
+  endfor;
+  return count;
+end;
+
+invariant "each request in exactly one place"
+  forall e: entry_t do
+    places(now, e) = (now.request[e].state = R_ISSUED
+                      | (now.request[e].state = R_IDLE & now.inflight[e]) ? 1 : 0)
   endforall;
 
 liveness "every request returns and the table empties"

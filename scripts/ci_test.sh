@@ -33,7 +33,7 @@ step floorplan_check python3 scripts/check_floorplan.py bnc_bank
 step top_synth make -f flow/flow.mk LEVEL=bnc_top synth
 
 # CONSTRAINTS BEFORE ROUTING
-step bank_early signoff run signoff/bnc_bank.toml --early build/bnc_bank/place/bnc_bank.odb --out build/ci/signoff_bank_early -j 8
+step bank_early signoff run signoff/bnc_bank.toml --early build/bnc_bank/place/place.odb --out build/ci/signoff_bank_early -j 8
 step top_early signoff run signoff/bnc_top.toml --early build/bnc_top/synth/bnc_top.v --out build/ci/signoff_top_early -j 8
 
 echo

@@ -19,6 +19,30 @@ sdc = ["flow/sdc/bnc_bank.sdc"]
 name = "mbist"
 sdc = ["flow/sdc/bnc_bank.sdc"]
 
+# PORT BUDGETS
+# The bank's ports are timed against the top's registers at the elbow; ret_take and miss_ready are
+# formed combinationally in the top, and ret_valid and miss_valid feed those grants.
+[[timing.port]]
+name = ["ret_take", "miss_ready"]
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["ret_valid", "miss_valid"]
+output_ns = [0.0, 0.75]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 # MACROS
 [[macro]]
 name = "fakeram7_64x28"

@@ -220,7 +220,6 @@ module bnc_tb;
   bit     lane_committed  [4];
   pend_t  lane_head [4];
   logic [2:0] lane_tag [4];
-  bit     lanes_enabled = 1'b1;
   int     lane_period = 1;                  // a lane offers a new request every lane_period cycles
   longint lane_last_offer [4];
 
@@ -239,9 +238,9 @@ module bnc_tb;
 
   int     max_hit_latency = -1;
   int     isolated_hits = 0;
-  longint quiet_until = 0;                  // no latency sample before this edge
 
   longint returns_per_bank [4];
+  longint lane_returns [4];
   longint hit_returns [4];
   longint miss_returns [4];
   longint error_returns [4];
@@ -256,6 +255,7 @@ module bnc_tb;
   bit     reset_flushed = 1'b0;
   bit     random_start = 1'b0;              // inputs are random and outputs are not judged
   bit     bench_checks = 1'b0;
+  bit     core_outputs_ignored = 1'b0;       // core outputs carry no meaning (scan state)
 
   // CONTEXTS
 
@@ -288,8 +288,6 @@ module bnc_tb;
 
   // L2 MODEL
 
-  localparam int MAXREAD = 16;
-
   typedef struct packed {
     logic [3:0]   id;
     logic [33:0]  node;
@@ -313,7 +311,6 @@ module bnc_tb;
   longint ar_count = 0;
   bit     ar_pending = 1'b0;
   logic [43:0] ar_held;
-  longint ar_last_edge = 0;
 
   // HELPERS
 
@@ -345,12 +342,6 @@ module bnc_tb;
     return -1;
   endfunction
 
-  function automatic void prune(ref longint edges [$], input longint oldest);
-    while (edges.size() > 0 && edges[0] < oldest) begin
-      void'(edges.pop_front());
-    end
-  endfunction
-
   // Every variable is set here, so the bench does not depend on its start values.
   task automatic clear_bench_state();
     for (int l = 0; l < 4; l++) begin
@@ -366,6 +357,7 @@ module bnc_tb;
       ret_first_seen[l] = 0;
       ret_held[l] = '0;
       port_stall_cycles[l] = 0;
+      lane_returns[l] = 0;
       ctx_rr[l] = 0;
     end
     for (int b = 0; b < 4; b++) begin
@@ -451,7 +443,7 @@ module bnc_tb;
     a = rq[id].accept_edge;
     seen = rq[id].seen_edge;
     lane = int'(rq[id].lane);
-    if (!rq[id].quiet || a < quiet_until || ret_last_low[lane] >= a) begin
+    if (!rq[id].quiet || ret_last_low[lane] >= a) begin
       return 1'b0;
     end
     foreach (accept_edges[k]) begin
@@ -596,6 +588,7 @@ module bnc_tb;
     lane_open[lane]--;
     node_waiting[node]--;
     returns_per_bank[bank]++;
+    lane_returns[lane]++;
     if (word[437]) begin
       hit_returns[bank]++;
       if (!fill_ok_edge.exists(node) || fill_ok_edge[node] <= inval_edge) begin
@@ -641,7 +634,7 @@ module bnc_tb;
     ctx_end_walk[c] = 1'b0;
     ctx_node[c] = hot_root[bank];
     ctx_plan[c] = planned;
-    ctx_path[c] = planned > 0 ? (entry % 16) * planned : 0;
+    ctx_path[c] = entry * planned;
     ctx_depth[c] = 0;
     ctx_walks[c] = 0;
   endtask
@@ -879,7 +872,6 @@ module bnc_tb;
     end
     reads_per_bank[node[1:0]]++;
     ar_count++;
-    ar_last_edge = cycle + 1;
   endtask
 
   // L2 READ DATA
@@ -988,7 +980,7 @@ module bnc_tb;
 
     // return ports
     for (int l = 0; l < 4; l++) begin
-      ret_ready[l] = !ret_hold[l] && !chance(ret_random_pct);
+      ret_ready[l] = !ret_hold[l] && !core_outputs_ignored && !chance(ret_random_pct);
       if (!ret_ready[l]) begin
         ret_last_low[l] = cycle + 1;
       end
@@ -998,7 +990,8 @@ module bnc_tb;
       if (bench_checks && core_in_reset && reset_flushed && ret_valid[l]) begin
         fail($sformatf("ret%0d_valid high during core reset", l));
       end
-      if (ret_pending[l] && bench_checks && !core_in_reset && (ret_valid[l] !== 1'b1 || ret_data[l] !== ret_held[l])) begin
+      if (ret_pending[l] && bench_checks && !core_in_reset && !core_outputs_ignored
+          && (ret_valid[l] !== 1'b1 || ret_data[l] !== ret_held[l])) begin
         fail($sformatf("port %0d withdrew or changed a return word that was not taken", l));
       end
       ret_held[l] = ret_data[l];
@@ -1020,7 +1013,7 @@ module bnc_tb;
         lane_presenting[l] = 1'b0;
         lane_committed[l] = 1'b0;
       end
-      if (!lane_presenting[l] && lanes_enabled && !core_in_reset) begin
+      if (!lane_presenting[l] && !core_in_reset) begin
         if (lane_q[l].size() > 0) begin
           lane_head[l] = lane_q[l].pop_front();
           lane_presenting[l] = 1'b1;

@@ -47,6 +47,41 @@ task automatic ahb_read(input logic [11:0] address, output logic [31:0] data);
   data = ahb_hrdata;
 endtask
 
+// A write followed at once by a read, the read's address phase in the write's data phase.
+task automatic ahb_write_then_read(input logic [11:0] write_address, input logic [31:0] data,
+                                   input logic [11:0] read_address, output logic [31:0] read_data);
+  @(negedge hclk);
+  ahb_hsel = 1'b1;
+  ahb_haddr = write_address;
+  ahb_htrans = 2'b10;
+  ahb_hwrite = 1'b1;
+  ahb_hsize = 3'd2;
+  @(negedge hclk);
+  ahb_hwdata = data;
+  ahb_haddr = read_address;
+  ahb_hwrite = 1'b0;
+  @(negedge hclk);
+  ahb_idle();
+  ahb_hwdata = $urandom();
+  read_data = ahb_hrdata;
+endtask
+
+// An address phase that the slave must ignore: not selected, IDLE, or HREADY low.
+task automatic ahb_ignored_write(input logic [11:0] address, input logic [31:0] data, input int how);
+  @(negedge hclk);
+  ahb_hsel = how != 0;
+  ahb_haddr = address;
+  ahb_htrans = how == 1 ? 2'b00 : 2'b10;
+  ahb_hwrite = 1'b1;
+  ahb_hsize = 3'd2;
+  ahb_hready = how != 2;
+  @(negedge hclk);
+  ahb_idle();
+  ahb_hwdata = data;
+  @(negedge hclk);
+  ahb_hwdata = $urandom();
+endtask
+
 task automatic ahb_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
   logic [31:0] data;
   ahb_read(address, data);
@@ -145,6 +180,26 @@ task automatic tap_shift_dr(input int length, input logic [63:0] data, output lo
   tap_move(1'b0);
   for (int i = 0; i < length; i++) begin
     tap_step(i == length - 1, data[i], captured[i]);
+  end
+  tap_move(1'b1);
+  tap_move(1'b0);
+endtask
+
+// Same, with a stop in Pause-DR after the first half of the bits.
+task automatic tap_shift_dr_paused(input int length, input logic [63:0] data, output logic [63:0] captured);
+  logic unused;
+  captured = '0;
+  tap_move(1'b1);
+  tap_move(1'b0);
+  tap_move(1'b0);
+  for (int i = 0; i < length; i++) begin
+    tap_step(i == length / 2 - 1 || i == length - 1, data[i], captured[i]);
+    if (i == length / 2 - 1) begin
+      tap_move(1'b0);
+      tap_move(1'b0);
+      tap_move(1'b1);
+      tap_move(1'b0);
+    end
   end
   tap_move(1'b1);
   tap_move(1'b0);

@@ -1,6 +1,7 @@
 // START-UP
 
-localparam int ENTRIES = 16;
+localparam int ENTRIES = bnc_pkg::ENTRIES;
+localparam int WARM_WALKS = (64 + ENTRIES - 1) / ENTRIES;   // planned walks per context to reach all 64 leaves
 
 bit expect_ready_low = 1'b0;
 
@@ -222,7 +223,7 @@ task automatic test_workload();
   longint minimum;
   longint reads_before;
 
-  start_walks(4);
+  start_walks(WARM_WALKS);
   wait_warm();
   expect_all_hits = 1'b1;
   wait_cycles(40);
@@ -267,7 +268,8 @@ endtask
 
 task automatic test_quarter();
   longint reads_before;
-  start_walks(4);
+  longint start_counts [4];
+  start_walks(WARM_WALKS);
   wait_warm();
   load_mix();
   lane_period = 4;
@@ -276,9 +278,15 @@ task automatic test_quarter();
   end
   wait_cycles(300);
   reads_before = ar_count;
+  for (int b = 0; b < 4; b++) begin
+    start_counts[b] = returns_per_bank[b];
+  end
   $display("FIGURE quarter_start_ns %0.3f", $realtime);
   wait_cycles(2400);
   $display("FIGURE quarter_end_ns %0.3f", $realtime);
+  for (int b = 0; b < 4; b++) begin
+    $display("quarter load, bank %0d: %0d lookups in 2400 cycles", b, returns_per_bank[b] - start_counts[b]);
+  end
   $display("quarter load: %0d L2 reads", ar_count - reads_before);
   if (ar_count - reads_before < 20) begin
     fail("quarter-load phase had too few fills");
@@ -290,7 +298,7 @@ task automatic test_quarter();
 endtask
 
 task automatic test_idle();
-  start_walks(4);
+  start_walks(WARM_WALKS);
   wait_warm();
   finish_walks();
   $display("FIGURE idle_start_ns %0.3f", $realtime);
@@ -406,7 +414,7 @@ task automatic test_miss();
   drain();
   count = 0;
   for (int j = 4; j < 10; j++) begin
-    send(3, fresh_node(2, 9, j), 12);
+    send(3, fresh_node(2, 9, j), ENTRIES - 1);
   end
   while (lane_q[3].size() > 0 || outstanding > 0 || count < 200) begin
     if (lane_q[2].size() < 2) begin
@@ -472,24 +480,40 @@ endtask
 task automatic test_order();
   int x;
   int y;
-  longint node;
+  longint lane_counts [4];
+  longint total;
 
   // all lanes into one bank, random return ready
   ret_random_pct = 30;
   contexts_clear();
   for (int l = 0; l < 4; l++) begin
-    for (int e = 0; e < 4; e++) begin
-      context_add(l, 0, 4 * l + e, 0);
+    for (int e = 0; e < ENTRIES / 4; e++) begin
+      context_add(l, 0, (ENTRIES / 4) * l + e, 0);
     end
   end
-  wait_cycles(1200);
+  wait_cycles(200);
+  for (int l = 0; l < 4; l++) begin
+    lane_counts[l] = lane_returns[l];
+  end
+  wait_cycles(1000);
+  total = 0;
+  for (int l = 0; l < 4; l++) begin
+    lane_counts[l] = lane_returns[l] - lane_counts[l];
+    total += lane_counts[l];
+  end
+  for (int l = 0; l < 4; l++) begin
+    $display("one bank, lane %0d: %0d of %0d returns", l, lane_counts[l], total);
+    if (lane_counts[l] * 100 < total * 15) begin
+      fail($sformatf("lane %0d got %0d of %0d returns from one shared bank", l, lane_counts[l], total));
+    end
+  end
   finish_walks();
 
   // all lanes into all banks
   for (int l = 0; l < 4; l++) begin
     for (int b = 0; b < 4; b++) begin
-      for (int e = 0; e < 4; e++) begin
-        context_add(l, b, 4 * l + e, 0);
+      for (int e = 0; e < ENTRIES / 4; e++) begin
+        context_add(l, b, (ENTRIES / 4) * l + e, 0);
       end
     end
   end
@@ -538,13 +562,23 @@ task automatic test_order();
   end
   drain();
   ret_random_pct = 0;
+
+  // one (bank, entry) from two lanes, the earlier request waiting behind another entry in its port
+  l2_latency_min = 200;
+  send(0, next_fresh(2), 0);
+  wait_cycles(4);
+  send(1, hot_root[2], 0);
+  send(1, hot_root[3], 7);
+  wait_cycles(4);
+  send(2, hot_root[3] + 4, 7);
+  drain();
+  l2_latency_min = 12;
 endtask
 
 // AXI
 
 task automatic test_axi();
   longint errored [$];
-  int     ids [$];
   int     first;
   longint node;
 
@@ -624,7 +658,7 @@ task automatic test_axi();
   end
   drain();
   foreach (errored[k]) begin
-    send(k % 4, errored[k], 15);
+    send(k % 4, errored[k], ENTRIES - 1);
   end
   drain();
   for (int k = 0; k < errored.size(); k++) begin
@@ -685,6 +719,21 @@ task automatic test_regs();
   ahb_write(REG_ID, 32'h0);
   ahb_expect(REG_ID, 32'h424E4301, "ID after write");
 
+  // pipelined transfers and address phases to be ignored
+  for (int how = 0; how < 3; how++) begin
+    ahb_ignored_write(REG_SCENE_Y, 32'h12345678, how);
+    ahb_expect(REG_SCENE_Y, scene_now[63:32], "SCENE_Y after an ignored address phase");
+  end
+  ahb_write_then_read(REG_SCENE_Y, scene_now[63:32] ^ 32'h00010001, REG_SCENE_Y, data);
+  if (data !== (scene_now[63:32] ^ 32'h00010001)) begin
+    fail($sformatf("SCENE_Y read right after its write: %h", data));
+  end
+  ahb_write_then_read(REG_SCENE_Y, scene_now[63:32], REG_ID, data);
+  if (data !== 32'h424E4301) begin
+    fail($sformatf("ID read right after a write: %h", data));
+  end
+  wait_config_applied();
+
   // scene box by narrow writes
   box = scene_now;
   box[15:0] = box[15:0] + 16'd3;
@@ -744,7 +793,7 @@ task automatic test_regs();
     drain();
     node = next_fresh(b);
     error_next[node] = 1;
-    send(b, node, 12);
+    send(b, node, ENTRIES - 1);
     drain();
   end
   l2_latency_min = 12;
@@ -923,6 +972,13 @@ task automatic test_tap();
     end
   end
 
+  // IDCODE through Pause-DR
+  tap_ir(IR_IDCODE);
+  tap_shift_dr_paused(32, 64'h0, captured);
+  if (captured[31:0] !== IDCODE_VALUE) begin
+    fail($sformatf("IDCODE shifted through Pause-DR: %h", captured[31:0]));
+  end
+
   // reset by five TMS highs, then by trst_n
   tap_reset_by_tms();
   check_idcode("five TMS highs");
@@ -962,12 +1018,34 @@ task automatic test_tap();
   if (next_id != first) begin
     fail("a request was accepted in TEST_MODE");
   end
+  expect_ready_low = 1'b0;
   scan_cfg(2'b00, previous);
   if (previous !== 2'b01) begin
     fail($sformatf("SCAN_CFG captured %b, expected 01", previous));
   end
-  expect_ready_low = 1'b0;
   drain();
+
+  // TEST_MODE with CG_OVERRIDE loses the core state, so a core reset follows
+  scan_cfg(2'b11, previous);
+  wait_cycles(20);
+  expect_ready_low = 1'b1;
+  core_outputs_ignored = 1'b1;
+  wait_cycles(100);
+  expect_ready_low = 1'b0;
+  scan_cfg(2'b00, previous);
+  if (previous !== 2'b11) begin
+    fail($sformatf("SCAN_CFG captured %b, expected 11", previous));
+  end
+  core_reset(8);
+  core_outputs_ignored = 1'b0;
+  wait_ready();
+  scene_now = '0;
+  scene_other = '0;
+  scene_window = 1'b1;
+  apply_scene(scene_file[0]);
+  start_walks(0);
+  wait_cycles(400);
+  finish_walks();
 
   // MBIST_CTRL and MBIST_STATUS before any pass
   tap_ir(IR_MBIST_CTRL);
@@ -1027,6 +1105,7 @@ task automatic run_bist(input bit abort_by_trst);
     if (status[44:1] !== 44'd0) begin
       fail($sformatf("MBIST_STATUS %h: a macro failed", status));
     end
+    expect_ready_low = 1'b0;
     mbist_run(1'b0);
   end
   expect_ready_low = 1'b0;
@@ -1047,10 +1126,37 @@ task automatic cache_some(output longint nodes [$]);
 endtask
 
 task automatic test_mbist();
-  longint nodes [$];
+  longint      nodes [$];
+  logic [44:0] status;
+  int          polls;
+
   cache_some(nodes);
   run_bist(1'b0);
   first_after_invalidate(nodes);
+
+  // RUN set while walks are in flight: they finish, then BIST runs
+  start_walks(0);
+  wait_cycles(300);
+  mbist_run(1'b1);
+  stop_contexts();
+  drain();
+  inval_edge = cycle;
+  expect_ready_low = 1'b1;
+  polls = 0;
+  do begin
+    mbist_status(status);
+    polls++;
+    if (polls > 20) begin
+      fail("MBIST_STATUS.DONE never set after a run requested under traffic");
+    end
+  end while (!status[0]);
+  if (status[44:1] !== 44'd0) begin
+    fail($sformatf("MBIST_STATUS %h: a macro failed", status));
+  end
+  expect_ready_low = 1'b0;
+  mbist_run(1'b0);
+  wait_ready(6000);
+  contexts_clear();
   start_walks(0);
   wait_cycles(500);
   finish_walks();
@@ -1104,7 +1210,7 @@ task automatic test_reset_core();
     begin
       @(posedge rst_n);
       for (int b = 0; b < 4; b++) begin
-        send(b, hot_root[b], 15);
+        send(b, hot_root[b], ENTRIES - 1);
       end
     end
   join
@@ -1118,7 +1224,7 @@ task automatic test_reset_core();
 
   // the cut reads again, from L2
   foreach (open_nodes[k]) begin
-    send(k % 4, open_nodes[k], k % 16);
+    send(k % 4, open_nodes[k], k % ENTRIES);
   end
   drain();
 
@@ -1140,7 +1246,7 @@ task automatic test_reset_core();
     end
   end
   first_after_invalidate(nodes);
-  probe_latency(11);
+  probe_latency(ENTRIES - 1);
 endtask
 
 task automatic test_reset_other();
@@ -1159,7 +1265,17 @@ task automatic test_reset_other();
   wait_cycles(100);
   scene_other = '0;
   scene_window = 1'b1;
-  fabric_reset(8);
+  fork
+    fabric_reset(8);
+    begin
+      repeat (2) @(posedge hclk);
+      ahb_read(REG_ID, data);
+      if (data !== 32'h0) begin
+        fail($sformatf("ID read during hresetn gave %h", data));
+      end
+      ahb_write(REG_SCENE_X, 32'h5A5A5A5A);
+    end
+  join
   wait_cycles(100);
   for (int b = 0; b < 4; b++) begin
     hits_after[b] = hit_returns[b];
@@ -1272,7 +1388,7 @@ task automatic test_reset_all();
   walk_mode = WALK_MIXED;
   wait_cycles(800);
   finish_walks();
-  probe_latency(12);
+  probe_latency(ENTRIES - 2);
 endtask
 
 // SEQUENCE
@@ -1309,6 +1425,7 @@ initial begin
     fail("no hit without conflict was measured");
   end
   $display("FIGURE hit_latency %0d", max_hit_latency);
+  $display("FIGURE cycles %0d", cycle);
   $display("requests %0d, isolated hits %0d, L2 reads %0d, cycles %0d", next_id, isolated_hits, ar_count, cycle);
   if (failures == 0) begin
     $display("BENCH PASS");

@@ -84,4 +84,5 @@ set plan {
   bist_* req_valid req_data rpl_* done_* slot_freed inv_* miss_* clk rst_n
   fill_* ret_take ret_valid ret_data
 }
+check_pin_plan $plan
 place_edge_pins [ports_in_order $plan] left $::env(PIN_LAYERS) [expr {$die_height - $margin}] $margin

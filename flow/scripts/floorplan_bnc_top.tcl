@@ -74,6 +74,7 @@ foreach inst $stores {
 # Requests on the top edge of the vertical arm, returns 0 and 1 on the notch's left edge, returns 2
 # and 3 on its bottom edge, AXI and AHB on the outer bottom edge of the elbow, and clocks, resets and
 # test on the left edge of the elbow.
+check_pin_plan {req* ret* m_axi_* ahb_* scan_* tdo tdi tms trst_n tck hresetn hclk rst_n clk}
 set vertical_layers $::env(PIN_LAYERS_VERTICAL)
 set horizontal_layers $::env(PIN_LAYERS_HORIZONTAL)
 place_edge_pins [ports_in_order {req0_* req1_* req2_* req3_*}] top $vertical_layers 0 $half_width

@@ -17,7 +17,7 @@ hidden = set(hide.split())
 iterator = view.begin_layers()
 while not iterator.at_end():
     layer = iterator.current()
-    if layer.source_name.split(".")[0].split("/")[0] in hidden or any(layer.source.startswith(name + " ") for name in hidden):
+    if layer.source.split()[0].split(".")[0] in hidden:
         layer.visible = False
     iterator.next()
 view.zoom_fit()

@@ -16,12 +16,18 @@ proc ports_in_order {globs} {
     if {![llength $matched]} { error "pin plan: no port matches $glob" }
     lappend ordered {*}[lsort -dictionary $matched]
   }
+  return $ordered
+}
+
+# Every signal port must have a place in the plan.
+proc check_pin_plan {globs} {
+  set planned [ports_in_order $globs]
   set left {}
-  foreach name $names {
-    if {$name ni $ordered} { lappend left $name }
+  foreach bterm [$::block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] ni $planned} { lappend left [$bterm getName] }
   }
   if {[llength $left]} { error "pin plan: ports left out of the plan: [lrange $left 0 9]" }
-  return $ordered
 }
 
 # Places the ports along one edge, alternating between two layers that run across the edge, each on

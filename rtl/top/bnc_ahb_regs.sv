@@ -39,54 +39,46 @@ module bnc_ahb_regs #(
   assign ahb_hreadyout = 1'b1;
   assign ahb_hresp     = 1'b0;
 
-  // ADDRESS PHASE
+  // WRITE ADDRESS PHASE
   logic       transfer;
-  logic       data_valid;
-  logic       data_write;
-  logic [9:0] data_word;
+  logic       write_valid;
+  logic [9:0] write_word;
   logic       address_clk;
 
   assign transfer = ahb_hsel & ahb_hready & ahb_htrans[1];
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
-      data_valid <= 1'b0;
+      write_valid <= 1'b0;
     end else if (ahb_hready) begin
-      data_valid <= ahb_hsel & ahb_htrans[1];
+      write_valid <= ahb_hsel & ahb_htrans[1] & ahb_hwrite;
     end
   end
 
   bnc_icg u_address_gate (
     .clk         (hclk),
-    .enable      (transfer),
+    .enable      (transfer & ahb_hwrite),
     .test_enable (test_enable),
     .gated_clk   (address_clk)
   );
 
   always_ff @(posedge address_clk) begin
-    data_write <= ahb_hwrite;
-    data_word  <= ahb_haddr[11:2];
+    write_word <= ahb_haddr[11:2];
   end
 
-  // DATA PHASE DECODE
-  logic       write_phase;
-  logic       read_phase;
+  // WRITE DATA PHASE
   logic       ctrl_write;
   logic [3:0] scene_hit;
-  logic       count_hit;
 
-  assign write_phase = data_valid & data_write;
-  assign read_phase  = data_valid & ~data_write;
-  assign ctrl_write  = write_phase & (data_word == CTRL_WORD);
-  assign count_hit   = data_word[9:5] == COUNT_PAGE;
+  assign ctrl_write = write_valid & (write_word == CTRL_WORD);
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      scene_hit[i] = data_word == SCENE_WORD + 10'(i);
+      scene_hit[i] = write_valid & (write_word == SCENE_WORD + 10'(i));
     end
   end
 
-  assign scene_write = write_phase & (|scene_hit);
+  assign scene_write = |scene_hit;
   assign inval_write = ctrl_write & ahb_hwdata[0];
 
   // SCENE REGISTERS
@@ -99,7 +91,7 @@ module bnc_ahb_regs #(
   for (genvar i = 0; i < 4; i++) begin : g_scene_gate
     bnc_icg u_scene_gate (
       .clk         (hclk),
-      .enable      (~hresetn | (write_phase & scene_hit[i])),
+      .enable      (~hresetn | scene_hit[i]),
       .test_enable (test_enable),
       .gated_clk   (scene_clk[i])
     );
@@ -139,13 +131,33 @@ module bnc_ahb_regs #(
 
   assign scene = {scene_exp, scene_z, scene_y, scene_x};
 
+  // READ ADDRESS DECODE
+  logic       read_transfer;
+  logic [9:0] read_word;
+  logic       read_id;
+  logic       read_status;
+  logic [3:0] read_scene;
+  logic       read_count;
+
+  assign read_transfer = transfer & ~ahb_hwrite;
+  assign read_word     = ahb_haddr[11:2];
+  assign read_id       = read_transfer & (read_word == ID_WORD);
+  assign read_status   = read_transfer & (read_word == STATUS_WORD);
+  assign read_count    = read_transfer & (read_word[9:5] == COUNT_PAGE);
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      read_scene[i] = read_transfer & (read_word == SCENE_WORD + 10'(i));
+    end
+  end
+
   // EVENT COUNTERS
   // Each bank has one adder, and the event handshake steps batch_index over the seven counters
   // while batch_add is high. A counter reads as zero until it is written after a reset or a
   // CTRL.CLEAR, so the clear only has to drop the kept bits.
   logic                  count_clear;
   logic [3:0][6:0]       kept;
-  logic [3:0][31:0]      count_read;   // the addressed counter of each bank, or zero
+  logic [3:0][31:0]      count_read;   // addressed counter of each bank after this edge, or zero
   logic [6:0]            walk_hit;
   logic                  kept_clk;
 
@@ -192,7 +204,9 @@ module bnc_ahb_regs #(
     logic [31:0]           sum;
     logic [31:0]           next_count;
     logic [6:0][31:0]      bank_count;
-    logic [31:0]           bank_read;
+    logic [6:0]            count_select;
+    logic                  walk_select;
+    logic [31:0]           held_read;
 
     always_comb begin
       walked_count = '0;
@@ -207,12 +221,21 @@ module bnc_ahb_regs #(
     assign sum        = walked_count + 32'(walked_batch);
     assign next_count = count_clear ? 32'(walked_batch) : sum;
 
+    for (genvar k = 0; k < 7; k++) begin : g_select
+      assign count_select[k] = read_count & (read_word[4:0] == 5'(8 * b + k));
+    end
+
     always_comb begin
-      bank_read = '0;
+      held_read = '0;
       for (int k = 0; k < 7; k++) begin
-        bank_read = bank_read | (bank_count[k] & {32{count_hit & kept[b][k] & (data_word[4:0] == 5'(8 * b + k))}});
+        held_read = held_read | (bank_count[k] & {32{count_select[k] & kept[b][k]}});
       end
     end
+
+    // A read of the counter that the walk adds to in this cycle returns the sum, and a clear in
+    // the same cycle drops the held value.
+    assign walk_select   = |(count_select & walk_hit);
+    assign count_read[b] = walk_select ? next_count : held_read & ~{32{count_clear}};
 
     for (genvar k = 0; k < 7; k++) begin : g_counter
       logic [31:0] value;
@@ -223,28 +246,61 @@ module bnc_ahb_regs #(
 
       assign bank_count[k] = value;
     end
-
-    assign count_read[b] = bank_read;
   end
 
   // READ DATA
+  // The read word is registered at the end of the address phase and holds the registers as they
+  // stand after that edge. A write whose data phase is this cycle is therefore forwarded from
+  // HWDATA, and so is its CFG_BUSY rise. The synchronized STATUS levels are taken as they are in
+  // the address phase.
+  logic        forward_scene;
+  logic [31:0] forward_word;
+  logic [31:0] scene_read;
+  logic [31:0] read_next;
+  logic        read_valid;
+  logic        read_clk;
+
+  assign forward_scene = |(read_scene & scene_hit);
+  assign forward_word  = {ahb_hwdata[31:12] & ~{20{read_scene[3]}}, ahb_hwdata[11:0]};
+
   // The read multiplexer is written as an AND-OR over one-hot selects, which maps to about a
   // third of the cells of an indexed select.
-  logic [31:0] read_word;
+  assign scene_read = (scene_x & {32{read_scene[0]}})
+                    | (scene_y & {32{read_scene[1]}})
+                    | (scene_z & {32{read_scene[2]}})
+                    | ({20'd0, scene_exp} & {32{read_scene[3]}});
 
   always_comb begin
-    read_word = '0;
-    read_word = read_word | (BLOCK_ID & {32{data_word == ID_WORD}});
-    read_word = read_word | ({29'd0, bist_busy, cfg_busy, core_ready} & {32{data_word == STATUS_WORD}});
-    read_word = read_word | (scene_x & {32{scene_hit[0]}});
-    read_word = read_word | (scene_y & {32{scene_hit[1]}});
-    read_word = read_word | (scene_z & {32{scene_hit[2]}});
-    read_word = read_word | ({20'd0, scene_exp} & {32{scene_hit[3]}});
+    read_next = forward_scene ? forward_word : scene_read;
+    read_next = read_next | (BLOCK_ID & {32{read_id}});
+    read_next = read_next | ({29'd0, bist_busy, cfg_busy | scene_write | inval_write, core_ready} & {32{read_status}});
     for (int b = 0; b < 4; b++) begin
-      read_word = read_word | count_read[b];
+      read_next = read_next | count_read[b];
     end
   end
 
-  assign ahb_hrdata = read_phase ? read_word : 32'd0;
+  // Cleared in the cycle after a read, so HRDATA is zero outside read data phases.
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= read_transfer;
+    end
+  end
+
+  bnc_icg u_read_gate (
+    .clk         (hclk),
+    .enable      (~hresetn | read_transfer | read_valid),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (!hresetn) begin
+      ahb_hrdata <= '0;
+    end else begin
+      ahb_hrdata <= read_next;
+    end
+  end
 
 endmodule

@@ -49,25 +49,29 @@ module bnc_axi_read
 );
 
   // ADDRESS CHANNEL
+  // The next slot to read is chosen a cycle ahead of the address register, so that the
+  // round-robin choice and the node lookup are not in one cycle.
   logic                 arvalid_q;
+  logic                 ar_next_valid_q;
+  logic [SLOT_BITS-1:0] ar_next_slot_q;
   logic [SLOT_BITS-1:0] ar_turn_q;
-  logic [SLOTS-1:0]     ar_candidates;
   logic [SLOTS-1:0]     ar_upper;
   logic [SLOT_BITS-1:0] ar_pick;
+  logic                 ar_choose;
   logic                 ar_load;
   logic [3:0]           arid_q;
   logic [33:0]          ar_node_q;
   logic                 ar_clk;
 
-  assign ar_candidates = allow_ar ? ar_needed : '0;
-  assign ar_upper      = ar_candidates & ({SLOTS{1'b1}} << ar_turn_q);
-  assign ar_load       = (|ar_candidates) && (!arvalid_q || m_axi_arready);
+  assign ar_load   = ar_next_valid_q && allow_ar && (!arvalid_q || m_axi_arready);
+  assign ar_choose = (!ar_next_valid_q || ar_load) && (|ar_needed);
+  assign ar_upper  = ar_needed & ({SLOTS{1'b1}} << ar_turn_q);
 
   // Round robin: the lowest slot at or above ar_turn_q, else the lowest one.
   always_comb begin
     ar_pick = '0;
     for (int i = SLOTS - 1; i >= 0; i--) begin
-      if (ar_candidates[i]) begin
+      if (ar_needed[i]) begin
         ar_pick = SLOT_BITS'(i);
       end
     end
@@ -80,14 +84,22 @@ module bnc_axi_read
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      arvalid_q <= 1'b0;
-      ar_turn_q <= '0;
+      arvalid_q       <= 1'b0;
+      ar_next_valid_q <= 1'b0;
+      ar_next_slot_q  <= '0;
+      ar_turn_q       <= '0;
     end else begin
       if (ar_load) begin
         arvalid_q <= 1'b1;
-        ar_turn_q <= ar_pick + SLOT_BITS'(1);
       end else if (m_axi_arready) begin
         arvalid_q <= 1'b0;
+      end
+      if (ar_choose) begin
+        ar_next_valid_q <= 1'b1;
+        ar_next_slot_q  <= ar_pick;
+        ar_turn_q       <= ar_pick + SLOT_BITS'(1);
+      end else if (ar_load) begin
+        ar_next_valid_q <= 1'b0;
       end
     end
   end
@@ -100,11 +112,11 @@ module bnc_axi_read
   );
 
   always_ff @(posedge ar_clk) begin
-    arid_q    <= ar_pick;
-    ar_node_q <= slot_node[ar_pick];
+    arid_q    <= ar_next_slot_q;
+    ar_node_q <= slot_node[ar_next_slot_q];
   end
 
-  assign ar_issue      = ar_load;
+  assign ar_issue      = ar_choose;
   assign ar_issue_slot = ar_pick;
 
   assign m_axi_arvalid = arvalid_q;
@@ -115,109 +127,122 @@ module bnc_axi_read
   assign m_axi_arburst = 2'b01;
 
   // READ DATA BUFFER
-  // Two entries behind a registered rready: rready is high only when a beat can land even if
-  // nothing leaves in that cycle.
-  logic       rready_q;
-  logic [1:0] count_q;
-  logic       write_pointer_q;
-  logic       read_pointer_q;
-  logic       push;
-  logic       pop;
-  logic [1:0] count_next;
+  // The head register holds the beat offered to the banks; the skid register takes a beat that
+  // arrives while the head waits for a fill credit. rready is registered and high only while the
+  // skid register is sure to be free, so a beat can land even if the head does not move.
+  logic         rready_q;
+  logic         head_valid_q;
+  logic         skid_valid_q;
+  logic         push;
+  logic         pop;
+  logic         head_free;
+  logic         head_load;
+  logic         skid_load;
+  logic         head_valid_next;
+  logic         skid_valid_next;
+  logic         response_error;
 
-  logic [1:0][255:0] entry_data;
-  logic [1:0][3:0]   entry_id;
-  logic [1:0]        entry_error;
-  logic [1:0]        entry_last;
-
-  assign push = m_axi_rvalid && rready_q;
-
-  logic       response_error;
+  logic [255:0] head_data_q;
+  logic [3:0]   head_id_q;
+  logic         head_error_q;
+  logic         head_last_q;
+  logic [255:0] skid_data_q;
+  logic [3:0]   skid_id_q;
+  logic         skid_error_q;
+  logic         skid_last_q;
+  logic         head_clk;
+  logic         skid_clk;
 
   // SLVERR or DECERR
   assign response_error = m_axi_rresp == 2'b10 || m_axi_rresp == 2'b11;
 
-  for (genvar k = 0; k < 2; k++) begin : g_entry
-    logic         entry_clk;
-    logic [255:0] data_q;
-    logic [3:0]   id_q;
-    logic         error_q;
-    logic         last_q;
-
-    bnc_icg u_icg (
-      .clk         (clk),
-      .enable      (push && write_pointer_q == 1'(k)),
-      .test_enable (test_enable),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      data_q  <= m_axi_rdata;
-      id_q    <= m_axi_rid;
-      error_q <= response_error;
-      last_q  <= m_axi_rlast;
-    end
-
-    assign entry_data[k]  = data_q;
-    assign entry_id[k]    = id_q;
-    assign entry_error[k] = error_q;
-    assign entry_last[k]  = last_q;
-  end
-
-  // HEAD BEAT
-  logic [3:0]  head_id;
-  logic        head_error;
-  logic        head_last;
-  logic [33:0] head_node;
-  logic [1:0]  head_bank;
-  logic        read_failed;
-  logic [3:0]  credit_q;
-
-  assign head_id     = entry_id[read_pointer_q];
-  assign head_error  = entry_error[read_pointer_q];
-  assign head_last   = entry_last[read_pointer_q];
-  assign head_node   = slot_node[head_id];
-  assign head_bank   = head_node[1:0];
-  assign read_failed = head_error || slot_error[head_id];
-  assign pop         = count_q != 2'd0 && credit_q[head_bank];
-  assign count_next  = count_q + 2'(push) - 2'(pop);
+  assign push            = m_axi_rvalid && rready_q;
+  assign head_free       = !head_valid_q || pop;
+  assign head_load       = head_free && (skid_valid_q || push);
+  assign skid_load       = push && (skid_valid_q ? head_free : !head_free);
+  assign head_valid_next = head_free ? (skid_valid_q || push) : 1'b1;
+  assign skid_valid_next = skid_valid_q ? (!head_free || push) : (push && !head_free);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rready_q        <= 1'b0;
-      count_q         <= '0;
-      write_pointer_q <= 1'b0;
-      read_pointer_q  <= 1'b0;
+      rready_q     <= 1'b0;
+      head_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
     end else begin
-      rready_q <= count_next != 2'd2;
-      count_q  <= count_next;
-      if (push) begin
-        write_pointer_q <= !write_pointer_q;
-      end
-      if (pop) begin
-        read_pointer_q <= !read_pointer_q;
-      end
+      rready_q     <= !(head_valid_next && skid_valid_next);
+      head_valid_q <= head_valid_next;
+      skid_valid_q <= skid_valid_next;
+    end
+  end
+
+  bnc_icg u_skid_icg (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data_q  <= m_axi_rdata;
+    skid_id_q    <= m_axi_rid;
+    skid_error_q <= response_error;
+    skid_last_q  <= m_axi_rlast;
+  end
+
+  bnc_icg u_head_icg (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (test_enable),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (skid_valid_q) begin
+      head_data_q  <= skid_data_q;
+      head_id_q    <= skid_id_q;
+      head_error_q <= skid_error_q;
+      head_last_q  <= skid_last_q;
+    end else begin
+      head_data_q  <= m_axi_rdata;
+      head_id_q    <= m_axi_rid;
+      head_error_q <= response_error;
+      head_last_q  <= m_axi_rlast;
     end
   end
 
   assign m_axi_rready = rready_q;
 
+  // HEAD BEAT
+  // A beat with an error, and every later beat of that read, only marks the slot; it is dropped
+  // without a fill credit, since nothing is written in the bank.
+  logic [33:0] head_node;
+  logic [1:0]  head_bank;
+  logic        read_failed;
+  logic        forward;
+  logic [3:0]  credit_q;
+
+  assign head_node   = slot_node[head_id_q];
+  assign head_bank   = head_node[1:0];
+  assign read_failed = head_error_q || slot_error[head_id_q];
+  assign pop         = head_valid_q && (read_failed || credit_q[head_bank]);
+  assign forward     = pop && !read_failed;
+
   assign beat_valid = pop;
-  assign beat_slot  = head_id;
-  assign beat_last  = head_last;
-  assign beat_error = head_error;
+  assign beat_slot  = head_id_q;
+  assign beat_last  = head_last_q;
+  assign beat_error = head_error_q;
 
   // FILL CREDITS AND FILL REGISTER
   // The top holds one fill credit per bank from reset on; each beat sent takes it and the bank's
-  // fill_free pulse returns it.
-  logic [3:0] fill_valid_q;
-  logic [3:0] ev_axi_error_q;
-  logic       fill_clk;
-  logic       fill_last_q;
-  logic       fill_tag_write_q;
-  logic [5:0] fill_set_q;
-  logic [1:0] fill_way_q;
-  logic [25:0] fill_tag_q;
+  // fill_free pulse returns it. The tag is written with beat 1, which is only sent when neither
+  // beat failed.
+  logic [3:0]   fill_valid_q;
+  logic [3:0]   ev_axi_error_q;
+  logic         fill_clk;
+  logic         fill_last_q;
+  logic [5:0]   fill_set_q;
+  logic [1:0]   fill_way_q;
+  logic [25:0]  fill_tag_q;
   logic [255:0] fill_data_q;
 
   always_ff @(posedge clk) begin
@@ -227,36 +252,35 @@ module bnc_axi_read
       ev_axi_error_q <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        if (pop && head_bank == 2'(b)) begin
+        if (forward && head_bank == 2'(b)) begin
           credit_q[b] <= 1'b0;
         end else if (fill_free[b]) begin
           credit_q[b] <= 1'b1;
         end
       end
-      fill_valid_q   <= pop ? (4'b0001 << head_bank) : 4'b0000;
-      ev_axi_error_q <= (pop && head_last && read_failed) ? (4'b0001 << head_bank) : 4'b0000;
+      fill_valid_q   <= forward ? (4'b0001 << head_bank) : 4'b0000;
+      ev_axi_error_q <= (pop && head_last_q && read_failed) ? (4'b0001 << head_bank) : 4'b0000;
     end
   end
 
   bnc_icg u_fill_icg (
     .clk         (clk),
-    .enable      (pop),
+    .enable      (forward),
     .test_enable (test_enable),
     .gated_clk   (fill_clk)
   );
 
   always_ff @(posedge fill_clk) begin
-    fill_last_q      <= head_last;
-    fill_tag_write_q <= head_last && !read_failed;
+    fill_last_q      <= head_last_q;
     fill_set_q       <= head_node[7:2];
-    fill_way_q       <= slot_way[head_id];
+    fill_way_q       <= slot_way[head_id_q];
     fill_tag_q       <= head_node[33:8];
-    fill_data_q      <= entry_data[read_pointer_q];
+    fill_data_q      <= head_data_q;
   end
 
   assign fill_valid     = fill_valid_q;
   assign fill_last      = fill_last_q;
-  assign fill_tag_write = fill_tag_write_q;
+  assign fill_tag_write = fill_last_q;
   assign fill_set       = fill_set_q;
   assign fill_way       = fill_way_q;
   assign fill_tag       = fill_tag_q;
@@ -270,9 +294,9 @@ module bnc_axi_read
         assert (!(fill_free[b] && credit_q[b]))
           else $error("bnc_axi_read: bank %0d returned a fill credit that the top holds", b);
       end
-      assert (!(pop && !credit_q[head_bank]))
+      assert (!(forward && !credit_q[head_bank]))
         else $error("bnc_axi_read: fill beat to bank %0d without its credit", head_bank);
-      assert (!(push && count_q == 2'd2))
+      assert (!(push && head_valid_q && skid_valid_q && !pop))
         else $error("bnc_axi_read: read beat accepted with a full buffer");
     end
   end

@@ -60,6 +60,10 @@ module bnc_miss_table
   logic [SLOTS-1:0]                  error_q;
   logic [SLOTS-1:0]                  ar_needed_q;
   logic [SLOTS-1:0]                  walk_needed_q;
+  logic [SLOTS-1:0]                  late_q;         // a miss was sent back from the filled slot since its last done
+  logic [SLOTS-1:0]                  done_needed_q;
+  logic [SLOT_BITS-1:0]              done_pick;
+  logic                              done_send;
   logic [SLOTS-1:0]                  occupied;
   logic [SLOTS-1:0][RECORD_BITS-1:0] head;
   logic [SLOTS-1:0][RECORD_BITS-1:0] tail;
@@ -97,9 +101,6 @@ module bnc_miss_table
   logic [SLOT_BITS-1:0]   data_slot_q;
   logic                   data_last_q;
   logic                   data_error_q;
-  logic                   closing_valid_q;       // last replay of a walk is on rpl this cycle
-  logic [1:0]             closing_bank_q;
-  logic [SLOT_BITS-1:0]   closing_slot_q;
 
   // ARBITER
   logic [1:0] arbiter_q;
@@ -307,22 +308,30 @@ module bnc_miss_table
   logic             do_replay;
   logic             do_allocate;
   logic             do_bounce;
+  logic             do_ack;
   logic             do_free;
+  logic             do_resend;
   logic [SLOTS-1:0] merge_slot;
   logic [SLOTS-1:0] free_slot;
+  logic [SLOTS-1:0] late_slot;
+  logic [SLOTS-1:0] resend_slot;
 
   assign decide_miss = decide_valid_q && !decide_ack_q;
   assign do_merge    = decide_miss && merge_hit;
   assign do_replay   = decide_miss && filled_hit;
   assign do_allocate = decide_miss && !merge_hit && !filled_hit && free_slot_found && (|free_ways);
   assign do_bounce   = decide_miss && !merge_hit && !filled_hit && !(free_slot_found && (|free_ways));
-  assign do_free     = decide_valid_q && decide_ack_q;
+  assign do_ack      = decide_valid_q && decide_ack_q;
+  assign do_free     = do_ack && !late_q[decide_slot_q];
+  assign do_resend   = do_ack && late_q[decide_slot_q];
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
       allocate_slot[i] = do_allocate && free_slot_onehot[i];
       merge_slot[i]    = do_merge && node_match[i];
       free_slot[i]     = do_free && decide_slot_q == 4'(i);
+      late_slot[i]     = do_replay && !matched_error && node_match[i];
+      resend_slot[i]   = do_resend && decide_slot_q == 4'(i);
     end
   end
 
@@ -333,11 +342,6 @@ module bnc_miss_table
       lookup_valid_q <= 1'b0;
       decide_valid_q <= 1'b0;
       way_pointer_q  <= '0;
-      pending_q      <= '0;
-      filled_q       <= '0;
-      error_q        <= '0;
-      ar_needed_q    <= '0;
-      walk_needed_q  <= '0;
     end else begin
       lookup_valid_q <= |grant;
       decide_valid_q <= lookup_valid_q;
@@ -347,6 +351,31 @@ module bnc_miss_table
       if (do_allocate && victim_by_pointer) begin
         way_pointer_q[decide_bank_q] <= victim_way + 2'd1;
       end
+    end
+  end
+
+  // SLOT STATE REGISTERS
+  // One gate for every slot's state bits, open during reset and in any cycle with a decision,
+  // an address choice, a read beat, a walk choice or a done.
+  logic state_clk;
+
+  bnc_icg u_state_icg (
+    .clk         (clk),
+    .enable      (!rst_n || decide_valid_q || ar_issue || beat_valid || walk_choose || data_valid_q || done_send),
+    .test_enable (test_enable),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
+    if (!rst_n) begin
+      pending_q     <= '0;
+      filled_q      <= '0;
+      error_q       <= '0;
+      ar_needed_q   <= '0;
+      walk_needed_q <= '0;
+      late_q        <= '0;
+      done_needed_q <= '0;
+    end else begin
       for (int i = 0; i < SLOTS; i++) begin
         if (allocate_slot[i]) begin
           pending_q[i]   <= 1'b1;
@@ -371,6 +400,18 @@ module bnc_miss_table
         end
         if (free_slot[i]) begin
           filled_q[i] <= 1'b0;
+        end
+        if (allocate_slot[i] || resend_slot[i]) begin
+          late_q[i] <= 1'b0;
+        end
+        if (late_slot[i]) begin
+          late_q[i] <= 1'b1;
+        end
+        if (done_send && done_pick == SLOT_BITS'(i)) begin
+          done_needed_q[i] <= 1'b0;
+        end
+        if ((data_valid_q && data_last_q && data_slot_q == SLOT_BITS'(i)) || resend_slot[i]) begin
+          done_needed_q[i] <= 1'b1;
         end
       end
     end
@@ -556,7 +597,6 @@ module bnc_miss_table
       walk_turn_q       <= '0;
       read_valid_q      <= 1'b0;
       data_valid_q      <= 1'b0;
-      closing_valid_q   <= 1'b0;
     end else begin
       if (walk_start) begin
         walk_active_q <= 1'b1;
@@ -573,7 +613,6 @@ module bnc_miss_table
       end
       read_valid_q      <= walk_advance;
       data_valid_q      <= read_valid_q;
-      closing_valid_q   <= data_valid_q && data_last_q;
     end
   end
 
@@ -622,61 +661,76 @@ module bnc_miss_table
 
   assign rpl_valid = rpl_valid_q;
 
-  // INVALIDATE, DONE, FREED AND EVENTS
+  // DONE
+  // A slot needs a done after the last replay of its walk, and again after an ack that finds its
+  // late flag set, since a miss sent back from the filled slot may reach the bank after the ack
+  // token left it. The bank then acks once more behind that request. One done goes out a cycle.
+  logic [3:0]           done_valid_q;
+  logic [3:0]           done_slot_q;
+  logic                 done_clk;
+
+  assign done_send = |done_needed_q;
+
+  always_comb begin
+    done_pick = '0;
+    for (int i = SLOTS - 1; i >= 0; i--) begin
+      if (done_needed_q[i]) begin
+        done_pick = SLOT_BITS'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_valid_q <= '0;
+    end else begin
+      done_valid_q <= done_send ? (4'b0001 << slot_bank[done_pick]) : 4'b0000;
+    end
+  end
+
+  bnc_icg u_done_icg (
+    .clk         (clk),
+    .enable      (done_send),
+    .test_enable (test_enable),
+    .gated_clk   (done_clk)
+  );
+
+  always_ff @(posedge done_clk) begin
+    done_slot_q <= done_pick;
+  end
+
+  // INVALIDATE, FREED AND EVENTS
   logic [3:0] inv_valid_q;
-  logic [3:0] done_valid_q;
   logic       slot_freed_q;
   logic [3:0] ev_merge_q;
   logic [5:0] inv_set_q;
   logic [1:0] inv_way_q;
-  logic [3:0] done_slot_q;
-  logic       message_clk;
+  logic       inv_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rpl_valid_q  <= '0;
       inv_valid_q  <= '0;
-      done_valid_q <= '0;
       slot_freed_q <= 1'b0;
       ev_merge_q   <= '0;
     end else begin
       rpl_valid_q  <= rpl_from_lookup | rpl_from_walk;
       inv_valid_q  <= do_allocate ? (4'b0001 << decide_bank_q) : 4'b0000;
-      done_valid_q <= closing_valid_q ? (4'b0001 << closing_bank_q) : 4'b0000;
       slot_freed_q <= do_free;
       ev_merge_q   <= do_merge ? (4'b0001 << decide_bank_q) : 4'b0000;
     end
   end
 
-  bnc_icg u_message_icg (
+  bnc_icg u_inv_icg (
     .clk         (clk),
-    .enable      (do_allocate || closing_valid_q),
+    .enable      (do_allocate),
     .test_enable (test_enable),
-    .gated_clk   (message_clk)
+    .gated_clk   (inv_clk)
   );
 
-  always_ff @(posedge message_clk) begin
-    if (do_allocate) begin
-      inv_set_q <= decide_node[7:2];
-      inv_way_q <= victim_way;
-    end
-    if (closing_valid_q) begin
-      done_slot_q <= closing_slot_q;
-    end
-  end
-
-  logic closing_clk;
-
-  bnc_icg u_closing_icg (
-    .clk         (clk),
-    .enable      (data_valid_q && data_last_q),
-    .test_enable (test_enable),
-    .gated_clk   (closing_clk)
-  );
-
-  always_ff @(posedge closing_clk) begin
-    closing_bank_q <= data_bank_q;
-    closing_slot_q <= data_slot_q;
+  always_ff @(posedge inv_clk) begin
+    inv_set_q <= decide_node[7:2];
+    inv_way_q <= victim_way;
   end
 
   assign inv_valid  = inv_valid_q;
@@ -702,9 +756,9 @@ module bnc_miss_table
   // ASSERTIONS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      if (do_free) begin
-        assert (filled_q[decide_slot_q] && !walk_needed_q[decide_slot_q] && !(walk_next_valid_q && walk_next_slot_q == decide_slot_q)
-                && !(walk_active_q && walk_slot_q == decide_slot_q))
+      if (do_ack) begin
+        assert (filled_q[decide_slot_q] && !walk_needed_q[decide_slot_q] && !done_needed_q[decide_slot_q]
+                && !(walk_next_valid_q && walk_next_slot_q == decide_slot_q) && !(walk_active_q && walk_slot_q == decide_slot_q))
           else $error("bnc_miss_table: ack of slot %0d, which is not filled or still replaying", decide_slot_q);
       end
       if (decide_miss) begin

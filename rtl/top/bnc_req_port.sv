@@ -14,90 +14,94 @@ module bnc_req_port
   output logic [47:0] head_data,
   input  logic        pop,                 // the crossbar forwards the head this cycle
   output logic        push,                // a request is accepted this cycle
-  output logic        skid_valid,
+  output logic        skid_valid,          // a second request waits behind the head
   output logic [1:0]  skid_bank,
   output logic [4:0]  skid_entry,
   output logic [3:0]  bank_pending,        // banks named by a held or arriving request
   output logic        empty
 );
 
+  // Two entries addressed by pointers. An entry is written only from the port, so the late pop
+  // from the crossbar reaches flops alone and no clock-gate enable.
   logic        ready_q;
-  logic        head_valid_q;
-  logic        skid_valid_q;
-  logic [47:0] head_data_q;
-  logic [47:0] skid_data_q;
+  logic [1:0]  count_q;
+  logic        write_pointer_q;
+  logic        read_pointer_q;
+  logic [47:0] entry0_q;
+  logic [47:0] entry1_q;
 
-  logic head_valid_next;
-  logic skid_valid_next;
-  logic head_load;
-  logic skid_load;
+  logic [1:0]  count_next;
+  logic        write0;
+  logic        write1;
 
   // NEXT STATE
-  // ready_q is high only with the skid entry empty, so a push never meets a full skid.
-  assign push            = in_valid & ready_q;
-  assign head_valid_next = (head_valid_q & ~pop) | skid_valid_q | push;
-  assign skid_valid_next = head_valid_q & ~pop & (skid_valid_q | push);
-  assign head_load       = (~head_valid_q | pop) & (skid_valid_q | push);
-  assign skid_load       = head_valid_q & ~pop & push;
+  // ready_q is high only with an entry free, so a push never meets a full register.
+  assign push       = in_valid & ready_q;
+  assign write0     = push & ~write_pointer_q;
+  assign write1     = push & write_pointer_q;
+  assign count_next = count_q + 2'(push) - 2'(pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_q      <= 1'b0;
-      head_valid_q <= 1'b0;
-      skid_valid_q <= 1'b0;
+      ready_q         <= 1'b0;
+      count_q         <= '0;
+      write_pointer_q <= 1'b0;
+      read_pointer_q  <= 1'b0;
     end else begin
-      ready_q      <= accept & ~skid_valid_next;
-      head_valid_q <= head_valid_next;
-      skid_valid_q <= skid_valid_next;
+      ready_q         <= accept & (count_next != 2'd2);
+      count_q         <= count_next;
+      write_pointer_q <= write_pointer_q ^ push;
+      read_pointer_q  <= read_pointer_q ^ pop;
     end
   end
 
-  // DATA ENTRIES
+  // ENTRIES
   logic test_enable;
-  logic head_clk;
-  logic skid_clk;
+  logic entry0_clk;
+  logic entry1_clk;
 
   assign test_enable = scan_en | cg_override;
 
-  bnc_icg u_head_gate (
+  bnc_icg u_entry0_gate (
     .clk         (clk),
-    .enable      (head_load),
+    .enable      (write0),
     .test_enable (test_enable),
-    .gated_clk   (head_clk)
+    .gated_clk   (entry0_clk)
   );
 
-  bnc_icg u_skid_gate (
+  bnc_icg u_entry1_gate (
     .clk         (clk),
-    .enable      (skid_load),
+    .enable      (write1),
     .test_enable (test_enable),
-    .gated_clk   (skid_clk)
+    .gated_clk   (entry1_clk)
   );
 
-  always_ff @(posedge head_clk) begin
-    head_data_q <= skid_valid_q ? skid_data_q : in_data;
+  always_ff @(posedge entry0_clk) begin
+    entry0_q <= in_data;
   end
 
-  always_ff @(posedge skid_clk) begin
-    skid_data_q <= in_data;
+  always_ff @(posedge entry1_clk) begin
+    entry1_q <= in_data;
   end
 
   // OUTPUTS
+  assign head_data  = read_pointer_q ? entry1_q : entry0_q;
+  assign head_valid = count_q != 2'd0;
+  assign skid_valid = count_q == 2'd2;
+  assign skid_bank  = read_pointer_q ? entry0_q[REQ_NODE_LSB +: 2] : entry1_q[REQ_NODE_LSB +: 2];
+  assign skid_entry = read_pointer_q ? entry0_q[REQ_ENTRY_LSB +: 5] : entry1_q[REQ_ENTRY_LSB +: 5];
+  assign empty      = count_q == 2'd0;
+
   // The synchronized reset also masks ready, so the edge that starts the reset takes no transfer.
-  assign in_ready   = ready_q & rst_n;
-  assign head_valid = head_valid_q;
-  assign head_data  = head_data_q;
-  assign skid_valid = skid_valid_q;
-  assign skid_bank  = skid_data_q[REQ_NODE_LSB +: 2];
-  assign skid_entry = skid_data_q[REQ_ENTRY_LSB +: 5];
-  assign empty      = ~head_valid_q;
+  assign in_ready = ready_q & rst_n;
 
   always_comb begin
     bank_pending = '0;
-    if (head_valid_q) begin
-      bank_pending[head_data_q[REQ_NODE_LSB +: 2]] = 1'b1;
+    if (head_valid) begin
+      bank_pending[head_data[REQ_NODE_LSB +: 2]] = 1'b1;
     end
-    if (skid_valid_q) begin
-      bank_pending[skid_data_q[REQ_NODE_LSB +: 2]] = 1'b1;
+    if (skid_valid) begin
+      bank_pending[skid_bank] = 1'b1;
     end
     if (push) begin
       bank_pending[in_data[REQ_NODE_LSB +: 2]] = 1'b1;
@@ -107,9 +111,9 @@ module bnc_req_port
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(pop && !head_valid_q))
+      assert (!(pop && count_q == 2'd0))
         else $error("bnc_req_port: pop without a held request");
-      assert (!(push && skid_valid_q))
+      assert (!(push && count_q == 2'd2))
         else $error("bnc_req_port: push into a full register");
     end
   end

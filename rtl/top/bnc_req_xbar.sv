@@ -240,7 +240,20 @@ module bnc_req_xbar
   end
 
   // PER-BANK STATE
-  logic test_enable;
+  // The gates open whenever some lane head names the bank, which is known from flops. The grant
+  // itself arrives late and acts only inside the registers; req_data may change without a grant,
+  // since the bank reads it only with req_valid.
+  logic [BANKS-1:0] targeted;
+  logic             test_enable;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      targeted[b] = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        targeted[b] = targeted[b] | (head_valid[l] & (head_bank[l] == 2'(b)));
+      end
+    end
+  end
 
   assign test_enable = scan_en | cg_override;
 
@@ -256,8 +269,8 @@ module bnc_req_xbar
     logic [LANES-1:0]                   first_lane_q;
     logic [REQ_BITS-1:0]                req_data_q;
 
-    assign write_enable  = grant_any[b] | ~rst_n;
-    assign flight_enable = grant_any[b] | done_any[b] | ~rst_n;
+    assign write_enable  = targeted[b] | ~rst_n;
+    assign flight_enable = targeted[b] | done_any[b] | ~rst_n;
 
     bnc_icg u_write_gate (
       .clk         (clk),
@@ -284,8 +297,8 @@ module bnc_req_xbar
 
     // request register and lane, parent and root of the forwarded entry
     always_ff @(posedge write_clk) begin
+      req_data_q <= grant_data[b];
       if (grant_any[b]) begin
-        req_data_q <= grant_data[b];
         for (int e = 0; e < ENTRIES; e++) begin
           if (grant_data[b][REQ_ENTRY_LSB +: 5] == 5'(e)) begin
             lane_q[e]    <= grant_lane[b];

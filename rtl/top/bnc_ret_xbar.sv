@@ -107,14 +107,16 @@ module bnc_ret_xbar
     logic                pointer_clk;
     logic                head_clk;
     logic                skid_clk;
-    logic                pointer_enable;
+    logic                cross_enable;
     logic [RET_BITS-1:0] selected;
     logic [BANKS-1:0]    first_bank_q;
     logic [RET_BITS-1:0] cross_data_q;
     logic [RET_BITS-1:0] head_data_q;
     logic [RET_BITS-1:0] skid_data_q;
 
-    assign pointer_enable = grant_any[p] | ~rst_n;
+    // A free crossbar register may be overwritten, since its word has left or leaves at this
+    // edge, so the gates open on flops alone and the grant only selects the word.
+    assign cross_enable = cross_free[p] & (|ret_valid);
 
     always_comb begin
       selected = '0;
@@ -125,14 +127,14 @@ module bnc_ret_xbar
 
     bnc_icg u_cross_gate (
       .clk         (clk),
-      .enable      (grant_any[p]),
+      .enable      (cross_enable),
       .test_enable (test_enable),
       .gated_clk   (cross_clk)
     );
 
     bnc_icg u_pointer_gate (
       .clk         (clk),
-      .enable      (pointer_enable),
+      .enable      (cross_enable | ~rst_n),
       .test_enable (test_enable),
       .gated_clk   (pointer_clk)
     );
@@ -186,14 +188,14 @@ module bnc_ret_xbar
       for (int p = 0; p < LANES; p++) begin
         assert (!(grant_any[p] && cross_valid_q[p] && !move[p]))
           else $error("bnc_ret_xbar: port %0d crossbar register overwritten", p);
-        assert ($onehot(first_bank[p]))
+        assert (first_bank[p] != '0 && (first_bank[p] & (first_bank[p] - 1'b1)) == '0)
           else $error("bnc_ret_xbar: port %0d priority pointer lost", p);
       end
       for (int b = 0; b < BANKS; b++) begin
         if (ret_take[b]) begin
           assert (ret_data[b][RET_BANK_LSB +: 2] == 2'(b))
             else $error("bnc_ret_xbar: bank %0d result names another bank", b);
-          assert ($onehot(ret_lane[b]))
+          assert (ret_lane[b] != '0 && (ret_lane[b] & (ret_lane[b] - 1'b1)) == '0)
             else $error("bnc_ret_xbar: bank %0d result has no single lane", b);
         end
       end

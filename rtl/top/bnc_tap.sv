@@ -82,10 +82,13 @@ module bnc_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // The update stages load on the falling edge of TCK in Update-IR, Update-DR and
+  // Test-Logic-Reset, as IEEE 1149.1 requires, so their outputs never change while the shift
+  // stage does.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction <= IDCODE;
-    end else if (state_next == TEST_LOGIC_RESET) begin
+    end else if (state == TEST_LOGIC_RESET) begin
       instruction <= IDCODE;
     end else if (state == UPDATE_IR) begin
       instruction <= instruction_shift;
@@ -108,21 +111,26 @@ module bnc_tap (
   // One shift register serves every data register. TDI enters at the selected register's
   // last bit, and bits above it are never read.
   logic [44:0] data_shift;
+  logic [44:0] status_word;
+  logic [44:0] shifted;
   logic [44:0] capture_word;
   logic [44:0] shift_word;
+
+  assign status_word = done_seen ? {mbist_status[44:1], 1'b1} : 45'd0;
+  assign shifted     = {1'b0, data_shift[44:1]};
 
   always_comb begin
     case (instruction)
       IDCODE:       capture_word = {13'd0, DEVICE_ID};
       SCAN_CFG:     capture_word = {43'd0, cg_override, test_mode};
       MBIST_CTRL:   capture_word = {44'd0, mbist_run};
-      MBIST_STATUS: capture_word = done_seen ? {mbist_status[44:1], 1'b1} : 45'd0;
+      MBIST_STATUS: capture_word = status_word;
       default:      capture_word = 45'd0;
     endcase
   end
 
   always_comb begin
-    shift_word = {1'b0, data_shift[44:1]};
+    shift_word = shifted;
     case (instruction)
       IDCODE:       shift_word[31] = tdi;
       SCAN_CFG:     shift_word[1]  = tdi;
@@ -139,12 +147,12 @@ module bnc_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       test_mode   <= 1'b0;
       cg_override <= 1'b0;
       mbist_run   <= 1'b0;
-    end else if (state_next == TEST_LOGIC_RESET) begin
+    end else if (state == TEST_LOGIC_RESET) begin
       test_mode   <= 1'b0;
       cg_override <= 1'b0;
       mbist_run   <= 1'b0;

@@ -31,17 +31,17 @@ module bnc_wait_store
   // ACCESS REGISTERS
   // The access is registered here, so the macro pins and each macro's gate enable come straight
   // from flops in the cycle of the access.
-  logic       write_valid_q;
-  logic       write_macro_q;
-  logic [6:0] write_address_q;
+  logic        write_valid_q;
+  logic        write_macro_q;
+  logic [6:0]  write_address_q;
   logic [47:0] write_data_q;
-  logic       read_valid_q;
-  logic       read_macro_q;
-  logic [6:0] read_address_q;
-  logic       data_macro_q;
-  logic       write_clk;
-  logic       read_clk;
-  logic       data_clk;
+  logic        read_valid_q;
+  logic        read_macro_q;
+  logic [6:0]  read_address_q;
+  logic        data_macro_q;
+  logic        write_clk;
+  logic        read_clk;
+  logic        data_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

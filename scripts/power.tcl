@@ -1,0 +1,65 @@
+set platform [file join [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}] platforms asap7]
+set level $::env(POWER_LEVEL)
+set out_dir $::env(POWER_OUT)
+set macros {fakeram_256x128 fakeram7_64x28 fakeram7_128x64}
+
+# LIBRARIES AT TT
+source $platform/liberty_suppressions.tcl
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    set files [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_2*.lib*]
+    if {[llength $files] != 1} {
+      error "expected one TT library for $group $vt, found [llength $files]"
+    }
+    read_liberty [lindex $files 0]
+  }
+}
+foreach macro $macros {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+foreach lib [split $::env(POWER_BLOCK_LIBS)] {
+  read_liberty $lib
+}
+
+# DESIGN
+# A placed database brings estimated wire loads; a synthesized netlist has pin loads only.
+if {$::env(POWER_DB) ne ""} {
+  read_db $::env(POWER_DB)
+} else {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $macros {
+    read_lef $platform/lef/$macro.lef
+  }
+  foreach lef [split $::env(POWER_BLOCK_LEFS)] {
+    read_lef $lef
+  }
+  read_verilog $::env(POWER_NETLIST)
+  link_design $level
+}
+read_sdc $::env(POWER_SDC)
+if {$::env(POWER_DB) ne ""} {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
+
+# ACTIVITY
+# Densities come in transitions per ns and are scaled to the session's time unit.
+set per_ns [expr {[sta::time_ui_sta 1] * 1e9}]
+proc activity {pin density duty} {
+  set_power_activity -pins [get_pins $pin] -density [expr {$density * $::per_ns}] -duty $duty
+}
+proc input_activity {port density duty} {
+  set_power_activity -input_ports [get_ports $port] -density [expr {$density * $::per_ns}] -duty $duty
+}
+
+# RUNS
+foreach run [split $::env(POWER_RUNS)] {
+  set name [file rootname [file tail $run]]
+  source $run
+  report_activity_annotation > $out_dir/$name.annotation.txt
+  report_power -digits 6 > $out_dir/$name.power.txt
+  puts "power run $name done"
+}
