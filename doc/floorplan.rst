@@ -108,16 +108,17 @@ is lengthened by the other arm's strip, so that both halves are equal:
 
 .. math::
 
-   W/2 = 2c + w + s_v, \qquad H/2 = s_h + 2c + 2h
+   W/2 = 2c + w + s_v, \qquad H/2 = s_h + 2c + 2h + m
 
-The notch is then exactly the quadrant from (W/2, H/2) to (W, H), a quarter
-of the bounding box. In the vertical arm, from the top: the band of height
+where ``m`` is the core margin (1.08 um, four rows), which keeps the outer
+rails and their vias inside the die. The notch is then exactly the quadrant
+from (W/2, H/2) to (W, H), a quarter of the bounding box. In the vertical arm, from the top: the band of height
 ``s_h`` with the request pins and port registers, bank 0, a channel, bank 1,
-which meets the elbow. Bank 0 and 1 are in MY and start one channel from the
+which ends one margin above the elbow. Bank 0 and 1 are in MY and start one channel from the
 left edge; the rest of the arm's width, ``c + s_v``, is the vertical strip
 on the notch side. In the horizontal arm, from the top: the horizontal strip
-``s_h`` under the notch, a channel, bank 2, a channel, bank 3 on the bottom
-edge, both in R0 one channel right of the elbow; the band of width ``s_v`` at
+``s_h`` under the notch, a channel, bank 2, a channel, bank 3 one margin above
+the bottom edge, both in R0 one channel right of the elbow; the band of width ``s_v`` at
 the far right end holds decap and spare cells.
 
 .. list-table::
@@ -131,8 +132,10 @@ the far right end holds decap and spare cells.
      - 80 um
    * - horizontal strip ``s_h``
      - 30 um
-   * - bounding box, with the bank of 196.40 x 100.98 um
-     - 2 x (10.8 + 196.40 + 80), 2 x (30 + 10.8 + 201.96)
+   * - core margin ``m``
+     - 1.08 um
+   * - bounding box
+     - 2 (2c + w + s_v) by 2 (s_h + 2c + 2h + m), rounded to the site and row
 
 Strips
 ~~~~~~
@@ -157,7 +160,9 @@ Notch
 
 Nothing of the top is placed or routed in the notch: the rows there are cut
 back to the arm, a hard placement blockage covers it, and routing
-obstructions on M1 to M9 keep the wiring out. The return pins sit on the
+obstructions on M3 to M9 keep the wiring and the grid out. M1 and M2 stay
+open, because the rails of the row just below the notch run along its edge;
+with no rows in the notch, nothing else can use them there. The return pins sit on the
 notch's two edges, inside the top's die box.
 
 Pins

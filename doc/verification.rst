@@ -99,6 +99,11 @@ accepted before it was seen, its return port was ready throughout and no L2
 beat arrived in the 30 cycles before. Every run starts with such a probe in
 each bank (one miss, then one hit).
 
+The bench takes ``ENTRIES`` from the shared package, so the contexts of the
+workload, the entries of the directed cases and the warm-up walks (enough to
+reach all 64 deepest hot nodes) follow the bank's size. It has been run at
+16 and at 12.
+
 Runs
 ----
 
@@ -138,11 +143,12 @@ Runs
        per bank, a fifth line and four second misses per bank (nine entries).
      - R1, R2, R5, S2, S3
    * - ``order``
-     - All lanes into one bank, then all lanes into all banks, with random
-       return ready; a parent entry written by another lane while a child
+     - All lanes into one bank (each lane must get at least 15% of the
+       returns), then all lanes into all banks, with random return ready; a parent entry written by another lane while a child
        waits on a miss (the writer must return after the child); children
        sent while their parent entry is in flight, with and without
-       backpressure.
+       backpressure; one (bank, entry) from two lanes while the earlier
+       request waits in its port behind another entry.
      - S1, ordering rules
    * - ``axi``
      - Random read latency, ARREADY and RVALID stalls, interleaved beats of
@@ -165,8 +171,10 @@ Runs
    * - ``tap``
      - IDCODE after ``trst_n``, through Pause-DR, after five TMS highs and
        after a ``trst_n`` pulse; BYPASS for 1111 and an unused code; SCAN_CFG write and capture;
-       walks with CG_OVERRIDE set; TEST_MODE refusing requests for 300
-       cycles; MBIST_CTRL and MBIST_STATUS before any pass.
+       walks with CG_OVERRIDE alone set, which must change nothing; TEST_MODE
+       refusing requests for 300 cycles; TEST_MODE with CG_OVERRIDE, then a
+       core reset, the scene box written again and walks; MBIST_CTRL and
+       MBIST_STATUS before any pass.
      - R7, TAP
    * - ``reset_core``
      - ``rst_n`` alone for 8 cycles in mid-traffic with L2 reads open (the
@@ -190,7 +198,9 @@ Runs
      - reset rules, S5
    * - ``mbist``
      - RUN through the TAP, STATUS.BIST, polling DONE, MBIST_STATUS pass,
-       RUN cleared; cached lines miss once and then hit.
+       RUN cleared; cached lines miss once and then hit. Then RUN set while
+       walks are in flight: the offered requests are withdrawn, those
+       accepted must complete, the pass must finish and walks resume.
      - R3, BIST
 
 Every run also prints ``FIGURE cycles`` (clk cycles simulated).

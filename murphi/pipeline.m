@@ -1,10 +1,10 @@
 -- SIZE
--- Three lines, two ways and two table slots do not finish in five minutes
--- at this level of detail, so one way and one slot are modelled.
+-- Two table slots do not finish in five minutes at this level of detail,
+-- so one slot is modelled.
 const
   ENTRIES: 2;
-  LINES: 2;                 -- both lines map to the one modelled set
-  WAYS: 1;
+  LINES: 3;                 -- every line maps to the one modelled set
+  WAYS: 2;
   SLOTS: 1;
   NODE_DEPTH: 1;            -- small, so that issue stalls for room
   OUT_DEPTH: 1;             -- one, so that two entries can fill it and hold decode
@@ -619,6 +619,7 @@ ruleset request_choice: 0..ENTRIES*(ENTRIES+1); node: line_t;
         else
           if !c.failed then
             assert !line_write "line read and line write in one cycle";
+            cover "hit reads a line while a fill is in the bank" m.fill.stage != F_EMPTY;
             assert !isundefined(m.ways[c.way].low_half) & !isundefined(m.ways[c.way].high_half)
               & m.ways[c.way].low_half = c.node & m.ways[c.way].high_half = c.node
               "hit reads a line other than the one that matched";

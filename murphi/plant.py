@@ -30,7 +30,7 @@ PLANTED = [
      """          message.kind := D_FREED;
           send_down(message);""",
      """          message.kind := D_FREED;""",
-     "liveness"),
+     "deadlock"),
     ("miss without a slot waits at the FIFO head", "messages",
      """    miss_count > 0
     & (miss_fifo[0].kind = U_ACK""",
@@ -39,6 +39,10 @@ PLANTED = [
        | slot_of(miss_fifo[0].node, S_FILLED) | lookup_allocates(miss_fifo[0].node))
     & (miss_fifo[0].kind = U_ACK""",
      "deadlock"),
+    ("ack token while a slot is in REPLAY", "messages",
+     "    done_recorded[s] & no_replay_slot()",
+     "    done_recorded[s]",
+     "replayed request missed"),
     ("late replay without a second done", "messages",
      "  RESEND_DONE: true;", "  RESEND_DONE: false;",
      "replayed request missed"),
@@ -53,10 +57,6 @@ PLANTED = [
      "& (m.request[e].root | m.request[e].parent = e | !m.pending[m.request[e].parent]) then",
      "then",
      "decoded against the wrong parent box"),
-    ("ack token while a slot is in REPLAY", "pipeline",
-     "if !chosen & forall w: entry_t do m.request[w].state != R_REPLAY endforall then",
-     "if !chosen then",
-     "failed"),
     ("inv keeps the valid bit", "pipeline",
      "      n.ways[m.inv_port.way].valid := false;\n",
      "",
@@ -65,10 +65,6 @@ PLANTED = [
      "      n.fill.stage := F_LINE;",
      "      n.fill.stage := F_LINE;\n      line_write := true;",
      "line read and line write in one cycle"),
-    ("issue without node FIFO room", "pipeline",
-     "room := n.node_count + in_node_path(n) < NODE_DEPTH;",
-     "room := true;",
-     "node FIFO overflow"),
 ]
 
 

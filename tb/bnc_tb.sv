@@ -220,6 +220,7 @@ module bnc_tb;
   bit     lane_committed  [4];
   pend_t  lane_head [4];
   logic [2:0] lane_tag [4];
+  bit     withdraw_requests = 1'b0;          // offered requests are taken back and no new ones offered
   int     lane_period = 1;                  // a lane offers a new request every lane_period cycles
   longint lane_last_offer [4];
 
@@ -1013,7 +1014,13 @@ module bnc_tb;
         lane_presenting[l] = 1'b0;
         lane_committed[l] = 1'b0;
       end
-      if (!lane_presenting[l] && !core_in_reset) begin
+      if (withdraw_requests && lane_presenting[l]) begin
+        lane_presenting[l] = 1'b0;
+        if (lane_head[l].context_id != 16'hFFFF) begin
+          ctx_busy[lane_head[l].context_id] = 1'b0;
+        end
+      end
+      if (!lane_presenting[l] && !core_in_reset && !withdraw_requests) begin
         if (lane_q[l].size() > 0) begin
           lane_head[l] = lane_q[l].pop_front();
           lane_presenting[l] = 1'b1;

@@ -16,18 +16,21 @@ set channel $::env(CHANNEL)
 set strip_width $::env(V_STRIP_WIDTH)
 set strip_height $::env(H_STRIP_HEIGHT)
 set half_width [snap [expr {2 * $channel + $bank_width + $strip_width}] [expr {2 * $site_width}]]
-set half_height [snap [expr {$strip_height + 2 * $channel + 2 * $bank_height}] [expr {2 * $row_height}]]
+set margin $::env(CORE_MARGIN)
+set half_height [snap [expr {$strip_height + 2 * $channel + 2 * $bank_height + $margin}] [expr {2 * $row_height}]]
 set die_width [expr {2 * $half_width}]
 set die_height [expr {2 * $half_height}]
 puts [format "top %.3f x %.3f um, notch from (%.3f, %.3f)" $die_width $die_height $half_width $half_height]
 
+# The core stands a few rows inside the die, so that the outer rails and their vias stay whole.
 initialize_floorplan -site $::env(SITE) -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # NOTCH
 # The intersection unit owns the notch: its rows are cut back to the arm, a hard blockage keeps the
-# placer out, and routing obstructions keep the top's wires out.
+# placer out, and routing obstructions keep the top's wires out. M1 and M2 are left free, because
+# the rails of the row below the notch run along its edge.
 set site [[lindex [$block getRows] 0] getSite]
 set notch [list [expr {round($half_width * $dbu)}] [expr {round($half_height * $dbu)}] \
   [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]
@@ -41,7 +44,7 @@ foreach row [$block getRows] {
   odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites [$site getWidth]
 }
 odb::dbBlockage_create $block {*}$notch
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+foreach layer {M3 M4 M5 M6 M7 M8 M9} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$notch
 }
 
@@ -53,7 +56,7 @@ set bank0_y [expr {$die_height - $strip_height - $channel - $bank_height}]
 set bank1_y [expr {$bank0_y - $channel - $bank_height}]
 set arm_x [expr {$half_width + $channel}]
 set bank2_y [expr {$half_height - $strip_height - $channel - $bank_height}]
-set bank3_y [expr {$bank2_y - $channel - $bank_height}]
+set bank3_y $margin
 foreach {name x y orientation} [list u_bank0 $column_x $bank0_y MY u_bank1 $column_x $bank1_y MY \
                                      u_bank2 $arm_x $bank2_y R0 u_bank3 $arm_x $bank3_y R0] {
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation

@@ -1,7 +1,7 @@
 // Sizes shared by the bank partition and the top.
 package bnc_pkg;
 
-  localparam int ENTRIES    = 16;    // parent-box entries and request slots per bank
+  localparam int ENTRIES    = 12;    // parent-box entries and request slots per bank
   localparam int BANKS      = 4;
   localparam int LANES      = 4;
   localparam int SLOTS      = 16;    // miss-table slots
