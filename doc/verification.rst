@@ -190,7 +190,9 @@ Runs
      - R3, R7
    * - ``reset_all``
      - All three resets together at their minimum lengths from random input
-       values; a scene write followed by ``rst_n`` or ``hresetn`` after 0 to
+       values, applied while every reset is held, as at power-up (the design
+       is not required to survive random inputs before its first reset);
+       a scene write followed by ``rst_n`` or ``hresetn`` after 0 to
        39 cycles, sweeping the reset across the configuration transfer; hits
        followed by a reset after 0 to 19 cycles, sweeping it across the event
        handover, after which a cleared counter must count exactly the new

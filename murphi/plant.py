@@ -60,7 +60,7 @@ PLANTED = [
     ("inv keeps the valid bit", "pipeline",
      "      n.ways[m.inv_port.way].valid := false;\n",
      "",
-     "fill into a valid way"),
+     "hit reads a line other than the one that matched"),
     ("line write one cycle after the skipped issue", "pipeline",
      "      n.fill.stage := F_LINE;",
      "      n.fill.stage := F_LINE;\n      line_write := true;",

@@ -69,8 +69,18 @@ def read_def(path):
             pins.append((name, None, None, None))
             continue
         pins.append((name, layer.group(1), int(placed.group(1)) / units, int(placed.group(2)) / units))
-    special_layers = set(re.findall(r"\+ (?:ROUTED|NEW|FIXED|SHIELD) (M\d)", text[text.index("SPECIALNETS"):] if "SPECIALNETS" in text else ""))
-    return die, rows, components, pins, special_layers
+    supply = text[text.index("\nSPECIALNETS"):] if "\nSPECIALNETS" in text else ""
+    special_layers = set(re.findall(r"(?:ROUTED|NEW|FIXED|SHIELD) (M\d)", supply))
+    segments = []
+    for match in re.finditer(r"(?:ROUTED|NEW) (M\d) (\d+) \+ SHAPE \S+ \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)", supply):
+        layer, width, x1, y1, x2, y2 = match.groups()
+        x1, y1 = int(x1), int(y1)
+        x2 = x1 if x2 == "*" else int(x2)
+        y2 = y1 if y2 == "*" else int(y2)
+        half = int(width) / 2
+        segments.append((layer, (min(x1, x2) - half) / units, (min(y1, y2) - half) / units,
+                         (max(x1, x2) + half) / units, (max(y1, y2) + half) / units))
+    return die, rows, components, pins, special_layers, segments
 
 
 def dimensions(master, orientation, sizes):
@@ -107,7 +117,7 @@ def main():
     if arguments.level == "bnc_top":
         lefs.append(abstract)
     sizes = read_lef_sizes(lefs)
-    die, rows, components, pins, special_layers = read_def(def_file)
+    die, rows, components, pins, special_layers, segments = read_def(def_file)
     check = Checker()
 
     # CORE AND UTILIZATION
@@ -171,7 +181,7 @@ def main():
     if arguments.level == "bnc_bank":
         check_bank(check, settings, die, pins, macros)
     else:
-        check_top(check, settings, die, rows, cells, pins, macros)
+        check_top(check, settings, die, rows, cells, pins, macros, segments)
 
     for failure in check.failures[:40]:
         print(f"FAIL {failure}")
@@ -202,7 +212,7 @@ def check_bank(check, settings, die, pins, macros):
     check.expect(0.8 * aspect <= width / height <= 1.2 * aspect, f"aspect {width / height:.2f}, plan {aspect}")
 
 
-def check_top(check, settings, die, rows, cells, pins, macros):
+def check_top(check, settings, die, rows, cells, pins, macros, segments):
     width, height = die[2] - die[0], die[3] - die[1]
     notch = (die[0] + width / 2, die[1] + height / 2, die[2], die[3])
     share = float(settings["NOTCH_SHARE"])
@@ -215,6 +225,10 @@ def check_top(check, settings, die, rows, cells, pins, macros):
     check.expect(not inside, f"{len(inside)} cells in the notch, first {inside[:3]}")
     for name, master, x1, y1, x2, y2, orientation in macros:
         check.expect(not (x2 > notch[0] + TOLERANCE and y2 > notch[1] + TOLERANCE), f"{name} reaches into the notch")
+    # The rails of the row under the notch run along its edge, so M1 and M2 may touch it.
+    intruding = [segment for segment in segments if segment[0] not in ("M1", "M2")
+                 and segment[3] > notch[0] + TOLERANCE and segment[4] > notch[1] + TOLERANCE]
+    check.expect(not intruding, f"{len(intruding)} supply wires in the notch, first {intruding[:1]}")
 
     # pins by side
     sides = {

@@ -109,9 +109,10 @@ task automatic start_up();
   scene_now = '0;
   scene_other = '0;
   if (test_name == "reset_all") begin
-    rst_n = 1'b1;
-    hresetn = 1'b1;
-    trst_n = 1'b1;
+    // Power-up: every reset is held while the inputs are random, as the specification starts every domain in reset.
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    trst_n = 1'b0;
     random_start = 1'b1;
     for (int i = 0; i < 40; i++) begin
       drive_random_inputs();
@@ -1001,7 +1002,7 @@ task automatic test_tap();
     fail($sformatf("SCAN_CFG captured %b, expected 10", previous));
   end
 
-  // traffic with every clock gate open
+  // walks with CG_OVERRIDE alone, which must change nothing
   start_walks(0);
   wait_cycles(600);
   finish_walks();

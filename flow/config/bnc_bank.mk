@@ -1,7 +1,7 @@
 export DESIGN_NAME := bnc_bank
 export DESIGN_JSON := designs/bnc_bank.json
 export MACROS := fakeram_256x128 fakeram7_64x28
-VT_LIST := L R SL
+export VT_LIST := L R SL
 
 # SYNTHESIS
 export SYNTH_BLACKBOXES :=

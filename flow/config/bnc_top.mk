@@ -1,7 +1,7 @@
 export DESIGN_NAME := bnc_top
 export DESIGN_JSON := design.json
 export MACROS := fakeram7_128x64
-VT_LIST := L R SL
+export VT_LIST := L R SL
 export BLOCK_LEFS := build/bnc_bank/views/bnc_bank.lef
 export BLOCK_LIB_FILES := build/bnc_bank/views/bnc_bank_SS.lib
 

@@ -32,4 +32,6 @@ report_setup [file join $stage_dir setup.txt]
 tee -file [file join $stage_dir area.txt] -quiet {report_design_area}
 report_cell_usage -verbose -file [file join $stage_dir cells.txt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $stage_dir electrical.txt]
-puts [exec head -2 [file join $stage_dir setup.txt]]
+set worst [sta::worst_slack -max]
+puts [format "worst setup slack %.1f ps against a target of %s ps: %s" $worst $::env(SETUP_TARGET_PS) \
+  [expr {$worst >= $::env(SETUP_TARGET_PS) ? "met" : "missed"}]]

@@ -288,8 +288,20 @@ module bnc_axi_read
   assign ev_axi_error   = ev_axi_error_q;
 
   // ASSERTIONS
+  // The checks start at the first core reset and stop at a scan shift or gate override, which
+  // leave the state undefined until the next reset.
+  logic checks_armed_q;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed_q <= 1'b1;
+    end else if (test_enable) begin
+      checks_armed_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed_q) begin
       for (int b = 0; b < 4; b++) begin
         assert (!(fill_free[b] && credit_q[b]))
           else $error("bnc_axi_read: bank %0d returned a fill credit that the top holds", b);

@@ -94,6 +94,8 @@ module bnc_core_ctrl
   end
 
   // REQUEST GATE
+  // Reads stay allowed while a BIST request waits for idle, because the misses in flight must
+  // finish before the engine can start.
   logic accept_next;
 
   assign accept_next = ((state_q == READY & ~cfg_req) | state_q == ACKNOWLEDGE)
@@ -119,7 +121,7 @@ module bnc_core_ctrl
       ack_q       <= state_next == ACKNOWLEDGE;
       inval_q     <= state_next == INVALIDATE;
       accept_q    <= accept_next;
-      allow_ar_q  <= ~test_mode & ~bist_request & ~bist_active;
+      allow_ar_q  <= ~test_mode & ~bist_active;
       idle_q      <= idle;
       bist_busy_q <= bist_request | bist_active;
     end

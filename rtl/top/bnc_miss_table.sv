@@ -754,8 +754,20 @@ module bnc_miss_table
   assign idle = !(|occupied) && !lookup_valid_q && !decide_valid_q;
 
   // ASSERTIONS
+  // The checks start at the first core reset and stop at a scan shift or gate override, which
+  // leave the state undefined until the next reset.
+  logic checks_armed_q;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed_q <= 1'b1;
+    end else if (test_enable) begin
+      checks_armed_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed_q) begin
       if (do_ack) begin
         assert (filled_q[decide_slot_q] && !walk_needed_q[decide_slot_q] && !done_needed_q[decide_slot_q]
                 && !(walk_next_valid_q && walk_next_slot_q == decide_slot_q) && !(walk_active_q && walk_slot_q == decide_slot_q))

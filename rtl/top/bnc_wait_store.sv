@@ -196,8 +196,20 @@ module bnc_wait_store
   assign read_data = 48'(macro_read_data[data_macro_q]);
 
   // ASSERTIONS
+  // The checks start at the first core reset and stop at a scan shift or gate override, which
+  // leave the state undefined until the next reset.
+  logic checks_armed_q;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed_q <= 1'b1;
+    end else if (test_enable) begin
+      checks_armed_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed_q) begin
       assert (!(write_valid && read_valid && write_record[0] == read_record[0]))
         else $error("bnc_wait_store: write and read on one macro");
       assert (!(bist_active_q && (write_valid_q || read_valid_q)))
