@@ -320,7 +320,10 @@ Top fabric
 ``bnc_req_port`` is a two-entry register per lane; ``reqN_ready`` is its
 registered not-full. ``bnc_req_xbar`` keeps ``inflight[b][e]``, ``lane[b][e]``
 and ``parent[b][e]`` for every bank and entry, set when it forwards a request
-and cleared when ``ret_take`` takes that bank's result. A port head is
+and cleared when the result leaves its return port. Clearing at the port, not
+at ``ret_take``, keeps two results for one entry from showing on two ports out
+of order. Requests for one (bank, entry) waiting on several lanes leave in
+acceptance order, by an age matrix over the eight port-register slots. A port head is
 forwardable when its entry is not in flight and is not the parent of another
 in-flight non-root request of its bank. Each bank takes at most one request a
 cycle, round robin over the lanes. ``wake[b]`` is registered: some port

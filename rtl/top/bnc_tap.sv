@@ -6,7 +6,7 @@ module bnc_tap (
   input  logic        tdi,
   output logic        tdo,
   output logic        test_mode,         // SCAN_CFG bit 0, tck domain
-  output logic        cg_override,       // SCAN_CFG bit 1, tck domain
+  output logic        cg_override,       // SCAN_CFG bit 1 while bit 0 is set, tck domain
   output logic        mbist_run,         // MBIST_CTRL bit 0, tck domain
   input  logic [44:0] mbist_status       // clk domain; bits other than DONE are stable while DONE is high
 );
@@ -115,6 +115,7 @@ module bnc_tap (
   logic [44:0] shifted;
   logic [44:0] capture_word;
   logic [44:0] shift_word;
+  logic        cg_override_bit;        // SCAN_CFG bit 1 as written
 
   assign status_word = done_seen ? {mbist_status[44:1], 1'b1} : 45'd0;
   assign shifted     = {1'b0, data_shift[44:1]};
@@ -122,7 +123,7 @@ module bnc_tap (
   always_comb begin
     case (instruction)
       IDCODE:       capture_word = {13'd0, DEVICE_ID};
-      SCAN_CFG:     capture_word = {43'd0, cg_override, test_mode};
+      SCAN_CFG:     capture_word = {43'd0, cg_override_bit, test_mode};
       MBIST_CTRL:   capture_word = {44'd0, mbist_run};
       MBIST_STATUS: capture_word = status_word;
       default:      capture_word = 45'd0;
@@ -149,23 +150,26 @@ module bnc_tap (
 
   always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      test_mode   <= 1'b0;
-      cg_override <= 1'b0;
-      mbist_run   <= 1'b0;
+      test_mode       <= 1'b0;
+      cg_override_bit <= 1'b0;
+      mbist_run       <= 1'b0;
     end else if (state == TEST_LOGIC_RESET) begin
-      test_mode   <= 1'b0;
-      cg_override <= 1'b0;
-      mbist_run   <= 1'b0;
+      test_mode       <= 1'b0;
+      cg_override_bit <= 1'b0;
+      mbist_run       <= 1'b0;
     end else if (state == UPDATE_DR) begin
       if (instruction == SCAN_CFG) begin
-        test_mode   <= data_shift[0];
-        cg_override <= data_shift[1];
+        test_mode       <= data_shift[0];
+        cg_override_bit <= data_shift[1];
       end
       if (instruction == MBIST_CTRL) begin
         mbist_run <= data_shift[0];
       end
     end
   end
+
+  // Most registers take their enable from their clock gate alone, so the override is honoured only in test mode.
+  assign cg_override = cg_override_bit & test_mode;
 
   // TEST DATA OUT
   always_ff @(negedge tck or negedge trst_n) begin
