@@ -511,7 +511,8 @@ bits; Capture-IR loads 0b0001. There is no boundary register.
      - bypass bit, captures 0
      - 1
 
-``SCAN_CFG`` and ``MBIST_CTRL`` take the shifted value on Update-DR and
+``SCAN_CFG`` and ``MBIST_CTRL`` take the shifted value on the falling edge
+of TCK in Update-DR, as the instruction register does in Update-IR, and
 capture their current value on Capture-DR. TEST_MODE keeps every
 ``reqN_ready`` and ``m_axi_arvalid`` low. CG_OVERRIDE holds every clock
 gate open, but only while TEST_MODE is also set, because most registers take
