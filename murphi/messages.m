@@ -7,13 +7,13 @@ const
   MISS_DEPTH: 5;            -- ENTRIES misses plus SLOTS ack tokens
   CHANNEL_DEPTH: 10;
 
-  -- The contract as written frees a slot on the first ack even after a
-  -- request was sent back at once, and that replay can then miss. With
-  -- RESEND_DONE the top sends done again and frees the slot on the next ack.
+  -- As specified, a slot is freed on the first ack even after a request was
+  -- sent back at once, and that replay can then miss. With RESEND_DONE the
+  -- top sends done again and frees the slot on the next ack.
   RESEND_DONE: true;
 
-  -- Reading of "after the last beat of a read, or its failed": false waits
-  -- for RLAST, true marks the slot FILLED at the failed beat.
+  -- Reading of "after the last beat of a read, or its error": false waits
+  -- for RLAST, true marks the slot FILLED at the error beat.
   FILLED_AT_ERROR_BEAT: false;
 
 type
@@ -32,7 +32,7 @@ type
     state: entry_state_t;
     node: line_t;
     replayed: boolean;      -- sent back by the top, must hit
-    failed: boolean;         -- sent back with the failed flag
+    failed: boolean;        -- sent back with the error flag
   end;
 
   way_record_t: record
@@ -373,7 +373,7 @@ ruleset w: way_t do
         for s: slot_t do
           if table[s].state = S_FILLED & table[s].node = head.node then
             send_replay(head.entry, table[s].failed, false);
-            if RESEND_DONE & !table[s].failed then
+            if RESEND_DONE then
               table[s].late := true;
             endif;
           endif;

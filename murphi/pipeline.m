@@ -385,7 +385,7 @@ ruleset request_choice: 0..ENTRIES*(ENTRIES+1); node: line_t;
               n.replay_port.entry := head.entry;
               n.replay_port.failed := m.table[s].failed;
               n.replay_port.bounce := false;
-              if RESEND_DONE & !m.table[s].failed then
+              if RESEND_DONE then
                 n.table[s].late := true;
               endif;
             endif;
@@ -829,8 +829,8 @@ invariant "each request in exactly one place"
                       | (now.request[e].state = R_IDLE & now.inflight[e]) ? 1 : 0)
   endforall;
 
--- One property per entry, because the final liveness pass runs on one
--- thread and a joint property does not finish in five minutes.
+-- One property per entry and one for the table, because the final liveness
+-- pass runs on one thread and is slow for a property that few states meet.
 liveness "entry 0 returns" !now.inflight[0];
 liveness "entry 1 returns" !now.inflight[1];
 liveness "the table empties" forall s: slot_t do now.table[s].state = T_FREE endforall;

@@ -1,44 +1,55 @@
 #!/usr/bin/env bash
-# Runs the checks that every landing must pass and prints a pass/fail count.
+# Runs the checks that every landing must pass, in two parallel groups, and prints a pass/fail count.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+rm -f build/ci/*.status
 
 step() {
   local name="$1"
   shift
-  echo "=== $name: $*"
   if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name"
+    echo pass > "build/ci/$name.status"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name"
+    echo fail > "build/ci/$name.status"
   fi
-  tail -n 25 "build/ci/$name.log"
 }
 
-# FUNCTION
-step lock signoff lock
-step bank_bench signoff run signoff/bnc_bank.toml --only lock,design,bench --out build/ci/signoff_bank_bench -j 8
-step top_bench signoff run signoff/bnc_top.toml --only lock,design,bench,mutants --out build/ci/signoff_top_bench -j 8
+# FUNCTION: bench, coverage and mutants on the RTL
+function_group() {
+  step lock signoff lock
+  step top_function signoff run signoff/bnc_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_function -j 8
+  step bank_bench signoff run signoff/bnc_bank.toml --only lock,design,bench --out build/ci/signoff_bank_bench -j 8
+}
 
-# FLOW THROUGH GLOBAL PLACEMENT
-step bank_flow make -f flow/flow.mk LEVEL=bnc_bank ci-flow
-step floorplan_check python3 scripts/check_floorplan.py bnc_bank
-step top_synth make -f flow/flow.mk LEVEL=bnc_top synth
+# FLOW: the bank through global placement, the top's synthesis, constraints before routing
+flow_group() {
+  step bank_flow make -f flow/flow.mk LEVEL=bnc_bank ci-flow
+  step floorplan_check python3 scripts/check_floorplan.py bnc_bank
+  step bank_early signoff run signoff/bnc_bank.toml --early build/bnc_bank/place/place.odb --out build/ci/signoff_bank_early -j 4
+  step top_synth make -f flow/flow.mk LEVEL=bnc_top synth
+  step top_early signoff run signoff/bnc_top.toml --early build/bnc_top/synth/bnc_top.v --out build/ci/signoff_top_early -j 4
+}
 
-# CONSTRAINTS BEFORE ROUTING
-step bank_early signoff run signoff/bnc_bank.toml --early build/bnc_bank/place/place.odb --out build/ci/signoff_bank_early -j 8
-step top_early signoff run signoff/bnc_top.toml --early build/bnc_top/synth/bnc_top.v --out build/ci/signoff_top_early -j 8
+function_group &
+function_pid=$!
+flow_group &
+flow_pid=$!
+wait "$function_pid" "$flow_pid"
+
+passed=0
+failed=0
+for name in lock top_function bank_bench bank_flow floorplan_check bank_early top_synth top_early; do
+  status=$(cat "build/ci/$name.status" 2>/dev/null || echo fail)
+  echo "=== $name: $status"
+  tail -n 15 "build/ci/$name.log" 2>/dev/null
+  if [ "$status" = pass ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+done
 
 echo
-if [ "$failed" -ne 0 ]; then
-  echo "failed: ${failures[*]}"
-fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -188,6 +188,21 @@ module bnc_req_xbar
     end
   end
 
+  // The entry decode of each head is ready before the grant, so the table write enables are one
+  // AND-OR level behind it.
+  logic [BANKS-1:0][ENTRIES-1:0] grant_entry;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        grant_entry[b][e] = 1'b0;
+        for (int l = 0; l < LANES; l++) begin
+          grant_entry[b][e] = grant_entry[b][e] | (grant[b][l] & (head_entry[l] == 5'(e)));
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       pop[l] = 1'b0;
