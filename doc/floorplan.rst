@@ -39,18 +39,21 @@ the site. The first synthesis of the bank gives:
 
    * - item
      - value
-   * - standard cells (synthesis, 38,465 cells with macros)
-     - 5,359 um2
+   * - standard cells (synthesis, 36,559 cells with macros)
+     - 5,058 um2
    * - macros (3 x ``fakeram_256x128``, 4 x ``fakeram7_64x28``)
      - 4,565 um2
    * - tap cells
-     - 91 um2
+     - 88 um2
    * - core
-     - 192.08 x 96.66 um (18,566 um2)
+     - 189.43 x 95.04 um (18,004 um2)
    * - die (2.16 um margin)
-     - 196.40 x 100.98 um
+     - 193.75 x 99.36 um
    * - utilization at the floorplan
      - 53.9%
+
+The outline follows the netlist: the same script gave 196.9 x 101.0 um and
+204.8 x 104.8 um for earlier versions of the bank RTL.
 
 Placement buffers and repair add to the cell area after this point; the
 floorplan check allows the placed utilization to rise by
@@ -75,7 +78,7 @@ Macros
   back by that much around it when the tap cells are inserted, so no cell
   can be placed there.
 - The line macros stand on the bottom row, so the rows above them form one
-  band (12.66 um at the current size) that holds the drivers of the macros'
+  band (about 11 um at the current size) that holds the drivers of the macros'
   upper pins. Were it under eight rows, the script would cover it with a
   hard placement blockage, because such slivers only crowd the pin access.
 
@@ -136,6 +139,8 @@ the far right end holds decap and spare cells.
      - 1.08 um
    * - bounding box
      - 2 (2c + w + s_v) by 2 (s_h + 2c + 2h + m), rounded to the site and row
+   * - bounding box with the bank above
+     - 569.16 x 481.68 um, notch from (284.58, 240.84)
 
 Strips
 ~~~~~~

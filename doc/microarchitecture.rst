@@ -120,13 +120,13 @@ Edges are counted from the edge that accepts the request at the port (edge 0).
    * - 2
      - request written into its slot (``bnc_slots``)
    * - 3
-     - issue: tag address into all four tag macros; issue register with the request and the parent box read from ``bnc_pbox_table`` (or the scene box)
+     - issue: tag address into all four tag macros; issue register with the one-hot grant
    * - 4
      - compare register: hit, hit way, valid mask of the set
    * - 5
      - line address {set, way} into the three line macros; a miss or ack enters the miss FIFO
    * - 6
-     - node FIFO entry: 384-bit node, parent box, request fields
+     - node FIFO entry: 384-bit node, parent box read from ``bnc_pbox_table`` (or the scene box), request fields
    * - 7
      - header decode register
    * - 8
@@ -141,6 +141,11 @@ FIFO has room for everything already issued, so that stages 3 to 6, which
 read macros, never stall. This decision is registered one cycle ahead of the
 issue. Stages 7 and 8 hold while the output queue is full; the hold is a
 register.
+
+The parent box is read when a request enters the node FIFO (edge 6), not at
+issue. This is safe because the crossbar never forwards a request for an
+entry that an unfinished request names as its parent, and it keeps the
+arbiter, the parent mux and the table read out of one cycle.
 
 Slot states: IDLE, WAIT (queued), REPLAY (sent back by the top, re-issue
 first), BOUNCED (the top had no slot or way; wait for ``slot_freed``, then
@@ -305,7 +310,32 @@ before that replay reached it. The slot therefore has a ``late`` flag, set
 when a miss meets it FILLED and is sent back. An ack that finds ``late`` set
 clears it and sends ``done`` again instead of freeing the slot, so the bank
 acks once more after the late replay has read its tags. The slot is freed by
-an ack that finds ``late`` clear. When a
+an ack that finds ``late`` clear. A slot whose read failed does not set
+``late``, since its replays return the error without reading a tag.
+
+The lookup takes two stages. The compare stage registers the node and set
+compared against every slot; the decide stage combines that with the slot
+states of its own cycle, so earlier acks and beats are always seen, and the
+slot that it allocates in a cycle is forwarded to the compare of the next
+miss. A miss granted in cycle t sends its ``rpl``, ``inv``, ``slot_freed``
+and ``ev_merge`` at edge t+3; the AR leaves at least one cycle after the
+``inv``.
+
+Ordering that the protocol relies on:
+
+* Every message from the top to one bank arrives in send order with equal
+  latency. In particular ``slot_freed`` never overtakes a bounce sent earlier
+  to the same bank; a bounce and ``slot_freed`` in one cycle make the slot
+  WAIT at once.
+* Valid bits are read at compare, one cycle after the tag read.
+* Every fill beat, not only beat 1, takes one skipped issue.
+* The miss FIFO holds every entry's miss plus the pending ack tokens; ack
+  tokens need no node FIFO room.
+* A replay with the error flag goes down the pipeline without reading a
+  macro and writes no parent box; a child of that entry, if any, decodes
+  against the entry's old box. A miss that meets a FILLED slot with the error
+  flag returns the error.
+* Among REPLAY slots, error replays go first, then the lowest entry. When a
 lookup and the replay walk target the same bank in one cycle, the lookup
 waits.
 

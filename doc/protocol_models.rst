@@ -160,7 +160,12 @@ The model was cut to fit five minutes, and leaves out:
   entries can fill it and hold decode, and the node FIFO has one;
 * the port registers and the two crossbar edges. A forwarded request is
   written into its slot at the next edge, and its entry is free again in
-  the cycle in which the return port takes its result;
+  the cycle in which the bank's result is taken. The crossbar frees it later
+  (when the result leaves its return port), so the model allows more orders
+  than the design;
+* a request whose parent is its own entry. It reads its box at issue and
+  never waits, and leaving it out brings the run from about 280 s to under
+  100 s;
 * liveness is checked per entry and for the table, not as one joint
   property, because rumur's final liveness pass runs on one thread.
 
@@ -180,22 +185,23 @@ Run on the shared build machine with 4 threads. Times vary with its load.
      - result
    * - ``messages.m``
      - 3 entries, 3 lines, 2 ways, 2 slots
-     - 1,994,060
-     - 6,977,773
-     - 25 to 80 s
+     - 2,350,483
+     - 8,539,175
+     - 106 s
      - no error, every cover point reached
    * - ``pipeline.m``
      - 2 entries, 3 lines, 2 ways, 1 slot
-     - 251,748
-     - 2,371,764
-     - 120 to 140 s, most of it in the liveness pass
+     - 156,276
+     - 1,426,434
+     - 97 s, most of it in the liveness pass
      - no error, every cover point reached
 
 What the models had to settle
 -----------------------------
 
-The contract leaves these points open. The models take the choice given
-here, and the specification should state it.
+The contract left these points open. The models take the choice given
+here. The first two are now stated in the Top miss path section, and the
+rest should be stated where they are not.
 
 * Every message from the top to one bank leaves in the order in which the
   top decided it, with the same latency on every port, and the bank acts on
@@ -252,9 +258,9 @@ behind fills or other replays, while the top frees the slot and allocates
 the way. The pipeline model does not reach this at its size, because a
 REPLAY outranks every WAIT and the lookup of the late miss is never
 delayed; the failing order needs that lookup to wait behind another slot's
-walk, so it needs two slots and more entries. The fix that the model
-checks: the slot keeps a flag, set when a miss meets it FILLED without an
-error and is sent back. An ack that finds the flag set clears it and sends
+walk, so it needs two slots and more entries. The fix, now in the Top
+miss path section and checked by both models: the slot keeps a ``late``
+flag, set when a miss meets it FILLED and is sent back. An ack that finds the flag set clears it and sends
 ``done`` again instead of freeing the slot. The bank answers that ``done``
 once no slot is in REPLAY, which is after the late replay has read its
 tags.
@@ -265,8 +271,8 @@ misses line B and takes slot 1. Beat 0 of the read answers SLVERR, so the
 slot is FILLED with the error, the walk returns entry 1 with the error, and
 ``done`` and the ack free the slot. Beat 1 of the same read then arrives
 for a slot that is free, or that a new miss has taken under the same ARID.
-The specification should say that the slot becomes FILLED once the beat
-with RLAST has been accepted.
+The Top miss path section now states that the slot becomes FILLED once the
+beat with RLAST has been accepted.
 
 **A miss with no slot must not wait at the FIFO head.** If a miss that
 finds no free slot stays at the head of the miss FIFO, the model deadlocks.

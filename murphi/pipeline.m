@@ -1,6 +1,7 @@
 -- SIZE
 -- Two table slots do not finish in five minutes at this level of detail,
--- so one slot is modelled.
+-- so one slot is modelled. For the same reason no request names its own
+-- entry as parent; such a request reads its box at issue and never waits.
 const
   ENTRIES: 2;
   LINES: 3;                 -- every line maps to the one modelled set
@@ -242,7 +243,8 @@ ruleset request_choice: 0..ENTRIES*(ENTRIES+1); node: line_t;
         beat_choice: 0..2*SLOTS; take: boolean; victim: way_t do
   rule "clock"
     (request_choice = 0
-     | forwardable(now, (request_choice - 1) / (ENTRIES + 1)))
+     | (forwardable(now, (request_choice - 1) / (ENTRIES + 1))
+        & (request_choice - 1) % (ENTRIES + 1) != (request_choice - 1) / (ENTRIES + 1)))
     & (beat_choice = 0
        | (now.table[(beat_choice - 1) / 2].state != T_FREE
           & now.table[(beat_choice - 1) / 2].ar_sent

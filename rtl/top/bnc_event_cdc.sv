@@ -1,10 +1,9 @@
 // Core-clock event accumulators handed to the fabric counters in batches over a four-phase handshake.
 module bnc_event_cdc #(
-  // A batch starts as soon as the previous handshake has closed. Each of the four phases takes at
-  // most four cycles of the receiving clock (sampling, two synchronizer stages, the answering
-  // register), and the fabric side adds seven hclk cycles of walking, so batches start at most
-  // 15 hclk plus 8 clk cycles apart: 15 x 20 + 8 = 308 clk cycles with hclk at 1/20 of clk.
-  // An accumulator then holds at most 309 events, below 512.
+  // A batch is loaded at most 4 + 8 hclk plus 9 clk cycles after the previous one: the request
+  // is seen within four hclk cycles, the acknowledge stays high for the seven-cycle walk and one
+  // more, and each clk phase takes at most four cycles plus the start register. With hclk at 1/20
+  // of clk that is 249 clk cycles, so an accumulator holds at most about 250 events, below 512.
   parameter int BATCH_BITS = 9
 ) (
   input  logic                            clk,
@@ -26,38 +25,59 @@ module bnc_event_cdc #(
   end
 
   // HANDSHAKE, CORE SIDE
-  // The acknowledge synchronizer resets high, so that after a core reset no batch is offered
-  // until the fabric side has been seen with its acknowledge low.
+  // The fabric holds the acknowledge high from the first cycle of a walk until the walk is over
+  // and the request has gone, and during hresetn. The batch is loaded only while the acknowledge
+  // is seen low, so it never changes under a walk.
   logic request;
   logic ack;        // fabric domain
   logic ack_seen;
-  logic counted;    // some accumulator is not zero
+  logic start_next;
   logic start;
+  logic [3:0] counted;    // accumulator of the bank is not zero
+  logic [3:0] restart;    // load the batch from this bank and restart its accumulator
+  logic [3:0] bank_event;
 
-  bnc_sync2 #(
-    .WIDTH       (1),
-    .RESET_VALUE (1'b1)
-  ) u_ack_sync (
+  // A core reset must not force a view of the acknowledge: forced high it would drop a request
+  // that the fabric may still catch and walk after the reset, forced low it would let a batch
+  // load under a walk. The synchronizer therefore has no reset.
+  bnc_sync2 u_ack_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (1'b1),
     .async_in (ack),
     .sync_out (ack_seen)
   );
 
-  assign start = ~request & ~ack_seen & counted;
+  for (genvar b = 0; b < 4; b++) begin : g_bank_event
+    assign bank_event[b] = |events_q[b];
+  end
 
+  assign start_next = ~request & ~start & ~ack_seen & (|counted);
+
+  // The decision is registered once for the batch gate and once for each bank, so that no single
+  // net selects all 252 accumulator bits.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request <= 1'b0;
-      counted <= 1'b0;
+      start   <= 1'b0;
+      restart <= '0;
+      counted <= '0;
     end else begin
-      request <= start | (request & ~ack_seen);
-      counted <= (|events_q) | (counted & ~start);
+      start   <= start_next;
+      restart <= {4{start_next}} & (counted | bank_event);
+      counted <= bank_event | (counted & ~restart);
     end
   end
 
+  // The request has no core reset: a request that is dropped before the fabric has seen it can
+  // still start a walk later, when the core side may already be loading the next batch. The
+  // handshake therefore runs through a core reset, and the batch in flight is still counted. At
+  // power-up the acknowledge, high during hresetn, clears the request.
+  always_ff @(posedge clk) begin
+    request <= start | (request & ~ack_seen);
+  end
+
   // ACCUMULATORS
-  // A start moves every accumulator into the batch and restarts it from this cycle's events.
+  // A restart moves the accumulator into the batch and starts it again from this cycle's events.
+  // A bank whose accumulator is zero needs no restart.
   logic [3:0][6:0][BATCH_BITS-1:0] accumulator;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
@@ -66,7 +86,7 @@ module bnc_event_cdc #(
 
     bnc_icg u_accumulator_gate (
       .clk         (clk),
-      .enable      (~rst_n | start | (|events_q[b])),
+      .enable      (~rst_n | restart[b] | bank_event[b]),
       .test_enable (test_enable),
       .gated_clk   (bank_clk)
     );
@@ -75,7 +95,7 @@ module bnc_event_cdc #(
       always_ff @(posedge bank_clk) begin
         if (!rst_n) begin
           bank_accumulator[k] <= '0;
-        end else if (start) begin
+        end else if (restart[b]) begin
           bank_accumulator[k] <= BATCH_BITS'(events_q[b][k]);
         end else begin
           bank_accumulator[k] <= bank_accumulator[k] + BATCH_BITS'(events_q[b][k]);
@@ -101,13 +121,18 @@ module bnc_event_cdc #(
   end
 
   // HANDSHAKE, FABRIC SIDE
-  // The batch is added one counter position a cycle, in all four banks at once, and the
-  // acknowledge rises after the seventh.
+  // The batch is added one counter position a cycle, in all four banks at once. The acknowledge
+  // rises with the first step and falls once the walk is over and the request is seen low. A
+  // fabric reset leaves the acknowledge high and the request taken as high, so a request from
+  // before the reset is dropped by the core, never walked.
   logic request_seen;
   logic walking;
   logic [2:0] walk_index;
 
-  bnc_sync2 u_request_sync (
+  bnc_sync2 #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_request_sync (
     .clk      (hclk),
     .rst_n    (hresetn),
     .async_in (request),
@@ -116,14 +141,11 @@ module bnc_event_cdc #(
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
-      ack     <= 1'b0;
+      ack     <= 1'b1;
       walking <= 1'b0;
-    end else if (walking) begin
-      walking <= walk_index != 3'd6;
-      ack     <= walk_index == 3'd6;
     end else begin
-      walking <= request_seen & ~ack;
-      ack     <= ack & request_seen;
+      ack     <= walking | request_seen;
+      walking <= walking ? (walk_index != 3'd6) : (request_seen & ~ack);
     end
   end
 

@@ -313,13 +313,11 @@ module bnc_req_xbar
     // request register and lane, parent and root of the forwarded entry
     always_ff @(posedge write_clk) begin
       req_data_q <= grant_data[b];
-      if (grant_any[b]) begin
-        for (int e = 0; e < ENTRIES; e++) begin
-          if (grant_data[b][REQ_ENTRY_LSB +: 5] == 5'(e)) begin
-            lane_q[e]    <= grant_lane[b];
-            parent_q[e]  <= grant_data[b][REQ_PARENT_LSB +: ENTRY_BITS];
-            nonroot_q[e] <= ~grant_data[b][REQ_ROOT_BIT];
-          end
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (grant_entry[b][e]) begin
+          lane_q[e]    <= grant_lane[b];
+          parent_q[e]  <= grant_data[b][REQ_PARENT_LSB +: ENTRY_BITS];
+          nonroot_q[e] <= ~grant_data[b][REQ_ROOT_BIT];
         end
       end
     end
@@ -329,7 +327,7 @@ module bnc_req_xbar
         inflight_q <= '0;
       end else begin
         for (int e = 0; e < ENTRIES; e++) begin
-          if (grant_any[b] && grant_data[b][REQ_ENTRY_LSB +: 5] == 5'(e)) begin
+          if (grant_entry[b][e]) begin
             inflight_q[e] <= 1'b1;
           end else if (done[b][e]) begin
             inflight_q[e] <= 1'b0;
