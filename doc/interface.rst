@@ -59,7 +59,10 @@ Minimum reset lengths:
      - 20 ns
      - asynchronous clear of the TAP; TCK may be stopped
 
-No port accepts a transfer while the logic behind it is in reset. After
+No port accepts a transfer while the logic behind it is in reset. Because
+``rst_n`` passes a two-stage synchronizer, ``reqN_ready`` falls within two
+``clk`` cycles after ``rst_n`` falls; a request accepted in those cycles is
+dropped with every other request in flight. After
 ``rst_n`` rises, ``reqN_ready`` stays low until every bank has cleared its
 valid bits and the configuration has been copied again from the fabric
 registers, which takes about 12 ``clk`` cycles plus four ``hclk`` cycles.
