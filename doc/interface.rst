@@ -80,7 +80,8 @@ What a reset of one domain alone does:
      - Every request in flight is dropped without a return. All cache lines
        become invalid, the miss table empties, and AXI reads in flight are
        abandoned; the L2 side of the link must be reset by the same signal.
-       Events counted in the core but not yet added to the fabric counters
+       Events already handed to the fabric side in a batch are counted;
+       events still in the core's accumulators, or arriving during the reset,
        are lost. The core copy of the configuration is cleared and is copied
        again from the AHB registers before request ready rises. The AHB
        registers and counters keep their values.
@@ -461,7 +462,7 @@ CFG_BUSY has fallen uses the new one. Between the two, the order is free.
 
 Events counted in the core are handed to the fabric counters in batches.
 None is lost while ``hclk`` runs at least 1/20 of the ``clk`` frequency. A
-counter can lag its events by up to 30 ``clk`` cycles at the nominal clocks. ``CTRL.CLEAR`` clears
+counter can lag its events by up to 25 ``clk`` cycles at the nominal clocks. ``CTRL.CLEAR`` clears
 the counters; events in a batch that arrives after the clear are counted.
 
 TAP

@@ -1,9 +1,10 @@
 // Core-clock event accumulators handed to the fabric counters in batches over a four-phase handshake.
 module bnc_event_cdc #(
-  // A batch is loaded at most 4 + 8 hclk plus 9 clk cycles after the previous one: the request
-  // is seen within four hclk cycles, the acknowledge stays high for the seven-cycle walk and one
-  // more, and each clk phase takes at most four cycles plus the start register. With hclk at 1/20
-  // of clk that is 249 clk cycles, so an accumulator holds at most about 250 events, below 512.
+  // Batches are loaded at most 12 hclk plus 9 clk cycles apart. The walk starts within four hclk
+  // cycles of the request, the acknowledge then stays high for the seven steps and one more, the
+  // request falls within four clk cycles, and the next batch is loaded within five clk cycles of
+  // the acknowledge falling. With hclk at 1/20 of clk that is 249 clk cycles, so an accumulator
+  // holds at most 249 events, below 512.
   parameter int BATCH_BITS = 9
 ) (
   input  logic                            clk,
