@@ -25,7 +25,7 @@ function_group() {
 # FLOW: the bank through global placement, the top's synthesis, constraints before routing
 flow_group() {
   step bank_flow make -f flow/flow.mk LEVEL=bnc_bank ci-flow
-  step floorplan_check python3 scripts/check_floorplan.py bnc_bank
+  step floorplan_check python3 scripts/check_floorplan.py --level bnc_bank --stage place
   step bank_early signoff run signoff/bnc_bank.toml --early build/bnc_bank/place/place.odb --out build/ci/signoff_bank_early -j 4
   step top_synth make -f flow/flow.mk LEVEL=bnc_top synth
   step top_early signoff run signoff/bnc_top.toml --early build/bnc_top/synth/bnc_top.v --out build/ci/signoff_top_early -j 4
