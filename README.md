@@ -8,28 +8,36 @@ master, and has AHB-Lite registers, a TAP and memory BIST. It is hardened in
 ASAP7 at 850 MHz as four copies of one bank partition (`bnc_bank`) and an
 L-shaped top (`bnc_top`).
 
-**Status: not signed off.** The RTL, testbench and the flow through placement
-exist; clock trees, routing, GDS and the full sign-off run are open. The
-table below says which figure comes from which run.
+**Status: not signed off.** The RTL, testbench, protocol models and the flow
+through placement are in place at both levels; clock trees, routing, GDS and
+the full sign-off run are open. Figures below come from the runs named in the
+last column (see `runs/runs.csv` and the records in `runs/`), on commit
+79ede67 for layout figures and on the commit named for the others.
+
+![bnc_top after placement (run place-2)](runs/pictures/bnc_top_place.png)
 
 ## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| hit latency | at most 14 cycles | open | |
-| lookups per bank | min(1, ENTRIES/14) per cycle | open | |
-| setup, every mode, SS with OCV | no negative slack | open | |
-| hold, SS and FF | no negative slack | open | |
-| SLVT share | at most 35% of cells | open | |
-| idle standard-cell power | at most 15% of full load | open | |
-| quarter-load power | at most 40% of full load | open | |
-| flops behind clock gates | at least 90% | open | |
-| memory enables | none without an access, none in idle | RTL assertions | |
-| static IR drop at 1.25x full load | at most 3% per rail | open | |
-| partition utilization | 54% | open | |
-| channels between partitions | at most 12 um | open | |
+| hit latency | at most 14 cycles | 11 cycles | bench, every run (0cf4f04) |
+| lookups per bank | min(1, ENTRIES/14) per cycle (857 per 1,000 at ENTRIES 12) | 1,000 per 1,000 cycles | bench `test=workload` (0cf4f04) |
+| setup at placement, SS, ideal clocks | WNS no worse than -59 ps (5% of the period) | bank +140.0 ps, top -22.7 ps | place-2 |
+| setup and hold after routing, every mode, SS and FF | no negative slack | open: not routed | |
+| SLVT share | at most 35% of cells | bank 15.5%, top 16.7%, whole design 15.7% (synthesis) | place-2, `make check-vt` |
+| idle standard-cell power | at most 15% of full load | 2.9% (estimate, RTL activity, before clock trees) | `make check-power` |
+| quarter-load power | at most 40% of full load | 43.7% (estimate): **missed**, pending | `make check-power` |
+| flops behind clock gates | at least 90% | 98.8% over the design (bank 99.8%, top 95.9%) | `make check-gating` on synthesis |
+| memory enables | none without an access, none in idle | RTL assertions pass in every bench run; 0 of 2,400 idle cycles with a macro enabled | bench, `make check-power` |
+| static IR drop at 1.25x full load | at most 3% per rail (0.4% bank, 2.0% top at full load) | open: not measured | |
+| partition utilization | 54% | 53.9% | place-2, `scripts/check_floorplan.py` |
+| channels between partitions | at most 12 um | met in the floorplan check | place-2 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass; survivors listed in `doc/verification.rst` | CI `signoff --only ...,coverage,mutants` |
 
-## Layout
+The bank synthesizes to 36,559 cells at `ENTRIES` = 12 against an estimate of
+26,000, and the top to 43,943 cells against the plan's ceiling of 32,000; both
+are explained in `doc/plan.rst`, "Sizes", and the top's excess is a pending
+item.
 
 ## Documents
 
@@ -39,6 +47,7 @@ table below says which figure comes from which run.
 - `doc/floorplan.rst`: floorplan, pins and power grid
 - `doc/design_review.rst`: review findings and the tests that cover them
 - `doc/protocol_models.rst`: the Murphi models of the miss protocol
+- `doc/own_checks.rst`: the project's own checks, for targets that `signoff` does not measure
 - `doc/verification.rst`: the test plan
 - `runs/`: the table of runs and a record of each run that decided something
 
@@ -52,7 +61,8 @@ only its SIGNOFF PASS counts as signed off. `make model` needs `rumur`
 
 ## Use
 
-    make test                                   # the CI checks (about 20 minutes)
+    make test                                   # the CI checks (about 11 minutes on 15 cores)
+    make own-checks                             # gating, Vt, four-state and power checks
     make -f flow/flow.mk LEVEL=bnc_bank place   # one level through placement
     make model                                  # Murphi models of the miss protocol
 
