@@ -39,9 +39,27 @@ tree (341 nodes) does not, and supplies misses under load.
      - 61 golden vectors (node, parent box, return fields, own box): tree
        nodes, clamps of ``E`` at 0 and 15, wraps modulo 2\ :sup:`32`, shifts
        up to 31, exact multiples and random words
+   * - ``rounding_scenes.hex``
+     - the 23 scene boxes of the rounding sweep, after a count
+   * - ``rounding_nodes.hex``
+     - the sweep's 772 root nodes (scene, node index, node word), after a
+       count, in slots 512 and up of each bank
 
-Nodes past the image come from a fixed hash of their index, so every node has
-known contents. The bench carries its own SystemVerilog copy of the decode and
+The rounding sweep makes the outward rounding of every child bound matter bit
+by bit. For each bank, child, axis and output exponent ``E`` from 0 to 15 it
+has a node whose high bound ``C_hi`` has the low ``E`` bits equal to
+2\ :sup:`k` for every ``k`` below ``E``, and one whose low ``E`` bits are
+zero with bits ``E`` to 14 set. A wrong bit ``k`` of the remainder mask then
+changes ``hi`` by one in some return. Exponents 0, 1 and 10 to 15 come from
+15 scene boxes with ``E = 0`` and ``hi = 0x8000 | 2^k`` on each axis (rotated
+over the axes), using shifts that keep the parent's low bits (``s`` of 24 to
+29 wraps the header bound upward). Exponents 2 to 9 come from 8 scene boxes
+with ``E - 1`` and ``hi = 0xC001``, where the deltas at small shifts set the
+low bits. The generator finds the scale and deltas of each axis by search and
+checks the exponent and remainder of every node with the reference decode.
+
+Nodes past the image come from the sweep's file or else from a fixed hash of
+their index, so every node has known contents. The bench carries its own SystemVerilog copy of the decode and
 checks it against the golden vectors at the start of every run.
 
 Checks in every run
@@ -73,7 +91,9 @@ Checks in every run
        invalidation (reset, invalidate-all, BIST); required where the test
        knows the line is resident
    * - error
-     - set only if L2 answered a read of the node with SLVERR or DECERR
+     - set only if L2 answered a read of the node with SLVERR or DECERR;
+       required for a request of the error race that was accepted between
+       the failing read's address and its last beat
    * - return port
      - a word not taken is held unchanged
    * - AXI
@@ -91,6 +111,9 @@ Checks in every run
    * - hit latency
      - a hit that met no conflict returns within 14 cycles; the largest is
        printed as ``FIGURE hit_latency``
+   * - throughput
+     - the workload's hit window gives at least 1000 x min(1, ENTRIES/14)
+       lookups per 1000 cycles in every bank
 
 Latency is counted from the edge that accepts the request to the edge after
 which ``retN_valid`` is first high. A hit counts as conflict-free when nothing
@@ -141,22 +164,28 @@ Runs
        six more lines of its set are filled; two and three lanes naming one
        (bank, entry) while the first misses; the table filled with four lines
        per bank, a fifth line and four second misses per bank (nine entries).
-     - R1, R2, R5, S2, S3
+       Then stalled hits, the set sweep (part 0) and one round of the error
+       race.
+     - R1, R2, R5, S2, S3; set decode, victim choice, node FIFO credit
    * - ``order``
      - All lanes into one bank (each lane must get at least 15% of the
        returns), then all lanes into all banks, with random return ready; a parent entry written by another lane while a child
        waits on a miss (the writer must return after the child); children
        sent while their parent entry is in flight, with and without
        backpressure; one (bank, entry) from two lanes while the earlier
-       request waits in its port behind another entry.
-     - S1, ordering rules
+       request waits in its port behind another entry. Then the parent hold
+       from every lane for every child entry (a root request for the parent
+       entry of a child that waits on a miss must return after the child),
+       the rounding sweep and two rounds of the error race.
+     - S1, ordering rules; rounding
    * - ``axi``
      - Random read latency, ARREADY and RVALID stalls, interleaved beats of
        different IDs, out-of-order completion and random error responses
        under walks; 20 erroring lines; four erroring lines in one set, then
        four good lines in that set; a second request timed around an error
        response; 40 misses afterwards and a fresh read of every errored line.
-     - S6, AXI rules
+       Then the rounding sweep and three rounds of the error race.
+     - S6, AXI rules; rounding
    * - ``regs``
      - Every register and its reset value, unmapped offsets, address phases
        that must be ignored (not selected, IDLE, HREADY low), a read right
@@ -166,28 +195,29 @@ Runs
        errors, parity), ``CTRL.CLEAR``, STATUS and a scene write while an
        invalidate waits for a root request that misses (that request keeps
        the old box), invalidate-all after 1,500 idle cycles (every cached
-       node must then miss).
-     - S4, register map
+       node must then miss). Then stalled hits and the set sweep (part 1).
+     - S4, register map; set decode, victim choice
    * - ``tap``
      - IDCODE after ``trst_n``, through Pause-DR, after five TMS highs and
        after a ``trst_n`` pulse; BYPASS for 1111 and an unused code; SCAN_CFG write and capture;
        walks with CG_OVERRIDE alone set, which must change nothing; TEST_MODE
        refusing requests for 300 cycles; TEST_MODE with CG_OVERRIDE, then a
        core reset, the scene box written again and walks; MBIST_CTRL and
-       MBIST_STATUS before any pass.
-     - R7, TAP
+       MBIST_STATUS before any pass. Then the set sweep (part 2).
+     - R7, TAP; set decode
    * - ``reset_core``
      - ``rst_n`` alone for 8 cycles in mid-traffic with L2 reads open (the
        bench's L2 drops them), requests offered from the first cycle after
        the reset, the cut lines read again; an idle core reset, after which
        every cached line misses and root requests decode against the scene
-       box that only the AHB side kept.
-     - R3, R4, S5
+       box that only the AHB side kept. Then stalled hits.
+     - R3, R4, S5; node FIFO credit
    * - ``reset_other``
      - ``hresetn`` alone for 8 cycles in mid-traffic (registers and counters
        restart, traffic goes on, a new scene box is applied); ``trst_n``
-       alone for 20 ns in mid-BIST (every line invalid afterwards).
-     - R3, R7
+       alone for 20 ns in mid-BIST (every line invalid afterwards). Then the
+       rounding sweep.
+     - R3, R7; rounding
    * - ``reset_all``
      - All three resets together at their minimum lengths from random input
        values, applied while every reset is held, as at power-up (the design
@@ -202,10 +232,80 @@ Runs
      - RUN through the TAP, STATUS.BIST, polling DONE, MBIST_STATUS pass,
        RUN cleared; cached lines miss once and then hit. Then RUN set while
        walks are in flight: the offered requests are withdrawn, those
-       accepted must complete, the pass must finish and walks resume.
-     - R3, BIST
+       accepted must complete, the pass must finish and walks resume. Then
+       the set sweep (part 3).
+     - R3, BIST; set decode
 
 Every run also prints ``FIGURE cycles`` (clk cycles simulated).
+
+Shared directed cases
+---------------------
+
+Four cases are run from several of the runs above, so that each is seen under
+more than one history.
+
+* Rounding sweep. For each of the 23 scene boxes the bench writes the scene,
+  sends that scene's root nodes in every bank and follows each with a request
+  that decodes against the node's entry (so the node's own box is checked
+  too), then restores the scene box of ``scene.hex``.
+* Set sweep. After an invalidate-all, four lines in every set of every bank
+  miss, then all 1,024 lines must hit. In a quarter of the sets (set number
+  modulo 4 equal to the part) each bank then takes two new lines of the set
+  one after the other, each only after the previous one has returned, and a
+  burst of lookups of all six lines follows: the two new lines must hit and
+  exactly two of the first four. The banks run in parallel.
+* Error race. A node whose first read answers an error is requested once,
+  and once its read address is seen, requests for it follow from all four
+  lanes on eleven entries, one every two cycles around the read's last beat.
+  Each of these must return the error if it was accepted between the read's
+  address and its last beat, since its miss then merges into the failing
+  read or meets the slot filled with the error. At least one such request
+  must be accepted in the last seven cycles before the last beat, which is
+  when the miss meets the filled slot.
+* Stalled hits. With the node line cached, every entry of each bank sends a
+  hit while its return port is held for 120 cycles, then while the port is
+  ready only one cycle in 2, 3, 4, 5 or 6. Every hit must return with the
+  right word. The node FIFO is full with a hit waiting to issue.
+
+The victim check rests on a reading of the victim rule of the miss table
+(microarchitecture, section Top miss path): an invalid way of the reported
+valid mask is taken first, and otherwise the round robin of the bank moves on
+after each choice, so that two victims of one set with no other allocation in
+that bank between them are two different ways. The specification does not
+say whether the pointer is kept per bank, per set or for the whole table, its
+reset value, or whether a choice of an invalid way moves it. With those three
+facts stated, the bench could predict every victim and check every lookup's
+``hit`` bit, not just the two that follow two victims.
+
+Mutants that no port shows
+--------------------------
+
+Two surviving mutants change nothing at the ports, so no test is written for
+them.
+
+* ``bnc_tag_stage.sv``, ``s3_set == 6'(s)`` stuck at 1 for one set (survivor
+  5 of the first draw). The compare only qualifies the parity clear of the
+  valid bits, ``parity_fail[w] && s3_set == s``. ``parity_fail`` needs a valid
+  way whose stored word has wrong parity. Every word that enters a tag macro
+  has good parity: a fill writes ``tag_word``, whose two parity bits are
+  computed from the same buffered tag, and BIST writes all-zero or all-one
+  words, which have good parity with 13 bits a half. A valid bit is set only
+  by the fill that writes the word of that way and set in the same edge, and
+  BIST and invalidate-all clear every valid bit. So ``parity_fail`` is zero in
+  every reachable state and the mutant has nothing to act on. It would show
+  only with a flipped bit in a macro (a soft error), which the macro models
+  have no way to inject.
+* ``bnc_bank.sv``, ``u_bist_gate.enable`` stuck at 1 (survivor 9). The gate
+  clocks the BIST collars and the bank's ``bist_fail`` and ``bist_fail_now``
+  registers. Its enable holds while reset, ``bist_active``, ``bist_clear``,
+  the three-cycle drain after the last operation or a ``bist_fail_now`` bit is
+  high. When all are low, every register behind the gate loads its own value:
+  ``expect_valid`` and ``fail_now`` load zero and already are zero (the drain
+  covers the two cycles from the last operation to them), ``fail`` loads
+  ``fail | mismatch`` with ``mismatch`` zero, the bank's registers copy
+  unchanged collar outputs, and ``expect_data`` is only read in the cycle
+  after a read operation, when the gate is open in both designs. A gate held
+  open therefore costs only clock power.
 
 Checking the checks
 -------------------
@@ -224,3 +324,25 @@ compared against flipped copies, the event-handover count, STATUS during a
 waiting invalidate, the parent-rule order, ignored AHB address phases made
 real and IDCODE through Pause-DR. Every one ended in ``BENCH FAIL`` with a
 message naming the check.
+
+The shared directed cases were seen to fail on copies of the RTL with one
+fault each, in every instance of the module, and built with assertions off
+where an RTL assertion would otherwise have stopped the run first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - runs that fail, and how
+   * - bit 1 of the rounding remainder mask inverted
+     - ``order``, ``axi``, ``reset_other``: a sweep node's return word
+   * - bit 3 of bank 1's valid mask dropped on its way to the victim choice
+     - ``miss``, ``regs``, ``tap``, ``mbist``: a line that must hit after two
+       victims misses
+   * - error flag of a miss that meets a filled slot dropped
+     - ``miss``, ``order``, ``axi``: error-race requests never return
+   * - node FIFO credit taken with the hold inverted
+     - ``miss``, ``regs``, ``reset_core``: stalled hits are lost;
+       ``workload``: 800 lookups per 1000 cycles
+   * - parent check of the request crossbar removed
+     - ``order``: a child decodes against its parent entry's new box

@@ -80,6 +80,97 @@ def corner_vectors(rng):
     return cases
 
 
+# ROUNDING SWEEP
+# Root nodes against written scene boxes, built so that every child and axis of every bank returns
+# each output exponent with high-bound remainders that make single bits of the rounding mask matter:
+# the low E bits equal to 2^k for each k < E, or zero with the bits from E up to 14 set.
+
+ROUND_SLOT = 512                       # first slot of the sweep's nodes in each bank
+ROUND_WIDE_EXPONENTS = (0, 1, 10, 11, 12, 13, 14, 15)
+
+
+def output_exponent(value):
+    return min(15, max(0, value.bit_length() - 15))
+
+
+def remainder_single(exponent, bit):
+    if bit < exponent:
+        return lambda value: value & ((1 << exponent) - 1) == 1 << bit
+    return lambda value: value & ((1 << exponent) - 1) == 0 and (value >> bit) & 1 == 1
+
+
+def remainder_high(exponent):
+    return lambda value: value & ((1 << exponent) - 1) == 0 and (value & 0x7FFF) >> exponent == 0x7FFF >> exponent
+
+
+def find_axis(parent_hi, exponent, condition):
+    """Scale, header delta and child delta whose high bounds reach the exponent and remainder."""
+    for scale in range(32):
+        for header in range(256):
+            header_hi = (parent_hi - (header << scale)) & model.MASK32
+            if output_exponent(header_hi) != exponent:
+                continue
+            for child in range(1 if scale >= 15 else min(256, 1 << (15 - scale))):
+                if condition((header_hi - (child << scale)) & model.MASK32):
+                    return scale, header, child
+    raise AssertionError(f"no node reaches exponent {exponent} from parent bound {parent_hi:#x}")
+
+
+def rounding_plan():
+    """(scene box, per-node list of three (exponent, condition)) for every scene of the sweep."""
+    plan = []
+
+    # exponents 0, 1 and 10 to 15 from unscaled parents whose low 15 bits are one bit
+    for j in range(15):
+        bits = [(j + 5 * axis) % 15 for axis in range(3)]
+        box = [(0, 0, 0x8000 | (1 << bit)) for bit in bits]
+        nodes = [[(exponent, remainder_single(exponent, bit)) for bit in bits] for exponent in ROUND_WIDE_EXPONENTS]
+        plan.append((box, nodes))
+
+    # exponents 2 to 9 from parents one exponent below, with the remainder set by the deltas
+    for j in range(8):
+        exponents = [2 + (j + 3 * axis) % 8 for axis in range(3)]
+        box = [(exponent - 1, 0, 0xC001) for exponent in exponents]
+        nodes = []
+        for p in range(max(exponents) + 1):
+            axes = []
+            for exponent in exponents:
+                pattern = p % (exponent + 1)
+                condition = remainder_high(exponent) if pattern == exponent else remainder_single(exponent, pattern)
+                axes.append((exponent, condition))
+            nodes.append(axes)
+        plan.append((box, nodes))
+    return plan
+
+
+def rounding_cases(rng):
+    scenes = []
+    nodes = []
+    next_slot = [ROUND_SLOT] * model.BANKS
+    for index, (box, plan_nodes) in enumerate(rounding_plan()):
+        scenes.append(model.pack_box(box))
+        bounds = model.box_bounds(box)
+        for axes in plan_nodes:
+            fields = [find_axis(bounds[axis][1], exponent, condition) for axis, (exponent, condition) in enumerate(axes)]
+            for bank in range(model.BANKS):
+                header = [(rng.getrandbits(8), fields[axis][1]) for axis in range(3)]
+                children = [[(rng.getrandbits(8), fields[axis][2]) for axis in range(3)] for _ in range(4)]
+                scale = [fields[axis][0] for axis in range(3)]
+                kinds = [rng.randint(0, 2) for _ in range(4)]
+                word = model.encode_node(header, children, scale, (rng.getrandbits(32) << 2) | bank, kinds)
+                result, _ = model.decode(word, box)
+                for axis, (exponent, condition) in enumerate(axes):
+                    assert model.field(result, 384 + 4 * axis, 4) == exponent
+                    header_hi = (bounds[axis][1] - (fields[axis][1] << scale[axis])) & model.MASK32
+                    child_hi = (header_hi - (fields[axis][2] << scale[axis])) & model.MASK32
+                    assert condition(child_hi)
+                node = 4 * next_slot[bank] + bank
+                next_slot[bank] += 1
+                nodes.append((index << 420) | (node << 384) | word)
+    assert max(next_slot) <= 1024, "sweep nodes overrun their slots"
+    return scenes, nodes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
@@ -110,6 +201,12 @@ def main():
         vectors.append((own << 928) | (result << 492) | (parent_word << 384) | word)
     write_hex(os.path.join(args.out, "decode_vectors.hex"), 1036, vectors,
               f"{len(vectors)} vectors {{own box 108, return [435:0], parent box 108, node 384}}")
+
+    scenes, nodes = rounding_cases(random.Random(SEED + 2))
+    write_hex(os.path.join(args.out, "rounding_scenes.hex"), 108, [len(scenes)] + scenes,
+              "rounding sweep: scene count, then one scene box a line")
+    write_hex(os.path.join(args.out, "rounding_nodes.hex"), 428, [len(nodes)] + nodes,
+              "rounding sweep: node count, then {scene 8, node 36, node word 384} a line")
 
 
 if __name__ == "__main__":

@@ -176,6 +176,7 @@ module bnc_tb;
     logic [4:0]   entry;
     logic         root;
     logic         must_hit;
+    logic         strict_error;             // must return error if accepted while its node's read is failing
     logic [15:0]  context_id;               // 16'hFFFF: directed request
   } pend_t;
 
@@ -188,6 +189,7 @@ module bnc_tb;
     logic [33:0]  node;
     logic [2:0]   tag;
     logic         must_hit;
+    logic         strict_error;
     logic [15:0]  context_id;
     longint       accept_edge;
     longint       return_edge;
@@ -225,6 +227,7 @@ module bnc_tb;
   longint lane_last_offer [4];
 
   bit     ret_hold   [4];
+  int     ret_period [4];                   // ready only in every ret_period-th cycle when above 1
   int     ret_random_pct = 0;               // chance that ready is low in a cycle
   longint ret_last_low [4];
   bit     ret_pending [4];
@@ -235,7 +238,8 @@ module bnc_tb;
   bit     expect_all_hits = 1'b0;
   longint inval_edge = 0;
   longint fill_ok_edge [longint];
-  longint error_edge [longint];
+  longint error_edge [longint];             // RLAST of the latest read that answered an error
+  longint error_ar_edge [longint];          // its address edge
 
   int     max_hit_latency = -1;
   int     isolated_hits = 0;
@@ -292,6 +296,7 @@ module bnc_tb;
   typedef struct packed {
     logic [3:0]   id;
     logic [33:0]  node;
+    longint       ar_edge;
     longint       ready_edge;
     logic         beat;
     logic [1:0]   error_beats;              // which beats answer an error
@@ -353,6 +358,7 @@ module bnc_tb;
       lane_tag[l] = '0;
       lane_last_offer[l] = 0;
       ret_hold[l] = 1'b0;
+      ret_period[l] = 0;
       ret_last_low[l] = 0;
       ret_pending[l] = 1'b0;
       ret_first_seen[l] = 0;
@@ -402,6 +408,7 @@ module bnc_tb;
     rq[id].node = head.node;
     rq[id].tag = lane_tag[lane];
     rq[id].must_hit = head.must_hit || expect_all_hits;
+    rq[id].strict_error = head.strict_error;
     rq[id].context_id = head.context_id;
     rq[id].accept_edge = cycle + 1;
     rq[id].prev_writer = last_writer[bank][head.entry];
@@ -478,6 +485,12 @@ module bnc_tb;
     node = longint'(rq[id].node);
     bank = int'(rq[id].bank);
     node_word = l2_node(node);
+
+    if (rq[id].strict_error && !word[436] && error_ar_edge.exists(node)
+        && error_ar_edge[node] <= rq[id].accept_edge && rq[id].accept_edge <= error_edge[node]) begin
+      fail($sformatf("request %0d for node %h, accepted at %0d while its read (address %0d, last beat %0d) failed, returned without error",
+                     id, node, rq[id].accept_edge, error_ar_edge[node], error_edge[node]));
+    end
 
     if (word[436]) begin
       if (word[435:0] != '0) begin
@@ -742,13 +755,14 @@ module bnc_tb;
   // DIRECTED REQUESTS
 
   task automatic send(input int lane, input longint node, input int entry, input int parent = 0,
-                      input bit root = 1'b1, input bit must_hit = 1'b0);
+                      input bit root = 1'b1, input bit must_hit = 1'b0, input bit strict_error = 1'b0);
     pend_t request;
     request.node = 34'(node);
     request.entry = 5'(entry);
     request.parent = 5'(parent);
     request.root = root;
     request.must_hit = must_hit;
+    request.strict_error = strict_error;
     request.context_id = 16'hFFFF;
     lane_q[lane].push_back(request);
   endtask
@@ -854,6 +868,7 @@ module bnc_tb;
     read = '0;
     read.id = m_axi_arid;
     read.node = 34'(node);
+    read.ar_edge = cycle + 1;
     read.ready_edge = cycle + 1 + l2_latency_min + int'($urandom_range(l2_latency_spread, 0));
     if (error_next.exists(node) && error_next[node] > 0) begin
       error_next[node]--;
@@ -928,6 +943,7 @@ module bnc_tb;
     end
     if (read.error_beats != 2'b00) begin
       error_edge[node] = cycle + 1;
+      error_ar_edge[node] = read.ar_edge;
       error_reads_per_bank[bank]++;
     end else begin
       fill_ok_edge[node] = cycle + 1;
@@ -981,7 +997,8 @@ module bnc_tb;
 
     // return ports
     for (int l = 0; l < 4; l++) begin
-      ret_ready[l] = !ret_hold[l] && !core_outputs_ignored && !chance(ret_random_pct);
+      ret_ready[l] = !ret_hold[l] && !core_outputs_ignored && !chance(ret_random_pct)
+                     && (ret_period[l] <= 1 || cycle % ret_period[l] == 0);
       if (!ret_ready[l]) begin
         ret_last_low[l] = cycle + 1;
       end

@@ -87,6 +87,7 @@ endfunction
 localparam int IMAGE_NODES = 2048;
 
 logic [383:0] l2_image [IMAGE_NODES];
+logic [383:0] l2_sweep [longint];             // nodes of the rounding sweep
 
 // Nodes past the image are filled from a hash of their index, so any node has fixed contents.
 function automatic logic [383:0] l2_node(input longint node);
@@ -94,6 +95,9 @@ function automatic logic [383:0] l2_node(input longint node);
   logic [63:0]  mix;
   if (node >= 0 && node < IMAGE_NODES) begin
     return l2_image[node];
+  end
+  if (l2_sweep.exists(node)) begin
+    return l2_sweep[node];
   end
   for (int i = 0; i < 12; i++) begin
     mix = 64'(node) * 64'h9E3779B97F4A7C15 + 64'(i + 1) * 64'hC2B2AE3D27D4EB4F;

@@ -88,7 +88,26 @@ task automatic wait_ready(input int timeout = 3000);
   end
 endtask
 
+localparam int ROUND_SCENES_MAX = 64;
+localparam int ROUND_NODES_MAX = 2048;
+
+logic [107:0] round_scenes [ROUND_SCENES_MAX + 1];
+logic [427:0] round_nodes [ROUND_NODES_MAX + 1];
+int           round_scene_count;
+int           round_node_count;
+
 task automatic load_cases();
+  $readmemh("tests/cases/rounding_scenes.hex", round_scenes);
+  $readmemh("tests/cases/rounding_nodes.hex", round_nodes);
+  round_scene_count = int'(round_scenes[0]);
+  round_node_count = int'(round_nodes[0]);
+  if (round_scene_count < 1 || round_scene_count > ROUND_SCENES_MAX || round_node_count < 1
+      || round_node_count > ROUND_NODES_MAX) begin
+    fail("tests/cases: rounding sweep not loaded");
+  end
+  for (int n = 1; n <= round_node_count; n++) begin
+    l2_sweep[longint'(round_nodes[n][419:384])] = round_nodes[n][383:0];
+  end
   $readmemh("tests/cases/l2_image.hex", l2_image);
   $readmemh("tests/cases/trees.hex", trees);
   $readmemh("tests/cases/scene.hex", scene_file);
@@ -244,6 +263,9 @@ task automatic test_workload();
   end
   expect_all_hits = 1'b0;
   $display("FIGURE lookups_per_kcycle %0d", minimum);
+  if (minimum * 14 < 1000 * ((ENTRIES < 14) ? ENTRIES : 14)) begin
+    fail($sformatf("%0d lookups per 1000 cycles in some bank, below min(1, ENTRIES/14)", minimum));
+  end
   $display("FIGURE entries %0d", ENTRIES);
 
   load_mix();
@@ -474,6 +496,237 @@ task automatic test_miss();
   drain();
   l2_latency_min = 12;
   l2_latency_spread = 12;
+
+  // stalled hits, every set, error race
+  stalled_hits();
+  set_sweep(0);
+  error_race(1);
+endtask
+
+
+// ROUNDING SWEEP
+
+// Root nodes against scene boxes written for the sweep; each node is followed by a request that
+// decodes against its entry, so the node's own box is checked as well.
+task automatic rounding_sweep();
+  int   count [4];
+  int   bank;
+  int   pair;
+
+  drain();
+  for (int scene = 0; scene < round_scene_count; scene++) begin
+    apply_scene(round_scenes[scene + 1]);
+    for (int b = 0; b < 4; b++) begin
+      count[b] = 0;
+    end
+    for (int n = 1; n <= round_node_count; n++) begin
+      if (int'(round_nodes[n][427:420]) == scene) begin
+        bank = int'(round_nodes[n][385:384]);
+        pair = count[bank] % (ENTRIES / 2);
+        count[bank]++;
+        send(bank, longint'(round_nodes[n][419:384]), 2 * pair);
+        send(bank, hot_root[bank] + 4, 2 * pair + 1, 2 * pair, 1'b0);
+      end
+    end
+    drain();
+  end
+  apply_scene(scene_file[0]);
+endtask
+
+// SET SWEEP
+
+function automatic longint set_line(input int bank, input int set_index, input int line);
+  return node_in(bank, 64 * (32 + line) + set_index);
+endfunction
+
+// Two victims in a row in one set, with no other allocation of the bank between them, then a burst
+// of lookups of all six lines: the two new lines must hit and exactly two of the first four.
+task automatic set_victims(input int bank, input int set_index);
+  int first;
+  int hits;
+
+  for (int line = 4; line < 6; line++) begin
+    send(bank, set_line(bank, set_index, line), line - 4);
+    wait_lane_idle(bank);
+  end
+  first = next_id;
+  send(bank, set_line(bank, set_index, 4), 0, 0, 1'b1, 1'b1);
+  send(bank, set_line(bank, set_index, 5), 1, 0, 1'b1, 1'b1);
+  for (int line = 0; line < 4; line++) begin
+    send(bank, set_line(bank, set_index, line), 2 + line);
+  end
+  wait_lane_idle(bank);
+  hits = 0;
+  for (int id = first; id < next_id; id++) begin
+    if (int'(rq[id].lane) == bank && rq[id].hit) begin
+      hits++;
+    end
+  end
+  if (hits != 4) begin
+    fail($sformatf("bank %0d set %0d: %0d of six lines hit after two victims, expected four", bank, set_index, hits));
+  end
+endtask
+
+task automatic wait_lane_idle(input int lane);
+  int waited;
+  waited = 0;
+  while (lane_q[lane].size() != 0 || lane_presenting[lane] || lane_open[lane] != 0) begin
+    wait_cycles(1);
+    waited++;
+    if (waited > 3000) begin
+      fail($sformatf("lane %0d did not finish its requests", lane));
+    end
+  end
+  wait_cycles(4);
+endtask
+
+// Every set of every bank filled with four lines after an invalidation, every line then checked to
+// hit, and a quarter of the sets (chosen by part) given two victims.
+task automatic set_sweep(input int part);
+  drain();
+  ahb_write(REG_CTRL, 32'h1);
+  inval_edge = cycle;
+  wait_config_applied();
+  for (int pass = 0; pass < 2; pass++) begin
+    for (int s = 0; s < 64; s++) begin
+      for (int line = 0; line < 4; line++) begin
+        for (int b = 0; b < 4; b++) begin
+          send(b, set_line(b, s, line), (4 * s + line) % ENTRIES, 0, 1'b1, pass == 1);
+        end
+      end
+    end
+    drain(30000);
+  end
+  fork
+    set_victims_lane(0, part);
+    set_victims_lane(1, part);
+    set_victims_lane(2, part);
+    set_victims_lane(3, part);
+  join
+  drain();
+endtask
+
+task automatic set_victims_lane(input int bank, input int part);
+  for (int s = part; s < 64; s += 4) begin
+    set_victims(bank, s);
+  end
+endtask
+
+// ERROR RACE
+
+// Requests for a failing node from every lane on eleven entries, spread over the cycles around its
+// last read beat, so that some meet the slot after it is filled with the error.
+task automatic error_race(input int rounds);
+  longint node;
+  longint address_edge;
+  int     first;
+  int     late;
+  int     waited;
+
+  l2_latency_min = 30;
+  l2_latency_spread = 0;
+  late = 0;
+  for (int r = 0; r < rounds; r++) begin
+    for (int b = 0; b < 4; b++) begin
+      node = next_fresh(b);
+      error_next[node] = 1;
+      first = next_id;
+      send(b, node, 0, 0, 1'b1, 1'b0, 1'b1);
+      waited = 0;
+      while (!reads_of_node.exists(node)) begin
+        wait_cycles(1);
+        waited++;
+        if (waited > 500) begin
+          fail("error race: the node was never read");
+        end
+      end
+      address_edge = cycle;
+      wait_cycles(l2_latency_min - 14 + (r % 3));
+      for (int k = 0; k < 11; k++) begin
+        send((b + k) % 4, node, 1 + (k % (ENTRIES - 1)), 0, 1'b1, 1'b0, 1'b1);
+        wait_cycles(2);
+      end
+      drain();
+      for (int id = first; id < next_id; id++) begin
+        if (rq[id].node == 34'(node) && rq[id].word[436] && rq[id].accept_edge > error_edge[node] - 7) begin
+          late++;
+        end
+      end
+    end
+  end
+  $display("error race: %0d requests accepted within 7 cycles of the failing last beat returned error", late);
+  if (late == 0) begin
+    fail("error race: no request met its node's read at the failing last beat");
+  end
+  l2_latency_min = 12;
+  l2_latency_spread = 12;
+endtask
+
+// STALLED HITS
+
+// Every entry of a bank holds a hit while its return port is held or opens one cycle in period.
+task automatic stalled_hits();
+  for (int b = 0; b < 4; b++) begin
+    send(b, hot_root[b], 0);
+  end
+  drain();
+  for (int period = 0; period < 6; period++) begin
+    for (int l = 0; l < 4; l++) begin
+      if (period == 0) begin
+        ret_hold[l] = 1'b1;
+      end else begin
+        ret_period[l] = period + 1;
+      end
+      for (int e = 0; e < ENTRIES; e++) begin
+        send(l, hot_root[l], e, 0, 1'b1, 1'b1);
+      end
+    end
+    wait_cycles(120);
+    for (int l = 0; l < 4; l++) begin
+      ret_hold[l] = 1'b0;
+    end
+    drain();
+    for (int l = 0; l < 4; l++) begin
+      ret_period[l] = 0;
+    end
+  end
+endtask
+
+// PARENT HOLD ON EVERY LANE AND ENTRY
+
+// A root request for the parent entry of a child that waits on a miss, from each lane and for each
+// child entry: it must stay in its port until the child has returned.
+task automatic parent_hold_sweep();
+  int bank;
+  int parent;
+  int x;
+  int y;
+
+  l2_latency_min = 60;
+  l2_latency_spread = 0;
+  for (int l = 0; l < 4; l++) begin
+    for (int child = 0; child < ENTRIES; child++) begin
+      bank = (l + child) % 4;
+      parent = (child + 1) % ENTRIES;
+      send(bank, hot_root[bank], parent);
+      drain();
+      x = next_id;
+      send(bank, next_fresh(bank), child, parent, 1'b0);
+      while (next_id == x) begin
+        wait_cycles(1);
+      end
+      wait_cycles(6);
+      y = next_id;
+      send(l, hot_root[bank] + 4, parent);
+      drain();
+      if (!(rq[y].return_edge > rq[x].return_edge)) begin
+        fail($sformatf("lane %0d bank %0d: entry %0d rewritten (request %0d) before its child in entry %0d (request %0d) completed",
+                       l, bank, parent, y, child, x));
+      end
+    end
+  end
+  l2_latency_min = 12;
+  l2_latency_spread = 12;
 endtask
 
 // ORDER
@@ -574,6 +827,11 @@ task automatic test_order();
   send(2, hot_root[3] + 4, 7);
   drain();
   l2_latency_min = 12;
+
+  // parent hold on every lane and entry, rounding sweep and error race
+  parent_hold_sweep();
+  rounding_sweep();
+  error_race(2);
 endtask
 
 // AXI
@@ -671,6 +929,10 @@ task automatic test_axi();
   l2_latency_spread = 12;
   ar_stall_pct = 0;
   r_stall_pct = 0;
+
+  // rounding sweep and error race
+  rounding_sweep();
+  error_race(3);
 endtask
 
 // REGISTERS
@@ -903,6 +1165,10 @@ task automatic test_regs();
   wait_config_applied();
   ahb_expect(REG_STATUS, 32'h1, "STATUS after invalidate");
   first_after_invalidate(cached);
+
+  // stalled hits and every set
+  stalled_hits();
+  set_sweep(1);
 endtask
 
 // Every listed node must miss once and then hit.
@@ -1059,6 +1325,9 @@ task automatic test_tap();
     fail($sformatf("MBIST_STATUS %h before any pass", status));
   end
   tap_reset_by_tms();
+
+  // every set
+  set_sweep(2);
 endtask
 
 // MEMORY BIST
@@ -1163,6 +1432,9 @@ task automatic test_mbist();
   start_walks(0);
   wait_cycles(500);
   finish_walks();
+
+  // every set
+  set_sweep(3);
 endtask
 
 // RESETS
@@ -1250,6 +1522,9 @@ task automatic test_reset_core();
   end
   first_after_invalidate(nodes);
   probe_latency(ENTRIES - 1);
+
+  // stalled hits
+  stalled_hits();
 endtask
 
 task automatic test_reset_other();
@@ -1271,7 +1546,7 @@ task automatic test_reset_other();
   fork
     fabric_reset(8);
     begin
-      repeat (2) @(posedge hclk);
+      repeat (4) @(posedge hclk);
       ahb_read(REG_ID, data);
       if (data !== 32'h0) begin
         fail($sformatf("ID read during hresetn gave %h", data));
@@ -1312,6 +1587,9 @@ task automatic test_reset_other();
   start_walks(0);
   wait_cycles(400);
   finish_walks();
+
+  // rounding sweep
+  rounding_sweep();
 endtask
 
 task automatic test_reset_all();

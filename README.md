@@ -20,8 +20,8 @@ last column (see `runs/runs.csv` and the records in `runs/`), on commit
 
 | target | specification | measured | run |
 |---|---|---|---|
-| hit latency | at most 14 cycles | 11 cycles | bench, every run (0cf4f04) |
-| lookups per bank | min(1, ENTRIES/14) per cycle (857 per 1,000 at ENTRIES 12) | 1,000 per 1,000 cycles | bench `test=workload` (0cf4f04) |
+| hit latency | at most 14 cycles | 11 cycles | bench, every run (f307b8e) |
+| lookups per bank | min(1, ENTRIES/14) per cycle (857 per 1,000 at ENTRIES 12) | 1,000 per 1,000 cycles | bench `test=workload` (f307b8e) |
 | setup at placement, SS, ideal clocks | WNS no worse than -59 ps (5% of the period) | bank +140.0 ps, top -22.7 ps | place-2 |
 | setup and hold after routing, every mode, SS and FF | no negative slack | open: not routed | |
 | SLVT share | at most 35% of cells | bank 15.5%, top 16.7%, whole design 15.7% (synthesis) | place-2, `make check-vt` |
@@ -32,7 +32,7 @@ last column (see `runs/runs.csv` and the records in `runs/`), on commit
 | static IR drop at 1.25x full load | at most 3% per rail (0.4% bank, 2.0% top at full load) | open: not measured | |
 | partition utilization | 54% | 53.9% | place-2, `scripts/check_floorplan.py` |
 | channels between partitions | at most 12 um | met in the floorplan check | place-2 |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass; survivors listed in `doc/verification.rst` | CI `signoff --only ...,coverage,mutants` |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass, with 7 survivors under work | CI on f307b8e |
 
 The bank synthesizes to 36,559 cells at `ENTRIES` = 12 against an estimate of
 26,000, and the top to 43,943 cells against the plan's ceiling of 32,000; both
