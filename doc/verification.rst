@@ -254,15 +254,20 @@ more than one history.
   one after the other, each only after the previous one has returned, and a
   burst of lookups of all six lines follows: the two new lines must hit and
   exactly two of the first four. The banks run in parallel.
-* Error race. A node whose first read answers an error is requested once,
-  and once its read address is seen, requests for it follow from all four
-  lanes on eleven entries, one every two cycles around the read's last beat.
-  Each of these must return the error if it was accepted between the read's
-  address and its last beat, since its miss then merges into the failing
-  read or meets the slot filled with the error. At least one such request
-  must be accepted in the last seven cycles before the last beat, which is
-  when the miss meets the filled slot.
-* Stalled hits. With the node line cached, every entry of each bank sends a
+* Error race, 16 rounds in each of its runs. A node whose first read
+  answers an error is requested once, and once its read address is seen,
+  requests for it follow from all four lanes on eleven entries, one every two
+  cycles around the read's last beat. Each of these must return the error if
+  it was accepted between the read's address and its last beat, since its
+  miss then merges into the failing read or meets the slot filled with the
+  error. In every round at least one such request must be accepted in the
+  last seven cycles before the last beat, which is when the miss meets the
+  filled slot. Round ``r`` first holds ``r mod 16`` table slots with slow
+  reads (160 cycles) of nodes in the other banks, so that over the 16 rounds
+  the failing read passes through every table slot. This rests on the table
+  taking its lowest free slot, which the interface leaves open; with another
+  choice the race still runs but may miss some slots.
+* Stalled hits. With the node's line cached, every entry of each bank sends a
   hit while its return port is held for 120 cycles, then while the port is
   ready only one cycle in 2, 3, 4, 5 or 6. Every hit must return with the
   right word. The node FIFO is full with a hit waiting to issue.
@@ -339,7 +344,8 @@ where an RTL assertion would otherwise have stopped the run first:
    * - bit 3 of bank 1's valid mask dropped on its way to the victim choice
      - ``miss``, ``regs``, ``tap``, ``mbist``: a line that must hit after two
        victims misses
-   * - error flag of a miss that meets a filled slot dropped
+   * - error flag of a miss that meets a filled slot dropped, in every slot
+       and in slot 11 alone
      - ``miss``, ``order``, ``axi``: error-race requests never return
    * - node FIFO credit taken with the hold inverted
      - ``miss``, ``regs``, ``reset_core``: stalled hits are lost;

@@ -313,6 +313,7 @@ module bnc_tb;
   int     r_stall_pct = 0;
   int     error_pct = 0;
   int     error_next [longint];             // reads of this node that answer an error
+  int     slow_node [longint];              // read latency of this node instead of the drawn one
   int     reads_of_node [longint];
   longint ar_count = 0;
   bit     ar_pending = 1'b0;
@@ -870,6 +871,9 @@ module bnc_tb;
     read.node = 34'(node);
     read.ar_edge = cycle + 1;
     read.ready_edge = cycle + 1 + l2_latency_min + int'($urandom_range(l2_latency_spread, 0));
+    if (slow_node.exists(node)) begin
+      read.ready_edge = cycle + 1 + slow_node[node];
+    end
     if (error_next.exists(node) && error_next[node] > 0) begin
       error_next[node]--;
       read.error_beats = 2'(1 + $urandom_range(2, 0));

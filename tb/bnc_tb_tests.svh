@@ -500,7 +500,7 @@ task automatic test_miss();
   // stalled hits, every set, error race
   stalled_hits();
   set_sweep(0);
-  error_race(1);
+  error_race(16, 0);
 endtask
 
 
@@ -615,48 +615,74 @@ endtask
 // ERROR RACE
 
 // Requests for a failing node from every lane on eleven entries, spread over the cycles around its
-// last read beat, so that some meet the slot after it is filled with the error.
-task automatic error_race(input int rounds);
+// last read beat, so that some meet the slot after it is filled with the error. Round r first
+// holds r mod 16 table slots with slow reads of other banks, so the failing read takes table slot
+// r mod 16, as the lowest free slot is taken.
+task automatic error_race(input int rounds, input int first_bank);
   longint node;
-  longint address_edge;
+  longint filler;
+  longint fillers [$];
+  int     bank;
   int     first;
   int     late;
+  int     late_rounds;
   int     waited;
 
   l2_latency_min = 30;
   l2_latency_spread = 0;
   late = 0;
+  late_rounds = 0;
   for (int r = 0; r < rounds; r++) begin
-    for (int b = 0; b < 4; b++) begin
-      node = next_fresh(b);
-      error_next[node] = 1;
-      first = next_id;
-      send(b, node, 0, 0, 1'b1, 1'b0, 1'b1);
-      waited = 0;
-      while (!reads_of_node.exists(node)) begin
+    bank = (r + first_bank) % 4;
+    drain();
+    fillers.delete();
+    for (int j = 0; j < r % 16; j++) begin
+      filler = next_fresh((bank + 1 + j % 3) % 4);
+      slow_node[filler] = 160;
+      fillers.push_back(filler);
+      send(int'(filler[1:0]), filler, j / 3);
+    end
+    waited = 0;
+    foreach (fillers[k]) begin
+      while (!reads_of_node.exists(fillers[k])) begin
         wait_cycles(1);
         waited++;
         if (waited > 500) begin
-          fail("error race: the node was never read");
-        end
-      end
-      address_edge = cycle;
-      wait_cycles(l2_latency_min - 14 + (r % 3));
-      for (int k = 0; k < 11; k++) begin
-        send((b + k) % 4, node, 1 + (k % (ENTRIES - 1)), 0, 1'b1, 1'b0, 1'b1);
-        wait_cycles(2);
-      end
-      drain();
-      for (int id = first; id < next_id; id++) begin
-        if (rq[id].node == 34'(node) && rq[id].word[436] && rq[id].accept_edge > error_edge[node] - 7) begin
-          late++;
+          fail("error race: a slow read was never issued");
         end
       end
     end
+    node = next_fresh(bank);
+    error_next[node] = 1;
+    first = next_id;
+    send(bank, node, 0, 0, 1'b1, 1'b0, 1'b1);
+    waited = 0;
+    while (!reads_of_node.exists(node)) begin
+      wait_cycles(1);
+      waited++;
+      if (waited > 500) begin
+        fail("error race: the node was never read");
+      end
+    end
+    wait_cycles(l2_latency_min - 14 + (r % 3));
+    for (int k = 0; k < 11; k++) begin
+      send((bank + k) % 4, node, 1 + (k % (ENTRIES - 1)), 0, 1'b1, 1'b0, 1'b1);
+      wait_cycles(2);
+    end
+    drain();
+    waited = late;
+    for (int id = first; id < next_id; id++) begin
+      if (rq[id].node == 34'(node) && rq[id].word[436] && rq[id].accept_edge > error_edge[node] - 7) begin
+        late++;
+      end
+    end
+    if (late > waited) begin
+      late_rounds++;
+    end
   end
   $display("error race: %0d requests accepted within 7 cycles of the failing last beat returned error", late);
-  if (late == 0) begin
-    fail("error race: no request met its node's read at the failing last beat");
+  if (late_rounds != rounds) begin
+    fail($sformatf("error race: only %0d of %0d rounds had a request at the failing last beat", late_rounds, rounds));
   end
   l2_latency_min = 12;
   l2_latency_spread = 12;
@@ -831,7 +857,7 @@ task automatic test_order();
   // parent hold on every lane and entry, rounding sweep and error race
   parent_hold_sweep();
   rounding_sweep();
-  error_race(2);
+  error_race(16, 1);
 endtask
 
 // AXI
@@ -932,7 +958,7 @@ task automatic test_axi();
 
   // rounding sweep and error race
   rounding_sweep();
-  error_race(3);
+  error_race(16, 2);
 endtask
 
 // REGISTERS
