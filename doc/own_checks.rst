@@ -50,8 +50,9 @@ Checks
      - a ratio over its limit; a chip enable high in any idle cycle; a bench run without its window
        figures; a dump that does not cover the window; OpenROAD stopping; a power report without its
        groups
-     - the present design: quarter load at 43.7% of full load; the full-load dump read as an idle
-       window (a macro enabled in 2,400 of 2,400 cycles); a missing netlist
+     - the design with the return crossbar register clocked for any bank result: quarter load at
+       41.5% of full load; the full-load dump read as an idle window (a macro enabled in 2,400 of
+       2,400 cycles); a missing netlist
 
 Four-state simulation
 ---------------------
@@ -74,6 +75,13 @@ toggle density and duty. They are set on the pin that drives the net of the same
 and on the output of each flop, which synthesis names after its register bit. OpenROAD propagates
 activity to the other pins through the cell functions, so the figures rest on RTL activity and are
 estimates until a gate-level run replaces them.
+
+OpenSTA limits the toggle density of a pin to one over its slew. Before clock tree synthesis each clock
+gate drives hundreds of clock pins on one net, with a slew of 1 to 3 ns, so every gated clock would get
+the same density whatever its enable does, and quarter-load power would stay near full load. The script
+therefore gives every pin on the nets of the clock gates, and on the clock nets that feed them, the slew
+that the clock tree is built to (55 ps, ``--clock-slew``), both for this limit and for the cells' internal
+energy. On a database with a clock tree, the pins behind its buffers keep their own slews.
 
 Standard-cell power is the sum of the sequential, combinational and clock groups of
 ``report_power``. Each bank copy is run with its own activity, and the top is run with the banks as

@@ -45,6 +45,19 @@ if {$::env(POWER_DB) ne ""} {
   estimate_parasitics -placement
 }
 
+# CLOCK NETS
+# Before clock tree synthesis a gate drives hundreds of clock pins on one net, with a slew of 1 to
+# 3 ns, and OpenSTA limits a pin's toggle density to one over its slew. Every gated clock then gets
+# the same density at any load, so the clock pins take the slew that the tree is built to.
+set clock_slew $::env(POWER_CLOCK_SLEW)
+set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+set gate_outputs [get_pins -of_objects $gates -filter "direction == output"]
+set gate_inputs [get_pins -of_objects $gates -filter "name == CLK"]
+set clock_pins [get_pins -of_objects [get_nets -of_objects [concat $gate_outputs $gate_inputs]]]
+set_clock_transition $clock_slew [all_clocks]
+set_assigned_transition $clock_slew $clock_pins
+puts "clock pins at $clock_slew ps: [llength $clock_pins] on the nets of [llength $gates] gates"
+
 # ACTIVITY
 # Densities come in transitions per ns and are scaled to the session's time unit.
 set per_ns [expr {[sta::time_ui_sta 1] * 1e9}]

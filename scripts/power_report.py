@@ -263,6 +263,7 @@ def main():
     parser.add_argument("--out", default="build/checks/power")
     parser.add_argument("--idle-max", type=float, default=15.0)
     parser.add_argument("--quarter-max", type=float, default=40.0)
+    parser.add_argument("--clock-slew", type=float, default=55.0, help="clock slew in ps that the clock tree meets")
     args = parser.parse_args()
     out = args.out
     os.makedirs(out, exist_ok=True)
@@ -310,7 +311,7 @@ def main():
             ("bnc_top", args.top_db, args.top_netlist, args.top_sdc, top_runs, args.bank_lef, args.bank_lib)):
         environment = dict(os.environ, POWER_LEVEL=level, POWER_OUT=out, POWER_DB=database, POWER_NETLIST=netlist,
                            POWER_SDC=sdc, POWER_RUNS=" ".join(runs), POWER_BLOCK_LEFS=lefs, POWER_BLOCK_LIBS=libs,
-                           SIGNOFF_MODE="func")
+                           POWER_CLOCK_SLEW=f"{args.clock_slew:g}", SIGNOFF_MODE="func")
         log = open(f"{out}/{level}_openroad.log", "w")
         command = ["openroad", "-threads", "2", "-no_init", "-no_splash", "-exit", "scripts/power.tcl"]
         sessions.append((level, subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, env=environment)))

@@ -114,9 +114,9 @@ module bnc_ret_xbar
     logic [RET_BITS-1:0] head_data_q;
     logic [RET_BITS-1:0] skid_data_q;
 
-    // A free crossbar register may be overwritten, since its word has left or leaves at this
-    // edge, so the gates open on flops alone and the grant only selects the word.
-    assign cross_enable = cross_free[p] & (|ret_valid);
+    // The crossbar register and its pointer are clocked only for a word granted to this port. The
+    // grant is the same one that selects the word, so the enable path is shorter than the data path.
+    assign cross_enable = grant_any[p];
 
     always_comb begin
       selected = '0;
