@@ -25,8 +25,8 @@ last column (see `runs/runs.csv` and the records in `runs/`), on commit
 | setup at placement, SS, ideal clocks | WNS no worse than -59 ps (5% of the period) | bank +140.0 ps, top -22.7 ps | place-2 |
 | setup and hold after routing, every mode, SS and FF | no negative slack | open: not routed | |
 | SLVT share | at most 35% of cells | bank 15.5%, top 16.7%, whole design 15.7% (synthesis) | place-2, `make check-vt` |
-| idle standard-cell power | at most 15% of full load | 2.9% (estimate, RTL activity, before clock trees) | `make check-power` |
-| quarter-load power | at most 40% of full load | 43.7% (estimate): **missed**, pending | `make check-power` |
+| idle standard-cell power | at most 15% of full load | 2.8% (estimate: RTL activity on the synthesized netlists, no wires or clock tree) | `make check-power`, commit after 3e43a12 |
+| quarter-load power | at most 40% of full load | 37.5% (same estimate; full 40.97 mW, quarter 15.36 mW) | `make check-power`, same |
 | flops behind clock gates | at least 90% | 98.8% over the design (bank 99.8%, top 95.9%) | `make check-gating` on synthesis |
 | memory enables | none without an access, none in idle | RTL assertions pass in every bench run; 0 of 2,400 idle cycles with a macro enabled | bench, `make check-power` |
 | static IR drop at 1.25x full load | at most 3% per rail (0.4% bank, 2.0% top at full load) | open: not measured | |
