@@ -11,7 +11,7 @@ TOP_POWER_DB ?= $(firstword $(wildcard build/bnc_top/final/bnc_top.odb build/bnc
 BANK_POWER_NETLIST := $(if $(BANK_POWER_DB),$(basename $(BANK_POWER_DB)).v,build/bnc_bank/synth/bnc_bank.v)
 TOP_POWER_NETLIST := $(if $(TOP_POWER_DB),$(basename $(TOP_POWER_DB)).v,build/bnc_top/synth/bnc_top.v)
 
-.PHONY: check-gating check-vt check-fourstate check-power own-checks
+.PHONY: check-gating check-vt check-fourstate check-power check-scan own-checks
 
 check-gating:
 	python3 scripts/check_gating.py --bank $(BANK_NETLIST) --top $(TOP_NETLIST) --min 90
@@ -29,4 +29,12 @@ check-power:
 	  --bank-lef build/bnc_bank/views/bnc_bank.lef --bank-lib build/bnc_bank/views/bnc_bank_TT.lib \
 	  --idle-max 15 --quarter-max 40 --out build/checks/power
 
-own-checks: check-gating check-vt check-fourstate check-power
+# Shift through every chain of each level's final netlist (the scan stage's netlist until then).
+BANK_SCAN_NETLIST ?= $(firstword $(wildcard build/bnc_bank/final/bnc_bank.v) build/bnc_bank/scan/scan.v)
+TOP_SCAN_NETLIST ?= $(firstword $(wildcard build/bnc_top/final/bnc_top.v) build/bnc_top/scan/scan.v)
+
+check-scan:
+	python3 scripts/scan_sim.py --netlist $(BANK_SCAN_NETLIST) --chains build/bnc_bank/scan/chains.json --out build/checks/scan/bnc_bank
+	python3 scripts/scan_sim.py --netlist $(TOP_SCAN_NETLIST) --chains build/bnc_top/scan/chains.json --out build/checks/scan/bnc_top
+
+own-checks: check-gating check-vt check-fourstate check-power check-scan
