@@ -68,3 +68,9 @@ reason = "fixed burst shape and 64-byte-aligned node address on AXI; zero-wait-s
 workload = "test=workload"
 from_ns = "full_load_start_ns"
 to_ns = "full_load_end_ns"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "m_axi_rresp[0]"]
+reason = "word-only AHB-Lite slave (byte address bits and size unused, NONSEQ and SEQ treated alike); RRESP bit 0 only tells OKAY from EXOKAY, which install alike"
