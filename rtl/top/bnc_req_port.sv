@@ -17,7 +17,7 @@ module bnc_req_port
   output logic        skid_valid,          // a second request waits behind the head
   output logic [1:0]  skid_bank,
   output logic [4:0]  skid_entry,
-  output logic [3:0]  bank_pending,        // banks named by a held or arriving request
+  output logic [3:0]  bank_pending,        // banks named by a held request
   output logic        empty
 );
 
@@ -102,9 +102,6 @@ module bnc_req_port
     end
     if (skid_valid) begin
       bank_pending[skid_bank] = 1'b1;
-    end
-    if (push) begin
-      bank_pending[in_data[REQ_NODE_LSB +: 2]] = 1'b1;
     end
   end
 

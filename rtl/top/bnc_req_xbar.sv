@@ -31,7 +31,8 @@ module bnc_req_xbar
   localparam int ENTRY_BITS = $clog2(ENTRIES);
 
   logic [BANKS-1:0]                              req_valid_q;
-  logic [BANKS-1:0]                              wake_q;
+  logic [BANKS-1:0]                              wake_other_q;
+  logic [BANKS-1:0]                              wake_held_q;
 
   // per-bank state, registered inside g_bank
   logic [BANKS-1:0][ENTRIES-1:0]                 inflight;
@@ -213,24 +214,30 @@ module bnc_req_xbar
   end
 
   // CROSSBAR OUTPUT AND WAKE
-  logic [BANKS-1:0] wake_next;
+  // The lane registers already hold a request one cycle before it reaches the bank, so the wake
+  // flag is taken from them directly, and held one cycle longer to cover the request's first
+  // cycle in the bank. A wake register fed from the request pins would put the whole distance
+  // from the top edge into one input path.
+  logic [BANKS-1:0] wake_held;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      wake_next[b] = cfg_wake | bank_active[b];
+      wake_held[b] = 1'b0;
       for (int l = 0; l < LANES; l++) begin
-        wake_next[b] = wake_next[b] | bank_pending[l][b];
+        wake_held[b] = wake_held[b] | bank_pending[l][b];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_valid_q <= '0;
-      wake_q      <= '0;
+      req_valid_q  <= '0;
+      wake_other_q <= '0;
+      wake_held_q  <= '0;
     end else begin
-      req_valid_q <= grant_any;
-      wake_q      <= wake_next;
+      req_valid_q  <= grant_any;
+      wake_other_q <= {BANKS{cfg_wake}} | bank_active;
+      wake_held_q  <= wake_held;
     end
   end
 
@@ -359,7 +366,7 @@ module bnc_req_xbar
 
   // OUTPUTS
   assign req_valid    = req_valid_q;
-  assign wake         = wake_q;
+  assign wake         = wake_other_q | wake_held | wake_held_q;
   assign inflight_any = |inflight;
 
   // CHECKS
