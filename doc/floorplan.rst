@@ -269,6 +269,74 @@ from the clock to the pin, ample for a register and a buffer.
 Minimum delays are 0 ps, inputs are driven by ``BUFx4_ASAP7_75t_R`` and
 outputs see 5 fF, as at the top's ports.
 
+From placement to layout
+------------------------
+
+Both levels pass the same stages after placement, each from the checkpoint
+of the one before and restarted only when its inputs change: ``scan``,
+``cts``, ``grt``, ``route``, ``eco`` and ``final``, then ``views`` for the bank.
+From the clock tree on, timing is repaired at the slow and fast corners in one
+session, with a setup margin of 10 ps and a hold margin of 15 ps in the bank
+(10 ps at the top), because hold inside a bank reads a few picoseconds worse
+in flat timing at the top.
+
+Scan
+~~~~
+
+The scan stage swaps the flops and stitches the chains by location (two
+chains in the bank; chains 8 and 9 on ``clk`` and 10 on ``hclk`` at the top),
+then buffers ``scan_en`` as a tree of clustered buffers, 16 loads each. The
+generic repair would buffer its 7,000 loads as one serial chain of over 2 ns.
+The flow leaves ``scan_en`` free of the SDC's case analysis, so that its
+fan-out is buffered and the shift paths get hold repair.
+
+Clock tree
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - bank
+     - top
+   * - root gate
+     - ``u_clock.u_root_gate`` moved to the ``clk`` pin
+     - none
+   * - buffers
+     - BUFx4, BUFx8, BUFx12f (LVT)
+     - the same
+   * - clock wire estimate
+     - M5
+     - M5
+   * - clock-pin slew limit in the session
+     - 55 ps at the slow corner
+     - 55 ps
+   * - SRAM clock pins
+     - on their own gated nets (driven only by their ICGs)
+     - hung on the nearest register leaf after the tree
+   * - bank clock pins
+     -
+     - own trunk from the ``clk`` pin
+
+The tree builder puts SRAMs and hardened blocks on a tree of their own,
+clocked well ahead of the registers. At the top the banks are therefore
+taken off before the tree and hung on a trunk of their own from the clock
+pin; delay buffers then go in front of the top's register tree until its
+mean arrival at the slow corner equals the banks' pin arrival plus the
+register latency that the bank's view reports (``views/latency_SS.txt``).
+
+Routing
+~~~~~~~
+
+Global routing keeps the platform's 25% reduction on every routing layer and
+stops on any overflow. Timing is repaired again on the routed wires before
+detailed routing. The technology LEF has no antenna rules, so
+``check_antennas`` is run but has nothing to repair. An ECO stage reroutes
+the nets at any marker that detailed routing leaves, from the kept guides.
+The final stage adds fillers (no decap after routing), writes the database,
+DEF, netlist and GDS (KLayout, the platform's layer map) and extracts the
+parasitics for the views.
+
 Checks
 ------
 

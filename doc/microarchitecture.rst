@@ -356,9 +356,10 @@ of order. Requests for one (bank, entry) waiting on several lanes leave in
 acceptance order, by an age matrix over the eight port-register slots. A port head is
 forwardable when its entry is not in flight and is not the parent of another
 in-flight non-root request of its bank. Each bank takes at most one request a
-cycle, round robin over the lanes. ``wake[b]`` is registered: some port
-register holds a request for bank ``b``, a configuration action is pending,
-or the miss table holds a slot of bank ``b``.
+cycle, round robin over the lanes. ``wake[b]`` is high while some port
+register holds a request for bank ``b`` and for one cycle after, taken from
+the port registers' own flops, and while a configuration action is pending or
+the miss table holds a slot of bank ``b`` (both registered).
 
 ``bnc_ret_xbar`` looks up the lane of each bank's head result and gives each
 return port a round-robin choice among the banks whose head is for it. The

@@ -163,8 +163,8 @@ Power and clock gating
 Each bank has a clock gate at its root, open while reset is asserted and
 while the bank has anything pending or in flight, a BIST or a configuration
 action, or the top's wake flag. The enable comes straight from a flop placed
-beside the gate. The top raises a bank's wake flag, from a register, while
-any port register holds a request for the bank, while a configuration action
+beside the gate. The top raises a bank's wake flag, from flops, while any
+port register holds a request for the bank and one cycle after, while a configuration action
 is pending and while the miss table holds a slot of the bank. The first
 request to an idle bank is therefore never lost, and invalidate-all reaches
 banks whose clocks are stopped.

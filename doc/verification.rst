@@ -122,6 +122,18 @@ accepted before it was seen, its return port was ready throughout and no L2
 beat arrived in the 30 cycles before. Every run starts with such a probe in
 each bank (one miss, then one hit).
 
+Before the probe, every run gives return port 0 its first two words from two
+banks in one cycle. Lanes 2 and 3 cache the hot roots of banks 0 and 1, then
+write entry 4 of both banks with root requests accepted at the same edge.
+Lane 0 follows with one request in each of the two banks whose parent is
+entry 4, so both wait in their banks for the same write and then decode in
+step. Both words must be correct and arrive separately. The timing rests on
+the two banks running the same pipeline from the same state. A return port
+whose round-robin pointer has not been reset would grant both banks at once.
+Only port 0 is covered this way. The first words of ports 1 to 3 come from
+one bank at a time (the fills of the warm-up and the probe), so a pointer
+left unreset on those ports is not seen.
+
 The bench takes ``ENTRIES`` from the shared package, so the contexts of the
 workload, the entries of the directed cases and the warm-up walks (enough to
 reach all 64 deepest hot nodes) follow the bank's size. It has been run at
@@ -176,7 +188,12 @@ Runs
        request waits in its port behind another entry. Then the parent hold
        from every lane for every child entry (a root request for the parent
        entry of a child that waits on a miss must return after the child),
-       the rounding sweep and two rounds of the error race.
+       the rounding sweep and two rounds of the error race. Before the parent
+       hold, the acceptance-order sweep: for every ordered pair of lanes
+       (m, l), lane m holds a request for entry 8 of a bank in its skid
+       register behind a head that waits for an entry with a slow miss in
+       flight, then lane l takes a request for the same (bank, entry) into its
+       head; lane m's must return first.
      - S1, ordering rules; rounding
    * - ``axi``
      - Random read latency, ARREADY and RVALID stalls, interleaved beats of
@@ -199,7 +216,10 @@ Runs
      - S4, register map; set decode, victim choice
    * - ``tap``
      - IDCODE after ``trst_n``, through Pause-DR, after five TMS highs and
-       after a ``trst_n`` pulse; BYPASS for 1111 and an unused code; SCAN_CFG write and capture;
+       after a ``trst_n`` pulse; BYPASS for 1111 and an unused code; BYPASS
+       and IDCODE selected by IR scans that leave Capture-IR through
+       Exit1-IR, Pause-IR and Exit2-IR and stop in Pause-IR after two bits;
+       SCAN_CFG write and capture;
        walks with CG_OVERRIDE alone set, which must change nothing; TEST_MODE
        refusing requests for 300 cycles; TEST_MODE with CG_OVERRIDE, then a
        core reset, the scene box written again and walks; MBIST_CTRL and
@@ -285,8 +305,8 @@ facts stated, the bench could predict every victim and check every lookup's
 Mutants that no port shows
 --------------------------
 
-Two surviving mutants change nothing at the ports, so no test is written for
-them.
+Four surviving mutants change nothing at the ports, so no test is written for
+them. Numbers are those of the draw (seed 1, then seed 2).
 
 * ``bnc_tag_stage.sv``, ``s3_set == 6'(s)`` stuck at 1 for one set (survivor
   5 of the first draw). The compare only qualifies the parity clear of the
@@ -311,6 +331,60 @@ them.
   unchanged collar outputs, and ``expect_data`` is only read in the cycle
   after a read operation, when the gate is open in both designs. A gate held
   open therefore costs only clock power.
+* ``bnc_event_cdc.sv``, bit 7 of counter 6's accumulator of bank 0 stuck at 0
+  on the adder input (survivor 18 of the second draw). Counter 6 counts tag
+  parity errors, which cannot occur, as shown for survivor 5 above. The
+  accumulator of counter 6 therefore stays zero, and a stuck-at-0 on one of
+  its bits has nothing to act on.
+* ``bnc_core_ctrl.sv``, ``inval_q`` inverted in ``cfg_wake`` (survivor 13 of
+  the second draw). ``cfg_wake`` only feeds the registered wake flags of the
+  banks, and a wake flag only feeds the enable flop of the bank's root clock
+  gate, together with ``busy``, ``cfg_inval`` and ``bist_active``. With the
+  mutant, ``cfg_wake`` is high in every cycle outside the invalidate state and
+  low inside it. Inside it ``cfg_inval`` is the same ``inval_q`` and holds the
+  root gates open, and on entry the registered wake is still high from the
+  drain state, where both versions give 1. So the root gates are open in
+  every cycle where they are open in the design, and also while the banks are
+  idle. In those cycles a bank has nothing queued, in flight, filling or
+  invalidating, so its registers keep their values; the ``idle`` run relies
+  on the same fact with the gates closed. The mutant costs clock power only,
+  and all twelve runs pass with it.
+
+One control survivor of the second draw changes only an order that the
+interface leaves free.
+
+* ``bnc_slots.sv`` of bank 3, ``select_wait`` stuck at 0 as the condition of
+  the ``round_mask`` update (survivor 106), so the issue arbiter takes the
+  lowest waiting entry instead of going round. An entry could only starve if
+  lower entries kept waiting at every issue. With ``ENTRIES`` of 12, the
+  requests that have issued and not yet left the return port (node FIFO
+  credit of four, stages 7 and 8, the output queue, the crossbar and port
+  registers) already take about 11 of the 12 entries, so the backlog never
+  lasts. A trial with every entry walking while each return port took one
+  word in four gave every entry exactly 32 of its bank's 384 returns, with
+  and without the fault. What remains is the order of returns for different
+  entries, which is free, so the trial was not kept as a check.
+
+Two survivors of the second draw can change the ports, but have no test yet.
+
+* ``bnc_ret_xbar.sv``, ``~rst_n`` inverted in the enable of port 3's pointer
+  gate (survivor 2), so the pointer is not reset and keeps its power-up value
+  until the port's first grant. From a start with every flop at one, the first
+  words that two banks offer port 3 in one cycle are granted together and
+  merged. The first-words step shows this for port 0 only. Doing the same for
+  every port needs hits, hence lines filled beforehand, and the return of
+  each fill would be the first word of some port. It needs a timed pair of a
+  hit and a request waiting for its parent entry, with the timing measured on
+  a port given up for it, and was not built.
+* ``bnc_miss_table.sv``, ``!matched_error`` stuck at 0 in ``late_slot``
+  (survivor 3), so no slot ever sets its ``late`` flag and a slot is freed on
+  the first ack even when a request sent back from the filled slot has not yet
+  read its tags. This shows only if that late replay is kept from issuing (a
+  full node FIFO behind a held return port) while a miss of another line of
+  the same set, queued behind the ack token, takes the freed way and its
+  ``inv`` clears the valid bit first. The replay then misses and the line is
+  read from L2 a second time. The race needs the bank's ack-token and
+  node-FIFO timing to line up within a few cycles and was not built.
 
 Checking the checks
 -------------------
@@ -352,3 +426,14 @@ where an RTL assertion would otherwise have stopped the run first:
        ``workload``: 800 lookups per 1000 cycles
    * - parent check of the request crossbar removed
      - ``order``: a child decodes against its parent entry's new box
+   * - one bit of the request crossbar's age matrix (lane 1's head older than
+       lane 2's skid) stuck at 1
+     - ``order``: the acceptance-order sweep deadlocks and drain times out
+   * - pointer gate of the return crossbar open on ``rst_n`` instead of its
+       inverse in every port, flops starting at all ones
+     - every run but ``reset_all``: port 0's first word is two banks' words
+       merged
+   * - Shift-IR with TMS high going to Exit2-IR
+     - ``tap``: Capture-IR through Pause-IR reads 1101
+   * - Capture-IR with TMS high going to Exit2-IR
+     - ``tap``: TDO high where the TAP should be in Pause-IR

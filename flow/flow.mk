@@ -49,7 +49,7 @@ COMMON := flow/scripts/stamp.py
 OR_COMMON := $(COMMON) flow/scripts/load.tcl $(SDC_FILE) flow/sdc/$(LEVEL)_views.sdc
 PLATFORM_VARS := VT_LIST SLOW_LIB_FILES MACROS DONT_USE_CELLS SITE TAP_CELL
 
-.PHONY: synth floorplan pdn place cts route eco finish views bank-views ci-flow checks tcl image clean-level
+.PHONY: synth floorplan pdn place scan cts grt route eco final views bank-views ci-flow checks tcl image pictures picture signoff clean-level
 
 # SYNTHESIS
 synth:
@@ -81,15 +81,72 @@ place: pdn
 	  --vars $(PLATFORM_VARS) $(PLACE_VARS) \
 	  -- sh -c 'STAGE_DIR=$(BUILD)/place $(OPENROAD) flow/scripts/place.tcl'
 
-# Clock tree, routing, ECO and finishing follow the same pattern, each from the checkpoint before it.
-cts route eco finish:
-	@echo "$@: not part of the flow yet" >&2; exit 1
+# SCAN
+# The scan script swaps flops and stitches the chains by location; without it the stage passes the
+# placed database on unchanged.
+SCAN_SCRIPT := $(wildcard flow/scripts/scan_insert.tcl)
+SCAN_SOURCE := $(if $(SCAN_SCRIPT),$(BUILD)/scan/inserted.odb,$(BUILD)/place/place.odb)
+STAGE_COMMON := $(OR_COMMON) flow/scripts/corners.tcl $(BLOCK_SLOW_LIB_FILES) $(BLOCK_FAST_LIB_FILES)
+STAGE_VARS := $(PLATFORM_VARS) CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER $(STAGE_VARS_LEVEL)
+scan: place
+	$(STAMP) --stage $@ --dir $(BUILD)/scan \
+	  --inputs $(STAGE_COMMON) $(BUILD)/place/place.odb flow/scripts/scan.tcl $(SCAN_SCRIPT) \
+	  --vars $(STAGE_VARS) $(SCAN_VARS) \
+	  -- sh -c '$(if $(SCAN_SCRIPT),SCAN_IN_ODB=$(BUILD)/place/place.odb SCAN_OUT_ODB=$(SCAN_SOURCE) SCAN_LEVEL=$(LEVEL) \
+	    STAGE_DIR=$(BUILD)/scan $(OPENROAD) $(SCAN_SCRIPT) && )SCAN_SOURCE=$(SCAN_SOURCE) STAGE_DIR=$(BUILD)/scan \
+	    $(OPENROAD) flow/scripts/scan.tcl'
+
+# CLOCK TREE
+cts: scan
+	$(STAMP) --stage $@ --dir $(BUILD)/cts \
+	  --inputs $(STAGE_COMMON) $(BUILD)/scan/scan.odb flow/scripts/cts.tcl $(BLOCK_LATENCY_FILE) \
+	  --vars $(STAGE_VARS) $(CTS_VARS) \
+	  -- sh -c 'STAGE_DIR=$(BUILD)/cts $(OPENROAD) flow/scripts/cts.tcl'
+
+# GLOBAL ROUTE
+# Stops on any overflow, leaving failed.odb and the congestion report for reading.
+grt: cts
+	$(STAMP) --stage $@ --dir $(BUILD)/grt \
+	  --inputs $(STAGE_COMMON) $(BUILD)/cts/cts.odb flow/scripts/grt.tcl \
+	  --vars $(STAGE_VARS) $(GRT_VARS) \
+	  -- sh -c 'STAGE_DIR=$(BUILD)/grt $(OPENROAD) flow/scripts/grt.tcl'
+
+# DETAILED ROUTE
+route: grt
+	$(STAMP) --stage $@ --dir $(BUILD)/route \
+	  --inputs $(STAGE_COMMON) $(BUILD)/grt/grt.odb flow/scripts/route.tcl \
+	  --vars $(STAGE_VARS) \
+	  -- sh -c 'STAGE_DIR=$(BUILD)/route $(OPENROAD) flow/scripts/route.tcl'
+
+# ECO
+# Mends what detailed routing left on the routed database; passes it on unchanged when clean.
+eco: route
+	$(STAMP) --stage $@ --dir $(BUILD)/eco \
+	  --inputs $(STAGE_COMMON) $(BUILD)/route/route.odb flow/scripts/eco.tcl \
+	  --vars $(STAGE_VARS) \
+	  -- sh -c 'STAGE_DIR=$(BUILD)/eco $(OPENROAD) flow/scripts/eco.tcl'
+
+# FINISHING
+# Fill, the final database, netlist and DEF, extraction, then the GDS merged by KLayout with the
+# platform's layer map, from a technology file whose LEF paths count from the DEF's folder.
+GDS_FILES := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(BLOCK_GDS)
+final: eco
+	$(STAMP) --stage $@ --dir $(BUILD)/final \
+	  --inputs $(STAGE_COMMON) $(BUILD)/eco/eco.odb flow/scripts/final.tcl $(BLOCK_GDS) \
+	  --vars $(STAGE_VARS) FILL_CELLS \
+	  -- sh -c 'FINAL_SOURCE=$(BUILD)/eco/eco.odb STAGE_DIR=$(BUILD)/final $(OPENROAD) flow/scripts/final.tcl && \
+	    python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	      --output $(BUILD)/final/klayout.lyt --reference-dir $(BUILD)/final \
+	      --lef-files $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS) && \
+	    GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BUILD)/final/$(DESIGN_NAME).def \
+	      -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd layer_map="" -rd tech_file=$(BUILD)/final/klayout.lyt \
+	      -rd out_file=$(BUILD)/final/$(DESIGN_NAME).gds -r $(FLOW_HOME)/util/def2stream.py'
 
 # BLOCK VIEWS
-# From the placed database for now; from the routed one once routing exists.
-views: place
+# From the routed database and its extracted parasitics.
+views: final
 	$(STAMP) --stage $@ --dir $(BUILD)/views \
-	  --inputs $(OR_COMMON) $(BUILD)/place/place.odb flow/scripts/views.tcl \
+	  --inputs $(STAGE_COMMON) $(BUILD)/final/$(DESIGN_NAME).odb $(BUILD)/final/$(DESIGN_NAME).spef flow/scripts/views.tcl \
 	  --vars $(PLATFORM_VARS) \
 	  -- sh -c 'for corner in SS TT FF; do VIEW_CORNER=$$corner STAGE_DIR=$(BUILD)/views \
 	    $(OPENROAD) flow/scripts/views.tcl || exit 1; done'
@@ -131,4 +188,33 @@ image:
 	test -s $(BUILD)/image/$(LEVEL).png
 
 clean-level:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/views
+	rm -rf $(addprefix $(BUILD)/,synth floorplan pdn place scan cts grt route eco final views)
+
+# SIGN-OFF
+# Rebuilds both levels to GDS, bank first, then runs sign-off on each and the project's own checks.
+# Every step runs; the target fails if any of them failed.
+signoff:
+	$(MAKE) -f flow/flow.mk LEVEL=bnc_bank views
+	$(MAKE) -f flow/flow.mk LEVEL=bnc_top final
+	status=0; \
+	signoff run signoff/bnc_bank.toml --out build/signoff/bnc_bank -j $(THREADS) || status=1; \
+	signoff run signoff/bnc_top.toml --out build/signoff/bnc_top -j $(THREADS) || status=1; \
+	$(MAKE) -f Makefile own-checks || status=1; \
+	exit $$status
+
+# PICTURES
+# Both levels from their newest checkpoint's DEF, small enough for the repository.
+PICTURE_STAGES := floorplan/floorplan pdn/pdn place/place scan/scan cts/cts grt/grt route/route eco/eco
+newest_def = $(lastword $(wildcard $(foreach stage,$(PICTURE_STAGES),build/$(1)/$(stage).def)) $(wildcard build/$(1)/final/$(1).def))
+pictures:
+	mkdir -p runs/pictures build/pictures
+	for level in bnc_bank bnc_top; do \
+	  $(MAKE) -f flow/flow.mk LEVEL=$$level picture || exit 1; \
+	done
+
+picture:
+	klayout -zz -r flow/scripts/image.py -rd def_file=$(call newest_def,$(LEVEL)) \
+	  -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS)" -rd out=runs/pictures/$(LEVEL).png \
+	  -rd width=1000 -rd height=$(shell expr $(IMAGE_HEIGHT) \* 5 / 8) -rd hide="M1 M2 V1 V2 LVTN LVTP" > build/pictures/$(LEVEL).log 2>&1
+	test -s runs/pictures/$(LEVEL).png
+	test $$(stat -c %s runs/pictures/$(LEVEL).png) -lt 400000

@@ -164,6 +164,30 @@ task automatic tap_shift_ir(input logic [3:0] code, output logic [3:0] captured)
   tap_move(1'b0);
 endtask
 
+// Same, leaving Capture-IR through Exit1-IR, Pause-IR and Exit2-IR, and with a stop in Pause-IR
+// after the first two bits.
+task automatic tap_shift_ir_paused(input logic [3:0] code, output logic [3:0] captured);
+  tap_move(1'b1);
+  tap_move(1'b1);
+  tap_move(1'b0);
+  tap_move(1'b1);
+  tap_move(1'b0);
+  tap_move(1'b0);
+  tap_move(1'b1);
+  tap_move(1'b0);
+  for (int i = 0; i < 4; i++) begin
+    tap_step(i == 1 || i == 3, code[i], captured[i]);
+    if (i == 1) begin
+      tap_move(1'b0);
+      tap_move(1'b0);
+      tap_move(1'b1);
+      tap_move(1'b0);
+    end
+  end
+  tap_move(1'b1);
+  tap_move(1'b0);
+endtask
+
 task automatic tap_ir(input logic [3:0] code);
   logic [3:0] captured;
   tap_shift_ir(code, captured);

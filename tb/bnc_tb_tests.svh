@@ -161,6 +161,33 @@ task automatic start_up();
   apply_scene(scene_file[0]);
 endtask
 
+// FIRST WORDS AFTER POWER-UP
+// Lanes 2 and 3 write entry 4 of banks 0 and 1 in the same cycle, while lane 0's requests in both
+// banks wait for that entry. Both then decode at once, so port 0 is offered its first two words
+// by two banks in one cycle.
+task automatic first_words_collide();
+  int x;
+
+  for (int b = 0; b < 2; b++) begin
+    send(2 + b, hot_root[b], 4);
+  end
+  drain();
+  x = next_id;
+  for (int b = 0; b < 2; b++) begin
+    send(2 + b, hot_root[b], 4, 0, 1'b1, 1'b1);
+  end
+  while (next_id < x + 2) begin
+    wait_cycles(1);
+  end
+  for (int b = 0; b < 2; b++) begin
+    send(0, hot_root[b], 5, 4, 1'b0, 1'b1);
+  end
+  drain();
+  if (lane_returns[0] != 2) begin
+    fail($sformatf("port 0 gave %0d words for its first two requests", lane_returns[0]));
+  end
+endtask
+
 // HIT LATENCY PROBE
 
 task automatic probe_latency(input int entry = 0);
@@ -755,6 +782,48 @@ task automatic parent_hold_sweep();
   l2_latency_spread = 12;
 endtask
 
+// Lane m holds a request for (bank, entry) in its skid behind a blocked head, and lane l then
+// takes a request for the same (bank, entry) into its head. Lane m's must go first.
+task automatic acceptance_order_sweep();
+  int blocked_bank;
+  int shared_bank;
+  int x;
+  int y;
+
+  l2_latency_min = 120;
+  l2_latency_spread = 0;
+  for (int m = 0; m < 4; m++) begin
+    for (int l = 0; l < 4; l++) begin
+      if (l != m) begin
+        blocked_bank = (m + 1) % 4;
+        shared_bank = (l + 2) % 4;
+        x = next_id;
+        send(l, next_fresh(blocked_bank), 1);
+        while (next_id == x) begin
+          wait_cycles(1);
+        end
+        wait_cycles(4);
+        x = next_id + 1;
+        send(m, hot_root[blocked_bank], 1);
+        send(m, hot_root[shared_bank], 8);
+        while (next_id <= x) begin
+          wait_cycles(1);
+        end
+        wait_cycles(4);
+        y = next_id;
+        send(l, hot_root[shared_bank] + 4, 8);
+        drain();
+        if (!(rq[y].return_edge > rq[x].return_edge)) begin
+          fail($sformatf("lanes %0d and %0d: (bank %0d, entry 8) returned out of acceptance order", m, l,
+                         shared_bank));
+        end
+      end
+    end
+  end
+  l2_latency_min = 12;
+  l2_latency_spread = 12;
+endtask
+
 // ORDER
 
 task automatic test_order();
@@ -853,6 +922,9 @@ task automatic test_order();
   send(2, hot_root[3] + 4, 7);
   drain();
   l2_latency_min = 12;
+
+  // the same for every ordered pair of lanes
+  acceptance_order_sweep();
 
   // parent hold on every lane and entry, rounding sweep and error race
   parent_hold_sweep();
@@ -1270,6 +1342,24 @@ task automatic test_tap();
   tap_shift_dr_paused(32, 64'h0, captured);
   if (captured[31:0] !== IDCODE_VALUE) begin
     fail($sformatf("IDCODE shifted through Pause-DR: %h", captured[31:0]));
+  end
+
+  // IDCODE and BYPASS selected through Pause-IR
+  for (int k = 0; k < 2; k++) begin
+    logic [3:0] code;
+    logic [3:0] ir_captured;
+    code = k == 0 ? IR_BYPASS : IR_IDCODE;
+    tap_shift_ir_paused(code, ir_captured);
+    if (ir_captured !== 4'b0001) begin
+      fail($sformatf("TAP Capture-IR through Pause-IR gave %b, expected 0001", ir_captured));
+    end
+    tap_shift_dr(32, 64'h0, captured);
+    if (k == 1 && captured[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE selected through Pause-IR: %h", captured[31:0]));
+    end
+    if (k == 0 && captured[31:0] !== 32'h0) begin
+      fail($sformatf("BYPASS selected through Pause-IR shifted out %h", captured[31:0]));
+    end
   end
 
   // reset by five TMS highs, then by trst_n
@@ -1711,6 +1801,7 @@ initial begin
   check_golden();
   load_cases();
   start_up();
+  first_words_collide();
   probe_latency();
   case (test_name)
     "workload":    test_workload();

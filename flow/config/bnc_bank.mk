@@ -39,3 +39,29 @@ PLACE_VARS := PLACE_REPAIR_TIMING PLACE_DENSITY SETUP_TARGET_PS MIN_ROUTING_LAYE
 
 # PICTURES
 IMAGE_HEIGHT := 840
+
+# CORNERS
+# From the clock tree on, timing is repaired at the slow and fast corners together.
+export CORNERS := slow fast
+export SETUP_MARGIN_PS := 10
+# Hold inside a bank reads 4 to 6 ps worse in flat timing at the top than alone.
+export HOLD_MARGIN_PS := 15
+
+# CLOCK TREE
+export MIN_CLOCK_LAYER := M4
+export ROOT_GATES := u_clock.u_root_gate.u_cell clk
+export CLOCK_SLEW_PS := 55
+export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_VARS := ROOT_GATES CLOCK_SLEW_PS CTS_BUFFERS SETUP_MARGIN_PS HOLD_MARGIN_PS
+
+# ROUTING
+export ROUTING_ADJUSTMENTS := M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25
+GRT_VARS := ROUTING_ADJUSTMENTS SETUP_MARGIN_PS HOLD_MARGIN_PS
+
+# FINISHING
+export FILL_CELLS := $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# SCAN
+export SCAN_ENABLE_GROUP := 16
+export SCAN_ENABLE_BUFFERS := BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+SCAN_VARS := SCAN_ENABLE_GROUP SCAN_ENABLE_BUFFERS

@@ -28,7 +28,9 @@ export PIN_LAYERS_HORIZONTAL := M4 M6
 export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M7
 FLOORPLAN_DEPENDS := bank-views
-FLOORPLAN_INPUTS := $(BLOCK_LEFS) $(BLOCK_LIB_FILES)
+# Floorplan and placement restart on a change of the bank's abstract only. Its timing views enter the
+# hashes from the clock tree on, so that routing the bank again does not move the top's cells.
+FLOORPLAN_INPUTS := $(BLOCK_LEFS)
 FLOORPLAN_VARS := CORE_MARGIN CHANNEL V_STRIP_WIDTH H_STRIP_HEIGHT STORE_X STORE_Y STORE_GAP MACRO_ROW_HALO \
   PIN_LAYERS_VERTICAL PIN_LAYERS_HORIZONTAL MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
@@ -53,3 +55,42 @@ PLACE_VARS := PLACE_REPAIR_TIMING PLACE_DENSITY SETUP_TARGET_PS MIN_ROUTING_LAYE
 
 # PICTURES
 IMAGE_HEIGHT := 1360
+
+# CORNERS
+# From the clock tree on, timing is repaired at the slow and fast corners together, with the banks'
+# routed views of each corner.
+export CORNERS := slow fast
+export BLOCK_SLOW_LIB_FILES := build/bnc_bank/views/bnc_bank_SS.lib
+export BLOCK_FAST_LIB_FILES := build/bnc_bank/views/bnc_bank_FF.lib
+export BLOCK_GDS := build/bnc_bank/final/bnc_bank.gds
+export SETUP_MARGIN_PS := 10
+export HOLD_MARGIN_PS := 10
+
+# CLOCK TREE
+export MIN_CLOCK_LAYER := M4
+export ROOT_GATES :=
+export CLOCK_SLEW_PS := 55
+export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_VARS := ROOT_GATES CLOCK_SLEW_PS CTS_BUFFERS SETUP_MARGIN_PS HOLD_MARGIN_PS BLOCK_SLOW_LIB_FILES BLOCK_FAST_LIB_FILES
+
+# ROUTING
+export ROUTING_ADJUSTMENTS := M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+GRT_VARS := ROUTING_ADJUSTMENTS SETUP_MARGIN_PS HOLD_MARGIN_PS
+
+# FINISHING
+export FILL_CELLS := $(foreach vt,$(VT_LIST),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# SCAN
+export SCAN_ENABLE_GROUP := 16
+export SCAN_ENABLE_BUFFERS := BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+SCAN_VARS := SCAN_ENABLE_GROUP SCAN_ENABLE_BUFFERS
+
+# BANK CLOCKS
+export BLOCK_MASTERS := bnc_bank
+export BLOCK_LATENCY_FILE := build/bnc_bank/views/latency_SS.txt
+export BLOCK_BALANCE_PS := 10
+export CLOCK_DELAY_CELL := BUFx4_ASAP7_75t_L
+CTS_VARS += BLOCK_MASTERS BLOCK_BALANCE_PS CLOCK_DELAY_CELL
+# In shift, scan_en has 3 ns; at the functional period its tree and the clock-gate logic miss 471 ps.
+export SCAN_ENABLE_SETUP_FREE := 1
+STAGE_VARS_LEVEL := SCAN_ENABLE_SETUP_FREE

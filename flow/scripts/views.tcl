@@ -1,4 +1,5 @@
 source flow/scripts/load.tcl
+source flow/scripts/corners.tcl
 
 # One session for each corner: with several corners loaded, every view would get the slow
 # corner's clock-to-output and hide hold misses at the top.
@@ -11,15 +12,20 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lib [concat $::env(${corner}_LIB_FILES) $::env(MACRO_LIB_FILES)] {
   read_liberty $lib
 }
-read_db [file join $build place place.odb]
+set source [file join $build final $design]
+read_db $source.odb
 
 # TIMING VIEW
 # The SDC variant leaves the clock port undriven, because write_timing_model would count its
-# driver into every arc.
+# driver into every arc. The port budgets count from the routed tree.
+set ::clock_tree_built 1
 read_sdc flow/sdc/${design}_views.sdc
-set_parasitic_estimates
-estimate_parasitics -placement
+read_spef $source.spef
 write_timing_model -library_name ${design}_$corner [file join $stage_dir ${design}_$corner.lib]
+# The registers' mean clock latency, for the top's tree to balance against.
+set handle [open [file join $stage_dir latency_$corner.txt] w]
+puts $handle [format %.1f [mean_clock_arrival clk]]
+close $handle
 
 # PHYSICAL VIEW
 if {$corner eq "SS"} {
