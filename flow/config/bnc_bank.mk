@@ -3,6 +3,17 @@ export DESIGN_JSON := designs/bnc_bank.json
 export MACROS := fakeram_256x128 fakeram7_64x28
 export VT_LIST := L R SL
 
+# HARDENED BLOCKS
+# None. Cleared, so that the sub-make that the top starts for the bank's views inherits none of the top's.
+export BLOCK_LEFS :=
+export BLOCK_LIB_FILES :=
+export BLOCK_SLOW_LIB_FILES :=
+export BLOCK_FAST_LIB_FILES :=
+export BLOCK_GDS :=
+export BLOCK_MASTERS :=
+export BLOCK_LATENCY_FILE :=
+export SCAN_ENABLE_SETUP_FREE :=
+
 # SYNTHESIS
 export SYNTH_BLACKBOXES :=
 export SYNTH_MACROS := $(MACROS)
@@ -55,7 +66,10 @@ export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CTS_VARS := ROOT_GATES CLOCK_SLEW_PS CTS_BUFFERS SETUP_MARGIN_PS HOLD_MARGIN_PS
 
 # ROUTING
-export ROUTING_ADJUSTMENTS := M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25
+# With 0.25 on every layer, detailed routing left 21,000 markers after its first pass, most of them on M2
+# (end-of-line keep-out, shorts) and M3, while M5 carried 9% of its tracks. Fewer tracks on the lower
+# layers move wires up before detailed routing.
+export ROUTING_ADJUSTMENTS := M2 0.5 M3 0.4 M4 0.3 M5 0.25 M6 0.25
 GRT_VARS := ROUTING_ADJUSTMENTS SETUP_MARGIN_PS HOLD_MARGIN_PS
 
 # FINISHING

@@ -1,0 +1,201 @@
+source flow/scripts/load.tcl
+source flow/scripts/corners.tcl
+
+open_checkpoint [file join $build scan scan.odb]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# ROOT GATES
+# Each clock's root gate stands at its clock pin, so that the port net is short and the tree starts
+# at the edge where the clock enters.
+foreach {gate_name port_name} $::env(ROOT_GATES) {
+  set gate [$block findInst $gate_name]
+  set pin [$block findBTerm $port_name]
+  if {$gate eq "NULL" || $pin eq "NULL"} { error "root gate $gate_name or port $port_name not found" }
+  set box [$pin getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [[$gate getMaster] getWidth], ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [[$gate getMaster] getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+}
+detailed_placement
+
+# MACRO CLOCK PINS
+# The tree builder would put the SRAMs on a tree of their own, clocked well ahead of the registers.
+# Where a clock net also feeds registers, the SRAMs' clock pins are taken off before the tree and hung
+# on its register leaves after it. A net that clocks only SRAMs keeps them and gets its own tree.
+proc clocks_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return 1
+    }
+    if {[$iterm isInputSignal] && [string match *CLK [[$iterm getMTerm] getName]]} { return 1 }
+  }
+  return 0
+}
+
+set macro_clocks {}
+set block_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  if {[[$inst getMaster] getName] in [env_list BLOCK_MASTERS]} {
+    lappend block_clocks $iterm [$iterm getNet]
+    $iterm disconnect
+    continue
+  }
+  if {![clocks_registers [$iterm getNet]]} continue
+  lappend macro_clocks $iterm [$iterm getNet]
+  $iterm disconnect
+}
+
+# CLOCK TREE
+set_max_transition -clock_path $::env(CLOCK_SLEW_PS) [all_clocks]
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUFFERS) \
+  -root_buf [lindex $::env(CTS_BUFFERS) end]
+
+# Leaf nets under a clock net: those driven by the tree's buffers that reach a register.
+proc leaf_nets {net} {
+  set leaves {}
+  set drives_register 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match clkbuf_* [$inst getName]] || [string match clkload* [$inst getName]]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} { lappend leaves {*}[leaf_nets $out] }
+    } elseif {[string match *DFF* $master] || [string match SDF* $master]} {
+      set drives_register 1
+    }
+  }
+  if {$drives_register} { lappend leaves $net }
+  return $leaves
+}
+
+proc net_driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [[$iterm getInst] getLocation] }
+  }
+  return {}
+}
+
+foreach {iterm net} $macro_clocks {
+  lassign [[$iterm getInst] getLocation] mx my
+  set best $net
+  set best_distance -1
+  foreach leaf [leaf_nets $net] {
+    set place [net_driver_location $leaf]
+    if {![llength $place]} continue
+    set distance [expr {abs([lindex $place 0] - $mx) + abs([lindex $place 1] - $my)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $iterm connect $best
+  puts "[[$iterm getInst] getName]/clk on [$best getName]"
+}
+repair_clock_nets
+detailed_placement
+write_db [file join $stage_dir tree.odb]
+
+# CONSTRAINTS AFTER THE TREE
+# The port budgets now count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+release_scan_enable
+estimate_parasitics -placement
+report_corners [file join $stage_dir tree.txt]
+
+# BLOCK CLOCKS
+# A bank's registers sit its own tree's latency behind its clock pin. The banks hang on a trunk of
+# their own from the clock pin, and delay buffers go in front of the top's tree or of the trunk, whichever
+# is early, until the top's registers' mean arrival at the slow corner is the banks' pin arrival plus
+# their latency from the views.
+proc pin_arrival {name corner} {
+  set pin [sta::find_pin $name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $times clk $corner]]
+}
+
+# A delay buffer between a net and some of its loads; returns the buffer's input.
+proc add_delay {net loads location name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)] $name]
+  $buffer setLocation [expr {round([lindex $location 0] * $dbu)}] [expr {round([lindex $location 1] * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block $name]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$buffer findITerm Y] connect $branch
+  [$buffer findITerm A] connect $net
+  return [$buffer findITerm A]
+}
+
+if {[llength $block_clocks]} {
+  set port_net [lindex $block_clocks 1]
+  set roots {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend roots $iterm }
+  }
+  set pin_box [[$block findBTerm clk] getBBox]
+  set entry [list [expr {[$pin_box xMax] / double($dbu) + 2.0}] [expr {[$pin_box yMin] / double($dbu)}]]
+  set trunk [odb::dbNet_create $block clk_banks]
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) end]] clkbuf_banks]
+  $driver setLocation [expr {round([lindex $entry 0] * $dbu)}] [expr {round([lindex $entry 1] * $dbu)}]
+  $driver setPlacementStatus PLACED
+  [$driver findITerm A] connect $port_net
+  [$driver findITerm Y] connect $trunk
+  set bank_pins {}
+  foreach {iterm net} $block_clocks {
+    $iterm connect $trunk
+    lappend bank_pins "[[$iterm getInst] getName]/clk"
+  }
+  estimate_parasitics -placement
+  repair_clock_nets
+  detailed_placement
+  estimate_parasitics -placement
+
+  set handle [open $::env(BLOCK_LATENCY_FILE)]
+  set block_latency [string trim [read $handle]]
+  close $handle
+  set bank_roots [list [$driver findITerm A]]
+  set inserted 0
+  while {$inserted < 60} {
+    set top [mean_clock_arrival clk slow]
+    set arrivals {}
+    foreach pin $bank_pins { lappend arrivals [pin_arrival $pin slow] }
+    set banks [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $block_latency}]
+    if {abs($top - $banks) <= $::env(BLOCK_BALANCE_PS)} break
+    if {$top < $banks} {
+      set roots [list [add_delay $port_net $roots $entry clkdelay_$inserted]]
+    } else {
+      set bank_roots [list [add_delay $port_net $bank_roots $entry clkdelay_$inserted]]
+    }
+    incr inserted
+    estimate_parasitics -placement
+  }
+  puts [format "banks' registers at %.1f ps, top registers at %.1f ps, after %d delay buffers" $banks $top $inserted]
+  detailed_placement
+  estimate_parasitics -placement
+  report_corners [file join $stage_dir balanced.txt]
+}
+
+# TIMING REPAIR
+# Both corners together, with margins for the flat timing at the top and the extraction at sign-off.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_pin_swap
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0 -max_buffer_percent 30
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+global_connect
+write_checkpoint cts
+report_corners [file join $stage_dir timing.txt]

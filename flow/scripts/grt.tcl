@@ -1,0 +1,45 @@
+source flow/scripts/load.tcl
+source flow/scripts/corners.tcl
+
+open_checkpoint [file join $build cts cts.odb]
+
+# GLOBAL ROUTE
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+set congestion [file join $stage_dir congestion.rpt]
+global_route -congestion_iterations 100 -congestion_report_file $congestion -allow_congestion -verbose
+set overflow [overflow_markers $congestion]
+if {$overflow} {
+  write_db [file join $stage_dir failed.odb]
+  error "global route: $overflow overflow markers, see $congestion"
+}
+
+# TIMING REPAIR ON ROUTED WIRES
+estimate_parasitics -global_routing
+report_corners [file join $stage_dir routed.txt]
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_pin_swap
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0 -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+set overflow [overflow_markers $congestion]
+if {$overflow} {
+  write_db [file join $stage_dir failed.odb]
+  error "global route after repair: $overflow overflow markers, see $congestion"
+}
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules, so this is expected to find nothing.
+check_antennas -report_file [file join $stage_dir antennas.txt]
+
+estimate_parasitics -global_routing
+global_connect
+write_checkpoint grt
+report_corners [file join $stage_dir timing.txt]
