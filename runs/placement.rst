@@ -82,3 +82,35 @@ Both levels meet the placement target. Not run in this pass: scan insertion,
 clock trees, routing, extraction, hold at the fast corner and every sign-off
 check that needs a layout. The pictures are ``runs/pictures/bnc_bank_place.png``
 and ``runs/pictures/bnc_top_place.png``.
+
+Top after the wake change (place-3)
+-----------------------------------
+
+Later RTL (the event handshake, the crossbar fixes and the return crossbar's
+enable) was placed again as part of the clock-tree trials and read -117.8 ps,
+all of it on one path: the wake flag was registered from the request pins, so
+the whole distance from the top edge to the wake flops sat in one input path
+behind a 470 ps budget::
+
+    req0_data[1] (in)                470.0  472.9
+    wire and placement buffers               775.8
+    INV, OA33, AND5, AND4, AOI21            1245.6
+    u_req_xbar.wake[3] D                    slack -117.8
+
+The lane registers already hold each request one cycle before it reaches its
+bank, so commit 1fa7f89 takes the wake flag from them and holds it one more
+cycle, which gives the same flag in the same cycles with no path from the pins.
+The bench is unchanged (17 of 17, hit latency 11). place-3 placed this RTL
+(43,822 cells) on the same floorplan::
+
+    worst setup slack -52.0 ps against a target of -59 ps: met
+    total negative slack -571.4 ps
+    Startpoint: m_axi_arready (input port clocked by clk)
+    Endpoint: u_miss.u_axi.ar_next_slot_q[1]
+
+Twenty endpoints stay negative: m_axi_arready used in the same cycle to
+choose the next AR slot (640 ps budget), and the event batch into the fabric
+counters. A register slice on the AR channel is the fix for the first. The
+picture (runs/pictures/bnc_top_place3.png) shows the logic pulled to the
+notch corner and the vertical strip, and the two waiting-store SRAMs in the
+bottom-left corner far from the miss table; their placement is to be revisited.

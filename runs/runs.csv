@@ -2,3 +2,4 @@ run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,note
 place-1,8d0b1ca,bnc_bank,place,+0.0545,0,,,,47305,,first bank RTL with per-register enable checks; ENTRIES 16
 place-2,79ede67,bnc_bank,place,+0.1400,0,,,,36559,9704,ENTRIES 12; utilization 53.9%
 place-2,79ede67,bnc_top,place,-0.0227,-0.1104,,,,43943,85201,L floorplan; notch 25.0%; 31.1% of the bounding box
+place-3,1fa7f89,bnc_top,place,-0.0520,-0.5714,,,,43822,85207,wake flags from the lane registers; worst path m_axi_arready into the AR slot choice

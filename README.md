@@ -14,7 +14,7 @@ the full sign-off run are open. Figures below come from the runs named in the
 last column (see `runs/runs.csv` and the records in `runs/`), on commit
 79ede67 for layout figures and on the commit named for the others.
 
-![bnc_top after placement (run place-2)](runs/pictures/bnc_top_place.png)
+![bnc_top after placement (run place-3)](runs/pictures/bnc_top_place3.png)
 
 ## Targets
 
@@ -22,7 +22,7 @@ last column (see `runs/runs.csv` and the records in `runs/`), on commit
 |---|---|---|---|
 | hit latency | at most 14 cycles | 11 cycles | bench, every run (f307b8e) |
 | lookups per bank | min(1, ENTRIES/14) per cycle (857 per 1,000 at ENTRIES 12) | 1,000 per 1,000 cycles | bench `test=workload` (f307b8e) |
-| setup at placement, SS, ideal clocks | WNS no worse than -59 ps (5% of the period) | bank +140.0 ps, top -22.7 ps | place-2 |
+| setup at placement, SS, ideal clocks | WNS no worse than -59 ps (5% of the period) | bank +140.0 ps (place-2), top -52.0 ps (place-3) | place-2, place-3 |
 | setup and hold after routing, every mode, SS and FF | no negative slack | open: not routed | |
 | SLVT share | at most 35% of cells | bank 15.5%, top 16.7%, whole design 15.7% (synthesis) | place-2, `make check-vt` |
 | idle standard-cell power | at most 15% of full load | 2.8% (estimate: RTL activity on the synthesized netlists, no wires or clock tree) | `make check-power`, commit after 3e43a12 |
