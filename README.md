@@ -12,7 +12,7 @@ L-shaped top (`bnc_top`).
 through placement are in place at both levels; clock trees, routing, GDS and
 the full sign-off run are open. Figures below come from the runs named in the
 last column (see `runs/runs.csv` and the records in `runs/`), on commit
-79ede67 for layout figures and on the commit named for the others.
+79ede67 for the bank's layout figures (its RTL is unchanged since 8d48d2d), 1fa7f89 for the top's, and on the commit named for the others.
 
 ![bnc_top after placement (run place-3)](runs/pictures/bnc_top_place3.png)
 
