@@ -8,9 +8,11 @@ master, and has AHB-Lite registers, a TAP and memory BIST. It is hardened in
 ASAP7 at 850 MHz as four copies of one bank partition (`bnc_bank`) and an
 L-shaped top (`bnc_top`).
 
-**Status: not signed off.** The RTL, testbench, protocol models and the flow
-through placement are in place at both levels; clock trees, routing, GDS and
-the full sign-off run are open. Figures below come from the runs named in the
+**Status: not signed off.** The RTL, testbench, protocol models, scan and the
+flow through placement are in place at both levels. The bank has been taken
+through its clock tree and global route with timing met at SS and FF (run
+route-1), but its first detailed route did not converge; GDS, hand-off views
+and the full sign-off run are open at both levels. Figures below come from the runs named in the
 last column (see `runs/runs.csv` and the records in `runs/`), on commit
 79ede67 for the bank's layout figures (its RTL is unchanged since 8d48d2d), 1fa7f89 for the top's, and on the commit named for the others.
 
@@ -23,7 +25,7 @@ last column (see `runs/runs.csv` and the records in `runs/`), on commit
 | hit latency | at most 14 cycles | 11 cycles | bench, every run (f307b8e) |
 | lookups per bank | min(1, ENTRIES/14) per cycle (857 per 1,000 at ENTRIES 12) | 1,000 per 1,000 cycles | bench `test=workload` (f307b8e) |
 | setup at placement, SS, ideal clocks | WNS no worse than -59 ps (5% of the period) | bank +140.0 ps (place-2), top -52.0 ps (place-3) | place-2, place-3 |
-| setup and hold after routing, every mode, SS and FF | no negative slack | open: not routed | |
+| setup and hold after routing, every mode, SS and FF | no negative slack | open; bank at global route: setup +5.9 ps SS, +230.0 ps FF, hold +23.9 ps SS, +15.0 ps FF | route-1 |
 | SLVT share | at most 35% of cells | bank 15.5%, top 16.7%, whole design 15.7% (synthesis) | place-2, `make check-vt` |
 | idle standard-cell power | at most 15% of full load | 2.8% (estimate: RTL activity on the synthesized netlists, no wires or clock tree) | `make check-power`, commit after 3e43a12 |
 | quarter-load power | at most 40% of full load | 37.5% (same estimate; full 40.97 mW, quarter 15.36 mW) | `make check-power`, same |
