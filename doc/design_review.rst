@@ -223,14 +223,15 @@ fault of the plan that no review case had worked through.
        every clock gate of that domain for a cycle (for example, the fabric
        counters then load).
      - serious
-     - Open. The override becomes a TAP flop of its own on TCK, loaded with
-       the AND at SCAN_CFG's update, so that only one flop crosses and it
+     - Fixed in the RTL after the route-3 layout. The override is a TAP
+       flop of its own on TCK, loaded with the AND at SCAN_CFG's update, so that only one flop crosses and it
        changes at most once an update. Synchronizing both bits and ANDing
        them afterwards would not do, since the two synchronizers can resolve
        in different cycles. This changes only the top, after the RTL freeze,
        with the crossings report as its reason; the route-3 layout still has
        the fault.
-     - sign-off crossings check (``synchroniser/test_mode_tck``)
+     - sign-off crossings check (``synchroniser/test_mode_tck``), open on
+       route-3's layout
    * - L4
      - ``retN_ready`` reaches the enables of the return port's head and skid
        clock gates, through the pop term. A port's gates receive their clock
@@ -238,9 +239,13 @@ fault of the plan that no review case had worked through.
        budget of 470 ps and the wire from the pin, the enable misses by
        240.7 ps at SS on port 3.
      - moderate
-     - Open. The gates should open on register terms alone (a word waiting
-       in the skid or crossbar register), and the head should hold its word
-       through a select on ``retN_ready`` at its D pins, which are timed
-       against the registers' own clock. This is an RTL change after the
-       freeze, with this report as its reason; it is not yet made.
-     - final timing of the top (run ``route-3``)
+     - Fixed in the RTL after the route-3 layout, with this report as its
+       reason. The head gate opens whenever a word waits in the skid or
+       crossbar register and the skid gate whenever the head is full and a
+       word moves, both on register terms alone. ``retN_ready`` only
+       selects, at the head's D pins, between the new word and the held
+       one, and those pins are timed against the registers' own clock. The
+       skid also loads when the head pops in the same cycle, which is
+       harmless, since it is marked empty then.
+     - final timing of the top (run ``route-3``); bench, 17 of 17 tests on
+       the RTL with the change

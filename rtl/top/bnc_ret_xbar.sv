@@ -101,15 +101,20 @@ module bnc_ret_xbar
   end
 
   // PORT HANDSHAKE
+  // The head and skid clock gates open on register terms alone, since a gate's clock arrives well
+  // ahead of the registers that it gates and the ready pin has no time left for it. The ready pin
+  // only selects, at the head's D pins, between a new word and the held one.
   logic [LANES-1:0] move;
   logic [LANES-1:0] pop;
-  logic [LANES-1:0] head_load;
-  logic [LANES-1:0] skid_load;
+  logic [LANES-1:0] head_open;
+  logic [LANES-1:0] head_take;
+  logic [LANES-1:0] skid_open;
 
   assign move      = cross_valid_q & ~skid_valid_q;
   assign pop       = head_valid_q & port_ready;
-  assign head_load = (~head_valid_q | pop) & (skid_valid_q | move);
-  assign skid_load = head_valid_q & ~pop & move;
+  assign head_open = skid_valid_q | move;
+  assign head_take = ~head_valid_q | pop;
+  assign skid_open = head_valid_q & move;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -186,14 +191,14 @@ module bnc_ret_xbar
 
       bnc_icg u_head_gate (
         .clk         (clk),
-        .enable      (head_load[p]),
+        .enable      (head_open[p]),
         .test_enable (test_enable),
         .gated_clk   (head_clk)
       );
 
       bnc_icg u_skid_gate (
         .clk         (clk),
-        .enable      (skid_load[p]),
+        .enable      (skid_open[p]),
         .test_enable (test_enable),
         .gated_clk   (skid_clk)
       );
@@ -203,9 +208,12 @@ module bnc_ret_xbar
       end
 
       always_ff @(posedge head_clk) begin
-        head_slice_q <= skid_valid_q[p] ? skid_slice_q : cross_slice_q;
+        if (head_take[p]) begin
+          head_slice_q <= skid_valid_q[p] ? skid_slice_q : cross_slice_q;
+        end
       end
 
+      // The skid also loads when the head pops in the same cycle; it is empty next cycle then.
       always_ff @(posedge skid_clk) begin
         skid_slice_q <= cross_slice_q;
       end
