@@ -573,7 +573,7 @@ Scan
    * - ``scan_out``
      - out
      - 11
-     - chain outputs
+     - chain outputs, low while ``scan_en`` is low
 
 Chains 0 to 7 run inside the banks (bank ``b`` has chains ``2b`` and
 ``2b+1``, on ``clk``), chains 8 and 9 through the top's ``clk`` flops and

@@ -27,8 +27,10 @@ database), ``SCAN_OUT_ODB`` and ``SCAN_LEVEL`` (``bnc_bank`` or ``bnc_top``).
   neighbour walk (Manhattan distance) from the flop nearest the chain's input pin.
 - The first ``SI`` takes ``scan_in[n]`` through a new ``BUFx2`` at the pin, and every later ``SI``
   takes the ``QN`` of the flop before it. The RTL ties ``scan_out[n]`` low, and the port buffer that
-  placement put there is moved from the tie cell to the last flop's ``QN``. A tie cell left with
-  no load is removed.
+  placement put there is moved from the tie cell to an ``AND2x2`` of the last flop's ``QN`` and
+  ``scan_en``. A tie cell left with no load is removed.
+- The AND holds ``scan_out`` low whenever ``scan_en`` is low. The last flop has no reset, so
+  without it the port would be unknown after reset in functional mode.
 - ``global_connect``, ``detailed_placement`` and ``check_placement`` follow, since ``SDFH`` is five
   sites wider than ``DFFHQN``.
 

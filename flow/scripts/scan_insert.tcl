@@ -19,6 +19,9 @@ if {[info exists ::env(MIN_BUF_CELL_AND_PORTS)]} {
 } else {
   set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 }
+regsub {^BUFx2} [$buffer_master getName] AND2x2 and_name
+set and_master [$db findMaster $and_name]
+if {$and_master eq "NULL"} { error "no $and_name" }
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -254,6 +257,17 @@ dict for {root numbers} $chain_plan {
     }
 
     # Chain output
+    # The last link reaches the port through an AND with scan_en, because the last flop has no
+    # reset and the port would otherwise be unknown after reset in functional mode.
+    set gated [odb::dbNet_create $block "scan_out_$number\_gated"]
+    set gate [odb::dbInst_create $block $and_master "scan_out_$number\_gate"]
+    $gate setLocation {*}[[lindex $order end] getLocation]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $scan_en
+    [$gate findITerm Y] connect $gated
+    set previous $gated
+
     set port_net [$output_port getNet]
     set driver [net_driver $port_net]
     set tie_net NULL
