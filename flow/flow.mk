@@ -136,19 +136,21 @@ eco: route $(ECO_DEPENDS)
 
 # FINISHING
 # Fill, the final database, netlist and DEF, extraction, then the GDS merged by KLayout with the
-# platform's layer map, from a technology file whose LEF paths count from the DEF's folder.
+# platform's layer map, from a technology file whose LEF paths count from the DEF's folder. Each
+# level's generated vias carry the level's name, so that a block's vias stay its own in the top.
 GDS_FILES := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(BLOCK_GDS)
 final: eco
 	$(STAMP) --stage $@ --dir $(BUILD)/final \
-	  --inputs $(STAGE_COMMON) $(FINAL_VIEWS) $(BUILD)/eco/eco.odb flow/scripts/final.tcl $(BLOCK_GDS) \
+	  --inputs $(STAGE_COMMON) $(FINAL_VIEWS) $(BUILD)/eco/eco.odb flow/scripts/final.tcl flow/scripts/stream.py \
+	    $(BLOCK_GDS) \
 	  --vars $(STAGE_VARS) FILL_CELLS \
 	  -- sh -c '$(FINAL_VIEWS_ENV) FINAL_SOURCE=$(BUILD)/eco/eco.odb STAGE_DIR=$(BUILD)/final $(OPENROAD) flow/scripts/final.tcl && \
 	    python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	      --output $(BUILD)/final/klayout.lyt --reference-dir $(BUILD)/final \
 	      --lef-files $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS) && \
 	    GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BUILD)/final/$(DESIGN_NAME).def \
-	      -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd layer_map="" -rd tech_file=$(BUILD)/final/klayout.lyt \
-	      -rd out_file=$(BUILD)/final/$(DESIGN_NAME).gds -r $(FLOW_HOME)/util/def2stream.py'
+	      -rd in_files="$(GDS_FILES)" -rd tech_file=$(BUILD)/final/klayout.lyt \
+	      -rd out_file=$(BUILD)/final/$(DESIGN_NAME).gds -r flow/scripts/stream.py'
 
 # BLOCK VIEWS
 # From the routed database and its extracted parasitics.
