@@ -222,8 +222,8 @@ The top repeats the bank's grid in its own standard-cell area and adds M7
 straps of 0.544 um at a 10.8 um pitch over the whole L, banks included,
 where they land on the banks' M6 straps. M8 and M9 carry VDD and VSS from
 bumps on a 50 um grid in a checkerboard: under each row and column of bumps
-lies a pair of 1.6 um straps, one for each supply, so every bump lands on
-its own supply's strap. The vias between M6 and M7 use a cut pitch of 0.34
+lies a pair of 1.92 um straps, one for each supply, so every bump lands on
+its own supply's strap. The deck allows at most 2.0 um on M8. The vias between M6 and M7 use a cut pitch of 0.34
 by 0.08 um and those between M8 and M9 0.114 um, as the deck's via spacing
 requires.
 
@@ -279,7 +279,13 @@ The method is described with the combined IR check in the own-checks notes.
 
 Against the top's share at this load (2.0% times 1.25, 2.5%), the M8 and M9
 straps of 1.6 um at a 50 um pitch hold every bank pin and every row but one
-at 1.84% or less, so we keep them.
+at 1.84% or less, so we kept them.
+
+The combined IR check on route-3's final databases, with the workload's
+full-load activity, then read the top's own drop at 2.025% on VDD, just over
+its 2.0% share, above bank0. M9 is thin, so the straps under the bumps
+widen to 1.92 um from route-4 on. They carry no signals, so this costs no
+tracks.
 
 Two faults of the lower grid were found:
 

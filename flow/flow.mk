@@ -163,6 +163,19 @@ views: final abstract
 	    $(OPENROAD) flow/scripts/views.tcl || exit 1; done && \
 	    cmp $(BUILD)/abstract/$(DESIGN_NAME).lef $(BUILD)/views/$(DESIGN_NAME).lef'
 
+# SRAM POWER VIEWS
+# The kit's SRAM views with their power set to zero. Sign-off's power and IR analysis read these,
+# and add the specification's SRAM figures to each instance (power.macro_mw), which the kit's
+# placeholder energies would otherwise double.
+MACRO_POWER_LIBS := $(foreach macro,fakeram_256x128 fakeram7_64x28 fakeram7_128x64,build/macro_libs/$(macro).lib)
+
+.PHONY: macro-libs
+macro-libs:
+	mkdir -p build/macro_libs
+	for lib in $(MACRO_POWER_LIBS); do \
+	  python3 scripts/macro_power_lib.py $(LIB_DIR)/$$(basename $$lib) $$lib || exit 1; \
+	done
+
 bank-views:
 	$(MAKE) -f flow/flow.mk LEVEL=bnc_bank BUILD=build/bnc_bank DESIGN_JSON=designs/bnc_bank.json views
 
@@ -234,7 +247,7 @@ clean-level:
 # Rebuilds both levels to GDS, then runs sign-off on each and the project's own checks. The bank is
 # taken to its early views first; its detailed route and the top's route then run side by side.
 # Every step runs; the target fails if any of them failed.
-signoff:
+signoff: macro-libs
 	$(MAKE) -f flow/flow.mk LEVEL=bnc_bank early
 	$(MAKE) -f flow/flow.mk LEVEL=bnc_bank views & bank=$$!; \
 	$(MAKE) -f flow/flow.mk LEVEL=bnc_top route; top=$$?; \

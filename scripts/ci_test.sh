@@ -31,6 +31,8 @@ flow_group() {
   step top_early signoff run signoff/bnc_top.toml --early build/bnc_top/synth/bnc_top.v --out build/ci/signoff_top_early -j 4
 }
 
+make -f flow/flow.mk macro-libs > build/ci/macro_libs.log 2>&1 || { cat build/ci/macro_libs.log; exit 1; }
+
 function_group &
 function_pid=$!
 flow_group &

@@ -52,10 +52,12 @@ load_ff = 5
 [[macro]]
 name = "fakeram7_64x28"
 model = ["model/sram/fakeram7_64x28.sv"]
+lib = { slow = "build/macro_libs/fakeram7_64x28.lib", typical = "build/macro_libs/fakeram7_64x28.lib", fast = "build/macro_libs/fakeram7_64x28.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
 model = ["model/sram/fakeram_256x128.sv"]
+lib = { slow = "build/macro_libs/fakeram_256x128.lib", typical = "build/macro_libs/fakeram_256x128.lib", fast = "build/macro_libs/fakeram_256x128.lib" }
 
 # SCAN
 [[inserted]]

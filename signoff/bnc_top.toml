@@ -24,14 +24,17 @@ sdc = ["flow/sdc/bnc_top.sdc"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["model/sram/fakeram7_128x64.sv"]
+lib = { slow = "build/macro_libs/fakeram7_128x64.lib", typical = "build/macro_libs/fakeram7_128x64.lib", fast = "build/macro_libs/fakeram7_128x64.lib" }
 
 [[macro]]
 name = "fakeram7_64x28"
 model = ["model/sram/fakeram7_64x28.sv"]
+lib = { slow = "build/macro_libs/fakeram7_64x28.lib", typical = "build/macro_libs/fakeram7_64x28.lib", fast = "build/macro_libs/fakeram7_64x28.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
 model = ["model/sram/fakeram_256x128.sv"]
+lib = { slow = "build/macro_libs/fakeram_256x128.lib", typical = "build/macro_libs/fakeram_256x128.lib", fast = "build/macro_libs/fakeram_256x128.lib" }
 
 [[macro]]
 name = "bnc_bank"
