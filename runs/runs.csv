@@ -19,3 +19,6 @@ route-3,325882e,bnc_top,cts,-0.0725,-0.3130,+0.0096,,,,,setup repair on again; r
 route-3,325882e,bnc_top,grt,-0.4540,-18.4447,-0.0982,0,,,,no repairs after global route (repair_design stalls in incremental global route)
 route-3,325882e,bnc_top,route,,,,,15901,,,two detailed-route iterations (45612 after the first)
 route-3,325882e,bnc_top,final,-0.2407,-42.7681,-0.1077,,15901,,89570,worst setup: return-port ready into port 3's clock gates
+route-4,54a952d,bnc_top,place,+0.0174,0,,,,,87533,L4 and scan_out gate in; bank views of the same commit
+route-4,54a952d,bnc_top,cts,-0.0771,-0.1213,+0.0175,,,,,only scan_in[0] and scan_in[1] into bank 0 fail (one unbuffered wire); the return-port ready no longer fails
+route-4,54a952d,bnc_top,grt,-0.4684,-157.1071,-0.1113,9,,,,no repairs after global route; ready into the head registers' D pins through a 151-load buffer at -348.2 ps

@@ -1,0 +1,62 @@
+Review fixes L3 and L4 through global route
+===========================================
+
+Run ``route-4`` rebuilt both levels from commit 54a952d: the TAP's own
+clock-gate override flop (L3), the return port's gates on register terms
+(L4), ``scan_out`` behind an AND with ``scan_en``, level-specific via names
+in the GDS and 1.92 um bump straps. It was stopped after the top's global
+route and the bank's early views. The bank's detailed route was ended twice,
+once by the kernel's out-of-memory killer beside the top's sign-off run and
+once by hand, so that route-3's sign-off runs could finish. Nothing of this
+run is routed, so it has no sign-off.
+
+Top
+---
+
+Placement met its target (+17.4 ps against -59 ps). After the clock tree::
+
+    slow: setup WNS -77.1 ps TNS -121.3 ps, hold WNS 17.5 ps TNS 0.0 ps
+    fast: setup WNS 156.2 ps TNS 0.0 ps, hold WNS 9.9 ps TNS 0.0 ps
+
+Only two endpoints fail: ``scan_in[0]`` and ``scan_in[1]`` into bank 0,
+through one buffer and a wire of 93 fF (1,054 ps of slew at the bank's pin).
+The return-port ready, which failed by -44.9 ps at this stage in route-3,
+no longer appears. The path is timed in the flow because the flow leaves
+``scan_en`` free; in ``func`` sign-off holds it at 0.
+
+Global route left 9 overflow markers at the notch's edge (capacity 0 there)
+and, with no repairs after it, read::
+
+    slow: setup WNS -468.4 ps TNS -157107.1 ps, hold WNS -111.3 ps TNS -9194.0 ps
+    fast: setup WNS -207.3 ps TNS -7785.8 ps, hold WNS -108.5 ps TNS -22416.8 ps
+
+The scan inputs into bank 0 lead (-468.4 ps). The return-port ready now
+reaches the head registers' D pins, as L4 intends, but through a tree that
+placement built on estimated wires, and one BUFx24 of it drives 151 loads
+over a long route::
+
+    ret2_ready (in)                                181.6  1695.5
+    place16397/Y (BUFx24_ASAP7_75t_L)      151      59.4  1888.4
+    _62256_/Y (OA211x2_ASAP7_75t_R)                448.8  2337.2
+    ret2_data[86]$_DFFE_PP_/D                             2413.0
+                                                  -348.2   slack (VIOLATED)
+
+Both are wires that a repair on the routed estimates would buffer, which the
+top cannot run yet (see route-3, "Top"). The total negative slack grows from
+-18.4 ns to -157.1 ns, since 448 head registers a port now see the ready pin
+instead of 28 clock gates.
+
+Own checks on the scan stage's netlists
+---------------------------------------
+
+- Four-state run on both scan-inserted netlists: ``FOURSTATE PASS: every
+  control output known after reset`` (route-3's final netlists failed on
+  ``scan_out``).
+- Scan shift through the top's chains 8 to 10 (4,896, 4,896 and 1,199 flops)
+  and the bank's chains 0 and 1 (3,828 each) passes with the new gate.
+
+Not run
+-------
+
+Detailed route, the ECO and final stages, sign-off, flat timing and IR on
+either level.
