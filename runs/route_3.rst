@@ -282,3 +282,21 @@ Other changes after the run
   GDS would redraw a cell that the level drew. On route-3's top with the old
   names it reports 10 such vias, ``VIA_VIA56_1_2_66_58`` among them; with the
   new names it reports none.
+
+Bank sign-off with the specification's SRAM power
+-------------------------------------------------
+
+The bank's full ``signoff run --record`` was repeated on route-3's layout
+with the configuration of commit 54a952d (the SRAM views without power, the
+pending row ``bnc_bank:ir`` removed), from branch ``r3-signoff``, which holds
+route-3's RTL and flow with that configuration::
+
+    PASS  ir           2 of 2 items passed
+    PASS  slack        54 of 54 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS bnc_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup and hold slack are route-3's (+18.3 ps and +9.6 ps); power at full load
+reads 23.16 mW. The project's four-state run still fails on this layout's
+``scan_out``, which route-4 fixes.

@@ -16,7 +16,7 @@ bnc_bank,excepted_endpoints,0
 bnc_bank,exceptions,1
 bnc_bank,hold_slack_ns,0.009646
 bnc_bank,period_ns,1.176
-bnc_bank,power_mw,38.5475
+bnc_bank,power_mw,23.1633
 bnc_bank,setup_slack_ns,0.018265
 bnc_bank,synth_cells,38532
 bnc_bank,timed_endpoints,49471
