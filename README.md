@@ -8,25 +8,24 @@ master, and has AHB-Lite registers, a TAP and memory BIST. It is hardened in
 ASAP7 at 850 MHz as four copies of one bank partition (`bnc_bank`) and an
 L-shaped top (`bnc_top`).
 
-**Status: not signed off. RTL frozen at commit 5e4087d** (see `doc/plan.rst`,
-"RTL freeze and outlines"); one change has followed it, with its report as
-reason (review case L3, the clock-gate override's crossing, commit 985d3a9).
-Run route-3 rebuilt both levels from the frozen RTL to GDS. The bank's full
-`signoff run` passes every check but the static IR drop at its tag macros
-(0.658% against its 0.4% share), listed in `signoff/pending` with its cause;
-its verdict line reads FAIL only because two pending rows (slew and port
-skew) no longer had a failure under them, and were removed after it. The top
-was routed on the bank's early views and finished on its final views: 15,901
-detailed-route markers after two iterations, and -240.7 ps setup at SS and
--107.7 ps hold at FF on extracted wires (route-2: -841.5 ps and -126.0 ps).
-The return handshake fault of route-2 (L1 in `doc/design_review.rst`) is
-fixed: the top chooses each return port's bank a cycle ahead into a
-register, which costs one cycle of hit latency (12 of the 14 allowed). The
-top's full `signoff run` on route-3 was started at the end of the session;
-`runs/route_3.rst` has what it reached. Figures below come from the runs
-named in the last column (`runs/runs.csv`, `runs/signoff.csv` and the
-records in `runs/`); route-3 ran on commits 5e4087d to 325882e, whose later
-changes touch only global-route settings.
+**Status: `bnc_bank` is signed off (SIGNOFF PASS on run route-3's layout);
+`bnc_top` is not.** RTL froze at commit 5e4087d (see `doc/plan.rst`, "RTL
+freeze and outlines"). Two changes have followed, each with its report as
+reason: the clock-gate override's crossing (review case L3, commit 985d3a9)
+and the return port's clock-gate enables (L4, commit e47c120). Both are
+after route-3's layout and are in route-4, which has reached the top's
+global route only (`runs/route_4.rst`).
+
+The bank's full `signoff run` passes all 27 checks since the SRAM power
+that sign-off adds to each macro is the specification's figure alone (the
+kit's views carry placeholder energies, now set to zero in generated
+views). The top's full `signoff run` on route-3 was split into a run of
+every check but DRC and a DRC run of its own, because the DRC's 569 windows
+took about a minute each. The top's IR check is a tool item: it draws each
+bank's current at the middle of its supply pins. The project's combined IR
+check stands in, and gives at most 2.755% at 1.25 times full load against the
+specification's 3%. Figures below come from the runs named in the last
+column (`runs/runs.csv`, `runs/signoff.csv` and the records in `runs/`).
 
 ![bnc_bank after routing (run route-3)](runs/pictures/bnc_bank_route3.png)
 
@@ -40,6 +39,7 @@ changes touch only global-route settings.
 | slew and capacitance (bank) | Liberty limits | met: 0 pins over at SS, TT and FF | route-3, `signoff run` |
 | port skew (bank) | at most 5% of the period | met | route-3, `signoff run` |
 | gate-level bench (bank) | passes from random starts and all ones | 24 of 24 | route-3, `signoff run` |
+| sign-off (bank) | SIGNOFF PASS | SIGNOFF PASS, 27 checks | route-3, `signoff run` (branch `r3-signoff`) |
 | setup and hold (top) | no negative slack | open: -240.7 ps setup at SS (return-port ready into port 3's clock gates, L4), -83.6 ps hold at SS and -107.7 ps at FF (scan-in and input paths) on extracted wires | route-3, final stage report |
 | routing (top) | no markers | 15,901 markers after two detailed-route iterations | route-3 |
 | flat timing across the hierarchy | no negative slack in any mode | fails: -358.3 ps setup (SS), -107.7 ps hold (FF) in func; shift -3604.7 ps (scan_en into the hclk counters) | `make check-flat-timing`, route-3 |
@@ -47,9 +47,11 @@ changes touch only global-route settings.
 | SLVT share | at most 35% of cells | bank 8.0% (final), top 14.8% (synthesis), design 9.2% | `make check-vt`, route-3 |
 | idle standard-cell power | at most 15% of full load | 2.8% (estimate: RTL activity on synthesized netlists) | `make check-power`, commit after 3e43a12 |
 | quarter-load power | at most 40% of full load | 37.5% (same estimate) | `make check-power`, same |
-| bank power at full load | for information | 38.5 mW (SRAM figures are estimates) | route-3, `signoff run` |
+| bank power at full load | for information | 23.2 mW (SRAM figures are estimates) | route-3, `signoff run` (branch `r3-signoff`) |
 | flops behind clock gates | at least 90% | 99.0% over the design (bank 99.8% final, top 96.6% synthesis) | `make check-gating`, route-3 |
-| static IR drop, bank | 0.4% at full load (its share of 3% at 1.25x) | open: 0.658% on VDD at the tag macros (estimate) | route-3, `signoff run` |
+| static IR drop, bank | 0.4% at full load (its share of 3% at 1.25x) | 0.225% (SRAM figures are estimates) | route-3, `signoff run` (branch `r3-signoff`) |
+| static IR drop, top | 2.0% at full load (its share) | open: 2.025% on VDD, 1.984% on VSS (combined check; sign-off's own check is a tool item, 5.79%) | route-3, `make check-ir` |
+| static IR drop, combined | 3% at 1.25 times full load | 2.755% worst (bank 2's pins, VSS) | route-3, `make check-ir` |
 | static IR drop, top grid only | 2.5% at 1.25x full load | 1.84% worst (VSS, channel between banks 2 and 3) | `ir-grid-2` (see `doc/floorplan.rst`) |
 | partition utilization | 54% | bank outline set at 54%, 63% routed | route-3 |
 | channels between partitions | at most 12 um | 5.4 um | floorplan check |
@@ -64,29 +66,25 @@ pending item.
 
 ## Open
 
-- The top's detailed route was stopped after two iterations (15,901
-  markers), and its full `signoff run` on route-3 had not finished when the
-  session ended (see `runs/route_3.rst`). Of its finished checks, gatesim
-  (24 of 24), equivalence, RTL, bench, coverage, power and grid pass;
-  crossings is open on L3 (fixed in the RTL after the layout); LVS fails
-  because a generated via of one name is drawn differently in the bank's and
-  the top's GDS. Its IR check fails with 5.79% at the banks' supply terminals,
-  against the top's 2.0% share; macros pass.
-- Review case L4: the return-port ready drives the port clock gates'
-  enables; the RTL change is described and not yet made.
-- The top's clock gates receive their clock 220 to 290 ps before the
-  registers that they gate, so enables from input ports (return-port ready,
-  request valid) and from long wires miss at SS. Repairs after global route
-  are off at the top, because repair_design spends its time there rerouting
-  dirty nets and rechecking the whole grid's overflow after every repeater.
-- The bank's IR drop at the tag macros (cause and fix in `signoff/pending`).
-- The ECO stage's timing repair is off at both levels; a version that
-  extracts in a session of its own and retries pin-access failures was
-  tried on route-2's bank and ran out of memory beside other runs before it
-  finished.
-- `scan_out` is unknown after reset in the four-state run (each chain ends on
-  a data flop without reset).
-- The combined IR check (`make check-ir`) has not finished on any run.
+- The top's sign-off on route-3: the run of every check but DRC and the DRC
+  run were still going when this was written; `runs/route_3.rst` has what
+  they reached. Crossings is open on L3 (fixed in the RTL after the layout).
+- Top timing. Route-3's top closed at -240.7 ps setup (SS) and -107.7 ps
+  hold (FF) on extracted wires. Route-4 moves the return-port ready from the
+  clock-gate enables to the head registers' D pins (L4), which meets timing
+  after the clock tree, but at global route the ready's fan-out tree reads
+  -348.2 ps and the scan inputs into bank 0 -468.4 ps, on wires that placement
+  estimated short. Repairs after global route are off at the top, because
+  repair_design there reroutes dirty nets and rechecks the whole grid's
+  overflow after every repeater.
+- The top's own IR share (2.025% on VDD against 2.0%); the bump straps are
+  1.92 um wide from route-4 on.
+- The ECO stage's timing repair is off at both levels.
+- Flat timing fails in every mode (route-3), including the top's wake flags
+  into the banks' root-enable flops (-107.5 ps at SS).
+- The top synthesizes to 43,282 cells against the plan's 32,000.
+- `scan_out` is unknown after reset on route-3's final netlists; route-4's
+  scan-stage netlists pass the four-state run, but are not routed.
 
 ## Documents
 
