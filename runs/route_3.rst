@@ -300,3 +300,66 @@ route-3's RTL and flow with that configuration::
 Setup and hold slack are route-3's (+18.3 ps and +9.6 ps); power at full load
 reads 23.16 mW. The project's four-state run still fails on this layout's
 ``scan_out``, which route-4 fixes.
+
+Top sign-off, second run
+------------------------
+
+The first top run was stopped: its DRC check had taken both of its two
+slots, at about a minute a window for 569 windows, and the other checks
+waited behind it. The second run is split in two, both from branch
+``r3-signoff`` (route-3's RTL and flow with the configuration of commit
+54a952d) on route-3's layout, with the GDS streamed again from route-3's DEF
+by ``flow/scripts/stream.py`` (the earlier GDS is kept beside it as
+``bnc_top.route3_old_names.gds``):
+
+- every check but DRC: ``signoff run signoff/bnc_top.toml --only
+  lock,...,faults --out build/signoff/bnc_top_r3c -j 2 --record``;
+- DRC alone: ``signoff run signoff/bnc_top.toml --only drc --out
+  build/signoff/bnc_top_drc -j 6`` (71 minutes).
+
+The tool's lines::
+
+    PASS  size         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  bench        17 of 17 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  placement    4 of 4 items passed
+    OPEN  crossings    11 of 14 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  power        5 of 5 items passed
+    PASS  mutants      2 of 2 items passed
+    FAIL  lvs          6 of 7 items passed
+            fail shorts: 536 shorts: VDD to VSS to _00032_ to _00037_, ...
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 3.4806 % (at most 2), 24.4 mV at u_bank1 (103.383, 296.44) [open: tool: ...]
+    PASS  macros       11 of 11 items passed
+    PASS  parasitics   3 of 3 items passed
+    FAIL  electrical   1 of 19 items passed
+            fail slew/func/SS: 3291 pins over; worst req_data[1]$_DFF_P_/D 3.069 ns (at most 0.32)
+            fail capacitance/func/SS: 1 pins over; worst _42010_/Y 47.02 fF (at most 46.08)
+    FAIL  slack        46 of 63 items passed
+            fail setup/func/SS: -0.25448 ns (at least 0), ret3_ready to u_ret_xbar.g_port[3].g_slice[0].u_head_gate.u_cell/ENA; 691 of 24754 endpoints miss
+            fail output_setup/func/SS: -0.08557 ns (at least 0), ret3_data[120]$_DFF_P_/QN to ret3_data[120]; 17 of 1884 endpoints miss
+            fail hold/func/FF: -0.1077 ns (at least 0), fill_valid[1]$_SDFF_PN0_/QN to ret3_data[442]$_DFF_P_/SI; 1077 of 24752 endpoints miss
+    PASS  corners      14 of 14 items passed
+
+    FAIL  drc          3 of 18 items passed
+            pass gds/cells: 0 cells differ between the GDS and the database
+            fail rule/M4.AUX.3: 584 of 'M4 may not bend' at (283.02, 231.38) in bnc_top ...
+            note: the deck ran on 569 of the die's 2842 windows; --seed draws others
+
+With level-specific via names the GDS now matches the database
+(``gds/cells`` passes in LVS and DRC), and LVS goes on to trace the metal:
+it finds 536 shorts, where detailed routing stopped with 15,901 markers. The
+DRC markers (15 rules, 1,862 in the sampled windows) lie at the elbow, round
+(283, 232), where the router left its markers. Crossings is open on L3 only;
+this configuration describes the L3 fix, so the layout's AND of two TAP
+flops now also shows as two unlisted crossings. The IR check reads 3.48%
+with the specification's SRAM power (5.79% with the kit's), still at the
+banks' centre lines. The slew misses come from wires that no repair saw after
+global route. The worst, 3.07 ns at the D pins of ``req_data[0]`` and
+``req_data[1]``, was not traced further.
