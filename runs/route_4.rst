@@ -46,6 +46,12 @@ top cannot run yet (see route-3, "Top"). The total negative slack grows from
 -18.4 ns to -157.1 ns, since 448 head registers a port now see the ready pin
 instead of 28 clock gates.
 
+The repairs after global route (``GRT_REPAIR=1``) were tried once more on
+a copy of this run's clock-tree database. ``repair_design`` on the global
+route's parasitics started on 68,152 nets and had not reported the end of
+its first pass after about 50 minutes, when it was stopped, so the top still
+goes on from an unrepaired global route.
+
 Own checks on the scan stage's netlists
 ---------------------------------------
 
