@@ -40,7 +40,9 @@ column (`runs/runs.csv`, `runs/signoff.csv` and the records in `runs/`).
 | port skew (bank) | at most 5% of the period | met | route-3, `signoff run` |
 | gate-level bench (bank) | passes from random starts and all ones | 24 of 24 | route-3, `signoff run` |
 | sign-off (bank) | SIGNOFF PASS | SIGNOFF PASS, 27 checks | route-3, `signoff run` (branch `r3-signoff`) |
-| setup and hold (top) | no negative slack | open: -240.7 ps setup at SS (return-port ready into port 3's clock gates, L4), -83.6 ps hold at SS and -107.7 ps at FF (scan-in and input paths) on extracted wires | route-3, final stage report |
+| setup and hold (top) | no negative slack | open: -254.5 ps setup at SS (return-port ready into port 3's clock gates, L4, fixed in the RTL since), -107.7 ps hold at FF (scan-in paths), 17 output paths on ret3_data -85.6 ps | route-3, `signoff run` (branch `r3-signoff`) |
+| slew, capacitance and clock checks (top) | Liberty limits, clock slew 60 ps, port skew 5% | open: 3,291 pins over the slew limit at SS, 1 over capacitance; port skew 131.3 ps; clock slew 153.3 ps at TT on 162 pins | route-3, `signoff run` |
+| LVS and DRC (top) | clean | open: 536 shorts; 1,862 DRC markers in 15 rules at the elbow (sampled windows) | route-3, `signoff run` |
 | routing (top) | no markers | 15,901 markers after two detailed-route iterations | route-3 |
 | flat timing across the hierarchy | no negative slack in any mode | fails: -358.3 ps setup (SS), -107.7 ps hold (FF) in func; shift -3604.7 ps (scan_en into the hclk counters) | `make check-flat-timing`, route-3 |
 | root clock-gate enables (review case R6) | met at SS and FF | met in every bank: setup +502.6 ps, hold +481.5 ps (SS); +793.8 ps, +262.5 ps (FF) | `make check-flat-timing`, route-3 |
