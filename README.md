@@ -68,9 +68,11 @@ pending item.
 
 ## Open
 
-- The top's sign-off on route-3: the run of every check but DRC and the DRC
-  run were still going when this was written; `runs/route_3.rst` has what
-  they reached. Crossings is open on L3 (fixed in the RTL after the layout).
+- The top's sign-off on route-3 (`runs/route_3.rst`, "Top sign-off, second
+  run"): crossings is open on L3 (fixed in the RTL since), IR is a tool item,
+  and LVS (536 shorts), DRC (1,862 markers at the elbow), electrical, slack
+  and clocks fail, each with its figure in `signoff/pending`. The shorts and
+  DRC markers lie where detailed routing stopped after two iterations.
 - Top timing. Route-3's top closed at -240.7 ps setup (SS) and -107.7 ps
   hold (FF) on extracted wires. Route-4 moves the return-port ready from the
   clock-gate enables to the head registers' D pins (L4), which meets timing
