@@ -312,7 +312,7 @@ waited behind it. The second run is split in two, both from branch
 by ``flow/scripts/stream.py`` (the earlier GDS is kept beside it as
 ``bnc_top.route3_old_names.gds``):
 
-- every check but DRC: ``signoff run signoff/bnc_top.toml --only
+- every check but DRC (3 hours 30 minutes): ``signoff run signoff/bnc_top.toml --only
   lock,...,faults --out build/signoff/bnc_top_r3c -j 2 --record``;
 - DRC alone: ``signoff run signoff/bnc_top.toml --only drc --out
   build/signoff/bnc_top_drc -j 6`` (71 minutes).
@@ -346,6 +346,17 @@ The tool's lines::
             fail output_setup/func/SS: -0.08557 ns (at least 0), ret3_data[120]$_DFF_P_/QN to ret3_data[120]; 17 of 1884 endpoints miss
             fail hold/func/FF: -0.1077 ns (at least 0), fill_valid[1]$_SDFF_PN0_/QN to ret3_data[442]$_DFF_P_/SI; 1077 of 24752 endpoints miss
     PASS  corners      14 of 14 items passed
+    PASS  constrained  26 of 26 items passed
+    PASS  exceptions   3 of 3 items passed
+    FAIL  clocks       24 of 33 items passed
+            fail port_skew/func/SS/clk: 0.13134 ns (at most 0.0588), m_axi_arid[0]$_DFF_P_/CLK at 0.7614, mean 0.8927; 754 of 2865 port registers over
+            fail slew/func/TT: 153.28 ps (at most 60), u_ret_xbar.g_port[3].g_slice[6].skid_slice_q[21]$_DFF_P_/CLK; 162 of 11081 pins over
+    PASS  sdc          34 of 34 items passed
+    FAIL  routing      4 of 39 items passed
+            fail shorts: 2360 shorts: _17679_ to net15476 on M2 at 174.366 ...
+    PASS  levels       1 of 1 items passed
+    PASS  goals        2 of 2 items passed
+    SIGNOFF FAIL bnc_top (not signed off): 21 passed; failed: routing, lvs, slack, clocks, electrical; open: crossings, ir; not applicable: frozen, antenna, rebuilt, faults, record; not run: drc
 
     FAIL  drc          3 of 18 items passed
             pass gds/cells: 0 cells differ between the GDS and the database
@@ -363,3 +374,7 @@ with the specification's SRAM power (5.79% with the kit's), still at the
 banks' centre lines. The slew misses come from wires that no repair saw after
 global route. The worst, 3.07 ns at the D pins of ``req_data[0]`` and
 ``req_data[1]``, was not traced further.
+
+The routing check reads 15,214 router markers in 35 rules, and its trace
+2,360 shorts. The top's power at full load is 121.6 mW. Every failing check
+has a row in ``signoff/pending`` with its figure.
