@@ -312,7 +312,7 @@ waited behind it. The second run is split in two, both from branch
 by ``flow/scripts/stream.py`` (the earlier GDS is kept beside it as
 ``bnc_top.route3_old_names.gds``):
 
-- every check but DRC (3 hours 30 minutes): ``signoff run signoff/bnc_top.toml --only
+- every check but DRC (about three and a half hours): ``signoff run signoff/bnc_top.toml --only
   lock,...,faults --out build/signoff/bnc_top_r3c -j 2 --record``;
 - DRC alone: ``signoff run signoff/bnc_top.toml --only drc --out
   build/signoff/bnc_top_drc -j 6`` (71 minutes).

@@ -43,7 +43,8 @@ column (`runs/runs.csv`, `runs/signoff.csv` and the records in `runs/`).
 | setup and hold (top) | no negative slack | open: -254.5 ps setup at SS (return-port ready into port 3's clock gates, L4, fixed in the RTL since), -107.7 ps hold at FF (scan-in paths), 17 output paths on ret3_data -85.6 ps | route-3, `signoff run` (branch `r3-signoff`) |
 | slew, capacitance and clock checks (top) | Liberty limits, clock slew 60 ps, port skew 5% | open: 3,291 pins over the slew limit at SS, 1 over capacitance; port skew 131.3 ps; clock slew 153.3 ps at TT on 162 pins | route-3, `signoff run` |
 | LVS and DRC (top) | clean | open: 536 shorts; 1,862 DRC markers in 15 rules at the elbow (sampled windows) | route-3, `signoff run` |
-| routing (top) | no markers | 15,901 markers after two detailed-route iterations | route-3 |
+| routing (top) | no markers | open: 15,214 router markers in 35 rules, 2,360 shorts in the trace (two detailed-route iterations) | route-3, `signoff run` |
+| sign-off (top) | SIGNOFF PASS | FAIL: 21 checks pass; routing, LVS, DRC, slack, clocks and electrical fail; crossings (L3) and IR (tool) open | route-3, `signoff run` in two parts (branch `r3-signoff`) |
 | flat timing across the hierarchy | no negative slack in any mode | fails: -358.3 ps setup (SS), -107.7 ps hold (FF) in func; shift -3604.7 ps (scan_en into the hclk counters) | `make check-flat-timing`, route-3 |
 | root clock-gate enables (review case R6) | met at SS and FF | met in every bank: setup +502.6 ps, hold +481.5 ps (SS); +793.8 ps, +262.5 ps (FF) | `make check-flat-timing`, route-3 |
 | SLVT share | at most 35% of cells | bank 8.0% (final), top 14.8% (synthesis), design 9.2% | `make check-vt`, route-3 |
@@ -70,8 +71,8 @@ pending item.
 
 - The top's sign-off on route-3 (`runs/route_3.rst`, "Top sign-off, second
   run"): crossings is open on L3 (fixed in the RTL since), IR is a tool item,
-  and LVS (536 shorts), DRC (1,862 markers at the elbow), electrical, slack
-  and clocks fail, each with its figure in `signoff/pending`. The shorts and
+  and routing (15,214 markers), LVS (536 shorts), DRC (1,862 markers at the
+  elbow), electrical, slack and clocks fail, each with its figure in `signoff/pending`. The shorts and
   DRC markers lie where detailed routing stopped after two iterations.
 - Top timing. Route-3's top closed at -240.7 ps setup (SS) and -107.7 ps
   hold (FF) on extracted wires. Route-4 moves the return-port ready from the
