@@ -21,6 +21,11 @@ lib_files = $(foreach vt,$(1),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(2)_nldm_211120
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(2)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(2)_nldm_220123.lib)
 
+# A sub-make for another level (the top's make builds the bank) inherits the calling level's exported
+# settings through the environment. Every setting that any level's configuration makes is cleared
+# before this level's is read, so that a level's stages see only its own settings.
+LEVEL_SETTINGS := $(shell sed -n 's/^\(export \)\{0,1\}\([A-Z][A-Z0-9_]*\) *[:?+]\{0,1\}=.*/\2/p' flow/config/*.mk | sort -u)
+$(foreach setting,$(filter-out LEVEL BUILD DESIGN_JSON,$(LEVEL_SETTINGS)),$(eval $(setting) :=))
 include flow/config/$(LEVEL).mk
 
 PRIMARY_VT := $(word 1,$(VT_LIST))

@@ -21,7 +21,10 @@ export CORE_MARGIN := 1.08
 export CHANNEL := 5.4
 export MAX_CHANNEL := 12
 export V_STRIP_WIDTH := 80
-export H_STRIP_HEIGHT := 30
+# Route-8's global route put 2,066 horizontal guides through the 35.4 um neck between the notch's
+# corner and bank 2 (91% of its tracks, M2 full), where its detailed route left most markers; at 50 um
+# (route-9) the neck was at 59% ("Strips" in the floorplan notes).
+export H_STRIP_HEIGHT := 50
 # Run place-3 had the waiting store in the elbow's far corner with its pins toward the die edge.
 export STORE_X := 151.2
 export STORE_Y := 64.8

@@ -165,18 +165,23 @@ if {[llength $block_clocks]} {
 
   # BANK PINS
   # The buffered trunk reached bank 0, at the far end of the vertical arm, 320 ps after bank 3. A bank
-  # whose pin is early gets delay buffers beside its pin until every pin is within BLOCK_BALANCE_PS
-  # of the latest.
+  # whose pin is early gets delay buffers beside its pin. The target is the latest pin before any
+  # buffer, and a pin gets another buffer only while it is more than half a buffer's delay early:
+  # route-9 chased the latest pin, whichever it was after each round, and since one BUFx4 (about
+  # 23 ps at SS) overshoots a 10 ps tolerance, every pin took buffers in turn until the cap of 80,
+  # with the pins 880 ps after the clock port where 500 had served before.
   set pin_delays 0
   # A full timing update comes first, since pin_arrival reads the vertex as it stands.
+  mean_clock_arrival clk slow
+  set arrivals {}
+  foreach pin $bank_pins { lappend arrivals [pin_arrival $pin slow] }
+  set target [tcl::mathfunc::max {*}$arrivals]
+  set step 0
   while {$pin_delays < 80} {
-    mean_clock_arrival clk slow
-    set arrivals {}
-    foreach pin $bank_pins { lappend arrivals [pin_arrival $pin slow] }
-    set latest [tcl::mathfunc::max {*}$arrivals]
     set added 0
     foreach pin $bank_pins arrival $arrivals {
-      if {$latest - $arrival <= $::env(BLOCK_BALANCE_PS)} continue
+      set early [expr {$target - $arrival}]
+      if {$early <= $::env(BLOCK_BALANCE_PS) || ($step > 0 && $early <= $step / 2.0)} continue
       set iterm [[$block findInst [lindex [split $pin /] 0]] findITerm clk]
       set box [$iterm getBBox]
       set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
@@ -187,7 +192,16 @@ if {[llength $block_clocks]} {
     if {!$added} break
     detailed_placement
     estimate_parasitics -placement
+    mean_clock_arrival clk slow
+    set before $arrivals
+    set arrivals {}
+    foreach pin $bank_pins { lappend arrivals [pin_arrival $pin slow] }
+    # The delay of one buffer, as the largest change of a pin's arrival in this round.
+    foreach old $before new $arrivals {
+      set step [expr {max($step, $new - $old)}]
+    }
   }
+  if {$pin_delays >= 80} { error "bank clock pins: not balanced after 80 delay buffers" }
   mean_clock_arrival clk slow
   set arrivals {}
   foreach pin $bank_pins { lappend arrivals [format %.1f [pin_arrival $pin slow]] }
@@ -204,6 +218,10 @@ if {[llength $block_clocks]} {
     foreach pin $bank_pins { lappend arrivals [pin_arrival $pin slow] }
     set banks [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $block_latency}]
     if {abs($top - $banks) <= $::env(BLOCK_BALANCE_PS)} break
+    # One buffer moves a whole side by more than the tolerance: once the sign turns, the next
+    # buffer would only turn it back.
+    if {[info exists last_side] && $last_side != ($top < $banks)} break
+    set last_side [expr {$top < $banks}]
     if {$top < $banks} {
       set roots [list [add_delay $port_net $roots $entry clkdelay_$inserted]]
     } else {

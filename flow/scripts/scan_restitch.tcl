@@ -3,9 +3,14 @@
 # often hang on different leaves, and the skew between them becomes hold repair on the SI pin: route-4
 # took 9,126 hold buffers at the top after the tree. Each chain is stitched again here, leaf by leaf,
 # so that most neighbours share a leaf. Membership, length and ends stay as scan insertion made them.
+# The leaves are ordered from the chain's input to the load of its output: a greedy walk ended route-8's
+# chain 9 at (435, 234) um with its scan_out pin on the elbow's left edge, and the repair buffered that
+# link straight across bank 1 (917 overflow markers in one column). The walk is shortened by 2-opt
+# with both ends fixed, and the last leaf is walked backward from the output's load.
 package require json
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set handle [open $::env(SCAN_CHAINS_IN)]
 set plan [json::json2dict [read $handle]]
 close $handle
@@ -37,6 +42,48 @@ proc walk {items x y} {
     set y [lindex $item 2]
   }
   return $order
+}
+
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# 2-opt over a list of points {key x y} between fixed ends: reverses any stretch whose reversal
+# shortens the path from the first end through all points to the second.
+proc two_opt {items first last} {
+  set points [concat [list [list start {*}$first]] $items [list [list end {*}$last]]]
+  set count [llength $points]
+  set improved 1
+  set passes 0
+  while {$improved && $passes < 50} {
+    set improved 0
+    incr passes
+    for {set i 0} {$i < $count - 3} {incr i} {
+      set a [lrange [lindex $points $i] 1 2]
+      set b [lrange [lindex $points [expr {$i + 1}]] 1 2]
+      for {set j [expr {$i + 2}]} {$j < $count - 1} {incr j} {
+        set c [lrange [lindex $points $j] 1 2]
+        set d [lrange [lindex $points [expr {$j + 1}]] 1 2]
+        if {[manhattan $a $c] + [manhattan $b $d] < [manhattan $a $b] + [manhattan $c $d] - 1} {
+          set points [concat [lrange $points 0 $i] [lreverse [lrange $points [expr {$i + 1}] $j]] \
+            [lrange $points [expr {$j + 1}] end]]
+          set b [lrange [lindex $points [expr {$i + 1}]] 1 2]
+          set improved 1
+        }
+      }
+    }
+  }
+  return [lrange $points 1 end-1]
+}
+
+proc path_length {first items last} {
+  set length 0
+  set at $first
+  foreach item $items {
+    set length [expr {$length + [manhattan $at [lrange $item 1 2]]}]
+    set at [lrange $item 1 2]
+  }
+  return [expr {$length + [manhattan $at $last]}]
 }
 
 # The chain file holds names without the escapes that the database keeps.
@@ -94,19 +141,59 @@ foreach chain [dict get $plan chains] {
   foreach iterm [$input_net getITerms] {
     if {[$iterm isOutputSignal]} { set start [$iterm getInst] }
   }
-  lassign [inst_center $start] x y
-  set order {}
+  set first [inst_center $start]
+  if {[llength [$input_net getBTerms]]} {
+    set box [[lindex [$input_net getBTerms] 0] getBBox]
+    set first [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  # The output's load: the scan_out port, or the next element's input.
+  set last [inst_center $gate]
+  set gate_output [[$gate findITerm Y] getNet]
+  if {$gate_output ne "NULL"} {
+    if {[llength [$gate_output getBTerms]]} {
+      set box [[lindex [$gate_output getBTerms] 0] getBBox]
+      set last [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    } else {
+      foreach iterm [$gate_output getITerms] {
+        if {[$iterm isInputSignal]} { set last [inst_center [$iterm getInst]]; break }
+      }
+    }
+  }
+  lassign $first x y
+  set greedy {}
   foreach leaf [walk $leaf_items $x $y] {
+    foreach item $leaf_items {
+      if {[lindex $item 0] eq $leaf} { lappend greedy $item }
+    }
+  }
+  set ordered [two_opt $greedy $first $last]
+  puts [format "scan chain %d: leaf path %.0f um greedy, %.0f um after 2-opt" $number \
+    [expr {[path_length $first $greedy $last] / double($dbu)}] [expr {[path_length $first $ordered $last] / double($dbu)}]]
+  set order {}
+  set leaf_count [llength $ordered]
+  set index 0
+  foreach item $ordered {
+    set leaf [lindex $item 0]
     set items {}
     foreach flop [dict get $leaves $leaf] {
       lassign [inst_center $flop] fx fy
       lappend items [list $flop $fx $fy]
     }
-    foreach flop [walk $items $x $y] {
+    incr index
+    if {$index == $leaf_count} {
+      # The last leaf ends at the flop nearest the output's load.
+      set walked [lreverse [walk $items {*}$last]]
+    } else {
+      set walked [walk $items $x $y]
+    }
+    foreach flop $walked {
       lappend order $flop
       lassign [inst_center $flop] x y
     }
   }
+
+  puts [format "scan chain %d: %.1f um from the last flop to the output's load" $number \
+    [expr {[manhattan [inst_center [lindex $order end]] $last] / double($dbu)}]]
 
   # Links
   # Every SI and the output gate are taken off their nets first, and a link net that drives nothing

@@ -4,6 +4,16 @@ source flow/scripts/corners.tcl
 # One session for each corner: with several corners loaded, every view would get the slow
 # corner's clock-to-output and hide hold misses at the top.
 set corner $::env(VIEW_CORNER)
+
+# SCAN ARCS
+# The SDC holds scan_en by case analysis (0 in func). A view written so would carry no arc to a
+# chain's scan_out, which each chain reaches through an AND with scan_en, and the top found
+# scan_out[0] to [7] unconstrained in every mode with route-4's bank views. The views leave scan_en
+# free, so that they hold the arcs for both of its values.
+proc free_scan_enable {} {
+  set port [get_ports -quiet scan_en]
+  if {[llength $port]} { unset_case_analysis $port }
+}
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
@@ -20,6 +30,7 @@ if {[info exists ::env(VIEW_SOURCE)]} {
   read_db $::env(VIEW_SOURCE)
   if {[clock_tree_exists]} { set ::clock_tree_built 1 }
   read_sdc flow/sdc/${design}_views.sdc
+  free_scan_enable
   set_parasitic_estimates
   estimate_parasitics -placement
 } else {
@@ -29,6 +40,7 @@ if {[info exists ::env(VIEW_SOURCE)]} {
   # driver into every arc. The port budgets count from the routed tree.
   set ::clock_tree_built 1
   read_sdc flow/sdc/${design}_views.sdc
+  free_scan_enable
   read_spef $source.spef
 }
 write_timing_model -library_name ${design}_$corner [file join $stage_dir ${design}_$corner.lib]
