@@ -98,9 +98,16 @@ proc port_register {buffer input} {
       set net [[$inst findITerm Y] getNet]
       if {$net eq "NULL"} { return {} }
       set loads {}
+      set data 1
       foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+        if {![$iterm isInputSignal]} continue
+        lappend loads [$iterm getInst]
+        # Only a register's data input makes it a port register. A reset port reaches its
+        # synchronizer's clear pins: route-9's placement (kept for route-10) moved both stages to the rst_n pin
+        # in the die's corner, 620 um from bank 0's rst_n, and the banks' reset missed setup by 135 ps.
+        if {[is_register [$iterm getInst]] && [[$iterm getMTerm] getName] ne "D"} { set data 0 }
       }
+      if {!$data} { return {} }
       # A few registers on one input, such as a request port's two entries, all go to the pin.
       if {[llength $loads] > 1 && [llength $loads] <= 4} {
         foreach load $loads {
