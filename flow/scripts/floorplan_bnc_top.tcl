@@ -124,5 +124,17 @@ proc return_port_order {ports} {
 place_edge_pins [return_port_order {ret0 ret1}] right $horizontal_layers $die_height $half_height $half_width
 place_edge_pins [return_port_order {ret2 ret3}] top $vertical_layers $half_width $die_width $half_height
 place_edge_pins [ports_in_order {m_axi_* ahb_*}] bottom $vertical_layers $channel [expr {$half_width - $channel}]
-place_edge_pins [ports_in_order {scan_out scan_in scan_en tdo tdi tms trst_n tck hresetn hclk rst_n clk}] left \
-  $horizontal_layers [expr {$half_height - $channel}] $channel
+# The chains of banks 0 and 1 enter and leave on the top edge, over the band above bank 0 and next to
+# the request pins, near the banks' own scan pins on the strip side. From the elbow's left edge,
+# route-10's repair buffered bank 1's and bank 0's scan outputs in a straight line across bank 1,
+# where the top has no vertical track (885 overflow markers on five nets).
+set upper_scan {}
+foreach port {scan_in scan_out} {
+  foreach bit {0 1 2 3} { lappend upper_scan "$port\[$bit\]" }
+}
+place_edge_pins $upper_scan top $vertical_layers [expr {$column_x + $bank_width - 24}] [expr {$column_x + $bank_width}]
+set left_pins {}
+foreach port [ports_in_order {scan_out scan_in scan_en tdo tdi tms trst_n tck hresetn hclk rst_n clk}] {
+  if {$port ni $upper_scan} { lappend left_pins $port }
+}
+place_edge_pins $left_pins left $horizontal_layers [expr {$half_height - $channel}] $channel
