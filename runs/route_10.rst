@@ -1,0 +1,130 @@
+Route-10 and route-11: the strip, the clock pins, the chains and the reset
+==========================================================================
+
+Runs ``route-10`` (branch ``closure10``, commit 5a68a8f) and ``route-11``
+(branch ``closure11``) take the top from its placement to global route and
+beyond with the bank of route-4, whose stages were kept: the flow changes
+since route-4 touch only settings that the bank leaves unset, the top's own
+scripts, and the views stage, which ran again for both the bank's early and
+its final views. Every figure below is the flow's own, at SS unless named.
+
+Changes before route-10
+-----------------------
+
+Route-9's trial had read setup -180.3 ps after the tree and 6,233 hold
+buffers. Its clock paths gave the cause:
+
+- **Bank clock pins.** The loop that balances the banks' clock pins added a
+  delay buffer beside every pin more than ``BLOCK_BALANCE_PS`` (10 ps) behind
+  the latest one, then looked for the latest again. One BUFx4 is about 23 ps
+  at SS, so a buffered pin overtook the others, and each pin took buffers in
+  turn until the cap of 80: route-9's pins stood at 875 to 889 ps after the
+  clock port (route-8 and earlier: 471 to 508 ps). The top's registers were
+  then delayed to match the banks' registers (1,292 ps), and the tree builder
+  added its own balancing on top of that. The target is now the latest pin
+  before any buffer, a pin gets a buffer only while it is more than half a
+  buffer's delay behind, and the loop stops with an error at 80 buffers. The
+  balance of the top's registers against the banks stops when its sign turns.
+- **Chains.** Chains 8 and 9 walked 633 leaves greedily from their inputs and
+  ended where the walk ended (route-8: chain 9's last flop at (435, 234) um,
+  its ``scan_out`` pin on the elbow's left edge). The leaf order is now
+  shortened by 2-opt with both ends fixed, the end being the output's load,
+  and the last leaf is walked backward from that load.
+- **Views.** The views are written with ``scan_en`` free (next section).
+- **Strip.** ``H_STRIP_HEIGHT`` is 50 um in the configuration (route-9's
+  trial value; doc/floorplan.rst, "Strips").
+- **Settings of the other level.** The top's make builds the bank through a
+  sub-make, which inherited the top's exported settings, such as
+  ``REPAIR_MAX_SLEW_PS`` and ``SCAN_RESTITCH``, that the bank's configuration
+  does not set; a dry run of the stage hashes showed the bank's placement as
+  stale under the top's make only. Every setting that any level's
+  configuration makes is now cleared before the level's own is read.
+
+Bank views with ``scan_en`` free
+--------------------------------
+
+Each bank chain ends in an AND with ``scan_en``, and the views were written
+in func with ``scan_en`` held at 0 by the SDC, so they had no arc to
+``scan_out``: the top's ``constrained`` check found ``scan_out[0]`` to
+``scan_out[7]`` unconstrained in every mode. The views stage now lifts that
+case analysis before writing each view, so that the views hold the arcs of
+both values: the bank's early SS view has ``clk`` to ``scan_out[0]`` (rising
+edge, 693 ps at the smallest load) and ``scan_en`` to ``scan_out[0]``
+(combinational, 387 ps).
+
+Sign-off's ``constrained`` check was run alone (``signoff run
+signoff/bnc_top.toml --only constrained -j 1``, 84 minutes) on route-3's top
+finals with these views of route-4's bank::
+
+    FAIL  constrained  26 of 27 items passed, 5034 s
+            fail pending/*: nothing fails under the pending row bnc_top:constrained: remove the row
+            note: timed by set_max_delay alone, with no port budget: hresetn, rst_n, trst_n
+    figures: timed_endpoints=79789
+
+The ``bnc_top:constrained`` row is removed. In func and mbist the top now
+times each bank's ``scan_out`` arc against its port budget as well; no
+exception covers it.
+
+Route-10
+--------
+
+After the tree::
+
+    bank clock pins at 494.0 491.2 507.6 501.9 ps after 19 delay buffers   (route-9: 888.5 884.8 879.3 875.3 after 81)
+    banks' registers at 912.0 ps, top registers at 906.2 ps, after 7 delay buffers   (route-9: 1295.3 and 1292.4 after 23)
+    scan chain 8: leaf path 4354 um greedy, 3673 um after 2-opt; 14.0 um from the last flop to the output's load
+    scan chain 9: leaf path 3382 um greedy, 2857 um after 2-opt; 8.1 um
+    scan chain 10: leaf path 550 um greedy, 519 um after 2-opt; 44.5 um
+    slow: setup WNS -135.7 ps TNS -2812.9 ps, hold WNS 13.5 ps TNS 0.0 ps
+    fast: setup WNS 107.6 ps TNS 0.0 ps, hold WNS 8.5 ps TNS 0.0 ps
+
+with 5,194 hold buffers. The bank pins' spread is 16.4 ps, over the plan's
+10 ps: with whole buffers of about 23 ps the loop leaves a pin up to half a
+buffer behind.
+
+The worst path was the banks' reset: route-9's placement (kept, with the same
+inputs) had put the reset synchronizer's second stage at (14.0, 13.8) um, the
+die's corner beside the ``rst_n`` pin, 620 um from bank 0's ``rst_n`` pin at
+(201.3, 446.8). The placement hook took the synchronizer for a port register:
+``rst_n`` reaches both stages' clear pins through its port buffer. Only a
+register's data input now makes a port register.
+
+Global routing left 886 overflow markers. One lay at the neck (capacity 26,
+usage 27); the other 885 were five nets with 177 each, vertical congestion
+over bank 1 with capacity 0: banks 0's and 1's ``scan_out`` pins, on the
+banks' strip side at x = 201.3 um, went to ``scan_out[0]`` to ``[3]`` on the
+elbow's left edge, and the repair's buffers stood on the straight line, in
+the row under bank 1 and in the channel between banks 0 and 1::
+
+    - net2397 ( place23359 A ) ( u_bank1 scan_out[0] )
+    - place23359 BUFx3_ASAP7_75t_L + PLACED ( 202554 354510 )
+    - wire25601 BUFx16f_ASAP7_75t_R + PLACED ( 138024 367470 )
+    - wire25600 BUFx16f_ASAP7_75t_R + PLACED ( 72144 263790 )
+    - scan_out[2] ( PIN scan_out[2] ) ( output2397 Y )
+
+The scan ports of banks 0 and 1 (``scan_in[0]`` to ``[3]``, ``scan_out[0]`` to
+``[3]``) now stand on the top edge, over the band above bank 0, in the 24 um
+next to the request pins.
+
+The global route's timing repair took setup from -359.4 ps (``ret1_ready``
+into the head registers of return port 1, through a 31-load buffer whose
+next gate read 391 ps at FF) to -265.8 ps (the banks' reset again), with 25
+endpoints failing. Hold read -107.9 ps at FF on the global route's wires
+(return port 2's crossbar slice registers, clocked 747 ps after the edge
+against bank 1's pin at 285 ps), against +8.5 ps on placement estimates, and
+the hold repair made no step in 25 minutes. The run was stopped there.
+
+Late port registers
+~~~~~~~~~~~~~~~~~~~
+
+Early port registers are delayed to within 20 ps of the mean; late ones are
+not moved. Route-10's late side, from its tree-stage database::
+
+    offset from the mean (ps)   -20   0    20   40   60   80
+    port registers             1501  971  150  128   64   64
+
+The 128 over 58.8 ps are return port 2's head registers of slices 1 (85 ps)
+and 2 (62 ps), on their slices' gated clocks. A trial on that database moved
+each late leaf's buffer (or the clock gate above it) one level up the tree;
+the longer wires and the added load on the upper nets made the late side
+worse, up to 273 ps, so the change was dropped.
