@@ -58,6 +58,8 @@ OPENROAD_ROUTE := openroad -threads $(ROUTE_THREADS) -no_init -no_splash -exit
 COMMON := flow/scripts/stamp.py
 OR_COMMON := $(COMMON) flow/scripts/load.tcl $(SDC_FILE) flow/sdc/$(LEVEL)_views.sdc
 PLATFORM_VARS := VT_LIST SLOW_LIB_FILES MACROS DONT_USE_CELLS SITE TAP_CELL
+# Settings that every stage after synthesis reads through load.tcl.
+WIRE_VARS := CLOCK_WIRE_LAYER SIGNAL_WIRE_LAYER
 
 .PHONY: strip-demand congestion-map synth floorplan pdn place scan cts grt route eco final block-views bank-views views handoff-level abstract bank-abstract early bank-early ci-flow checks tcl image pictures picture signoff clean-level
 
@@ -74,21 +76,21 @@ floorplan: synth $(FLOORPLAN_DEPENDS)
 	$(STAMP) --stage $@ --dir $(BUILD)/floorplan \
 	  --inputs $(OR_COMMON) $(BUILD)/synth/$(DESIGN_NAME).v flow/scripts/floorplan.tcl \
 	    flow/scripts/floorplan_$(LEVEL).tcl flow/scripts/pins.tcl $(FLOORPLAN_INPUTS) \
-	  --vars $(PLATFORM_VARS) $(FLOORPLAN_VARS) \
+	  --vars $(PLATFORM_VARS) $(WIRE_VARS) $(FLOORPLAN_VARS) \
 	  -- sh -c 'STAGE_DIR=$(BUILD)/floorplan $(OPENROAD) flow/scripts/floorplan.tcl'
 
 # POWER GRID
 pdn: floorplan
 	$(STAMP) --stage $@ --dir $(BUILD)/pdn \
 	  --inputs $(OR_COMMON) $(BUILD)/floorplan/floorplan.odb flow/scripts/pdn.tcl flow/scripts/pdn_$(LEVEL).tcl \
-	  --vars $(PLATFORM_VARS) $(PDN_VARS) \
+	  --vars $(PLATFORM_VARS) $(WIRE_VARS) $(PDN_VARS) \
 	  -- sh -c 'STAGE_DIR=$(BUILD)/pdn $(OPENROAD) flow/scripts/pdn.tcl'
 
 # PLACEMENT
 place: pdn
 	$(STAMP) --stage $@ --dir $(BUILD)/place \
 	  --inputs $(OR_COMMON) $(BUILD)/pdn/pdn.odb flow/scripts/place.tcl $(wildcard flow/scripts/place_$(LEVEL).tcl) \
-	  --vars $(PLATFORM_VARS) $(PLACE_VARS) $(REPAIR_VARS) \
+	  --vars $(PLATFORM_VARS) $(WIRE_VARS) $(PLACE_VARS) $(REPAIR_VARS) \
 	  -- sh -c 'STAGE_DIR=$(BUILD)/place $(OPENROAD) flow/scripts/place.tcl'
 
 # SCAN
@@ -98,7 +100,7 @@ SCAN_SCRIPT := $(wildcard flow/scripts/scan_insert.tcl)
 SCAN_SOURCE := $(if $(SCAN_SCRIPT),$(BUILD)/scan/inserted.odb,$(BUILD)/place/place.odb)
 STAGE_COMMON := $(OR_COMMON) flow/scripts/corners.tcl $(BLOCK_SLOW_LIB_FILES) $(BLOCK_FAST_LIB_FILES)
 REPAIR_VARS := REPAIR_MAX_SLEW_PS REPAIR_MAX_FANOUT
-STAGE_VARS := $(PLATFORM_VARS) CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER $(REPAIR_VARS) $(STAGE_VARS_LEVEL)
+STAGE_VARS := $(PLATFORM_VARS) $(WIRE_VARS) CORNERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER $(REPAIR_VARS) $(STAGE_VARS_LEVEL)
 scan: place $(SCAN_DEPENDS)
 	$(STAMP) --stage $@ --dir $(BUILD)/scan \
 	  --inputs $(STAGE_COMMON) $(BUILD)/place/place.odb flow/scripts/scan.tcl $(SCAN_SCRIPT) \
@@ -166,7 +168,7 @@ block-views: final abstract
 	$(STAMP) --stage $@ --dir $(BUILD)/views \
 	  --inputs $(STAGE_COMMON) $(BUILD)/final/$(DESIGN_NAME).odb $(BUILD)/final/$(DESIGN_NAME).spef flow/scripts/views.tcl \
 	    $(BUILD)/abstract/$(DESIGN_NAME).lef \
-	  --vars $(PLATFORM_VARS) \
+	  --vars $(PLATFORM_VARS) $(WIRE_VARS) \
 	  -- sh -c 'for corner in SS TT FF; do VIEW_CORNER=$$corner STAGE_DIR=$(BUILD)/views \
 	    $(OPENROAD) flow/scripts/views.tcl || exit 1; done && \
 	    cmp $(BUILD)/abstract/$(DESIGN_NAME).lef $(BUILD)/views/$(DESIGN_NAME).lef'
@@ -207,7 +209,7 @@ bank-views:
 abstract: place
 	$(STAMP) --stage $@ --dir $(BUILD)/abstract \
 	  --inputs $(STAGE_COMMON) $(BUILD)/place/place.odb flow/scripts/views.tcl \
-	  --vars $(PLATFORM_VARS) \
+	  --vars $(PLATFORM_VARS) $(WIRE_VARS) \
 	  -- sh -c 'VIEW_CORNER=SS VIEW_SOURCE=$(BUILD)/place/place.odb STAGE_DIR=$(BUILD)/abstract \
 	    $(OPENROAD) flow/scripts/views.tcl'
 
@@ -221,7 +223,7 @@ bank-abstract:
 early: grt
 	$(STAMP) --stage $@ --dir $(BUILD)/early \
 	  --inputs $(STAGE_COMMON) $(BUILD)/grt/grt.odb flow/scripts/views.tcl \
-	  --vars $(PLATFORM_VARS) \
+	  --vars $(PLATFORM_VARS) $(WIRE_VARS) \
 	  -- sh -c 'for corner in SS FF; do VIEW_CORNER=$$corner VIEW_SOURCE=$(BUILD)/grt/grt.odb STAGE_DIR=$(BUILD)/early \
 	    $(OPENROAD) flow/scripts/views.tcl || exit 1; done'
 

@@ -61,6 +61,9 @@ export HOLD_MARGIN_PS := 15
 
 # CLOCK TREE
 export MIN_CLOCK_LAYER := M4
+# Wires are estimated on one layer each: clock wires on M5, signal wires on M4.
+export CLOCK_WIRE_LAYER := M5
+export SIGNAL_WIRE_LAYER := M4
 export ROOT_GATES := u_clock.u_root_gate.u_cell clk
 export CLOCK_SLEW_PS := 55
 export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L

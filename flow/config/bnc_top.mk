@@ -86,6 +86,13 @@ export HOLD_MARGIN_PS := 10
 
 # CLOCK TREE
 export MIN_CLOCK_LAYER := M4
+# Wires are estimated with the platform's correlated values (clock 51 ohm/um, signal 32 ohm/um), not
+# on M5 and M4 (19 and 20 ohm/um). Route-11's global route kept only the trunk nets on M4 to M7 and
+# put the leaf nets on the signal layers: 30,000 of the clock nets' 55,000 um of guides lay on M2 and
+# M3, a leaf buffer driving 5.3 fF read 138 ps at SS against 44.5 ps estimated, and hold went from
+# +9.9 ps after the tree to -162.1 ps at FF (setup from +3.6 to -217.7 ps at SS).
+export CLOCK_WIRE_LAYER :=
+export SIGNAL_WIRE_LAYER :=
 export ROOT_GATES :=
 export CLOCK_SLEW_PS := 55
 export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L

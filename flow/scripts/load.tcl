@@ -22,14 +22,17 @@ proc env_list {name} {
 }
 
 # PARASITIC ESTIMATES
-# Layer values are the platform's correlated ones. Clock wires are estimated on M5, where the tree will run.
+# Layer values are the platform's correlated ones. A level may estimate its clock and signal wires on
+# one layer each (CLOCK_WIRE_LAYER, SIGNAL_WIRE_LAYER); without them the platform's correlated wire
+# values stand. The global router keeps only a clock tree's trunk nets on the clock layers and routes
+# the nets to its sinks on the signal layers, mostly M2 and M3 at the top.
 proc set_parasitic_estimates {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   # The platform gives M8 and M9 no resistance, which stops the grid's drop analysis.
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
-  set_wire_rc -clock -layer M5
-  set_wire_rc -signal -layer M4
+  if {[env_list CLOCK_WIRE_LAYER] ne ""} { set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER) }
+  if {[env_list SIGNAL_WIRE_LAYER] ne ""} { set_wire_rc -signal -layer $::env(SIGNAL_WIRE_LAYER) }
 }
 
 proc read_checkpoint {odb} {

@@ -146,18 +146,26 @@ foreach chain [dict get $plan chains] {
     set box [[lindex [$input_net getBTerms] 0] getBBox]
     set first [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
-  # The output's load: the scan_out port, or the next element's input.
+  # The output's load: the scan_out port, or the next element's input, past any buffers and inverters
+  # between. Route-11 stopped at the first load, a repair buffer 40 um from chain 8's last flop, while
+  # the port stood on the elbow's left edge, and its repair buffered that link across bank 1.
   set last [inst_center $gate]
-  set gate_output [[$gate findITerm Y] getNet]
-  if {$gate_output ne "NULL"} {
-    if {[llength [$gate_output getBTerms]]} {
-      set box [[lindex [$gate_output getBTerms] 0] getBBox]
+  set output [[$gate findITerm Y] getNet]
+  for {set step 0} {$step < 16 && $output ne "NULL"} {incr step} {
+    if {[llength [$output getBTerms]]} {
+      set box [[lindex [$output getBTerms] 0] getBBox]
       set last [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    } else {
-      foreach iterm [$gate_output getITerms] {
-        if {[$iterm isInputSignal]} { set last [inst_center [$iterm getInst]]; break }
-      }
+      break
     }
+    set loads {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+    if {![llength $loads]} break
+    set load [lindex $loads 0]
+    set last [inst_center $load]
+    if {[llength $loads] != 1 || ![regexp {^(BUF|INV)} [[$load getMaster] getName]]} break
+    set output [[$load findITerm Y] getNet]
   }
   lassign $first x y
   set greedy {}
