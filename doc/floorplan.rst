@@ -134,7 +134,7 @@ the far right end holds decap and spare cells.
    * - vertical strip ``s_v``
      - 80 um
    * - horizontal strip ``s_h``
-     - 30 um
+     - 50 um (30 um up to route-9; see "Strips")
    * - core margin ``m``
      - 1.08 um
    * - bounding box
@@ -227,7 +227,10 @@ the command line, die 573.7 x 528.1 um) took the neck to 2,107 guides on
 3,555 tracks (59%: M2 944 of 1,537, M4 711 of 1,153, M6 452 of 865), with
 885 overflow markers left elsewhere. After its tree it read setup -180.3 ps
 at SS with 6,233 hold buffers, against route-8's -65.2 ps and 5,146. The
-committed strip is still 30 um; the trial was not routed.
+trial was not routed. From route-10 on the configuration has the 50 um
+strip. Route-11's global route left one overflow marker at the neck
+(capacity 26, usage 27) and none elsewhere in the strips; its other markers
+were two scan links over bank 1 (runs/route_10.rst).
 
 Notch
 ~~~~~
@@ -498,6 +501,14 @@ a clock leaf and the SI pins see no skew. Membership, length and both ends
 stay as scan insertion made them, and the tree's stage writes the new chain
 file. On route-5's tree this cut the leaf changes along chain 8 from 3,130 to
 633 (chain 9: 2,753 to 645; chain 10: 1,027 to 144).
+
+A greedy walk ends wherever it ends, and route-8's chain 9 ended 435 um from
+its ``scan_out`` pin, a link that the repair buffered straight across bank 1.
+From route-10 on, the leaf order is shortened by 2-opt between the chain's
+input and the load of its output, found past any buffers and inverters up to
+the port (from route-12 on; route-11 stopped at the first buffer), and the
+last leaf is walked backward from that load (route-10's tree: chain 8's leaf
+path 4,354 um greedy, 3,673 um after 2-opt).
 
 Clock tree
 ~~~~~~~~~~

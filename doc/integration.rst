@@ -104,10 +104,15 @@ alternation.
      - lower edge of the elbow
      - M5, M7
      - 410
-   * - clocks, resets, TAP, scan
+   * - ``scan_in[3:0]``, ``scan_out[3:0]`` (the chains of banks 0 and 1)
+     - top edge of the vertical arm, over the band above bank 0, in the 24 um
+       left of the request pins
+     - M5, M7
+     - 8
+   * - clocks, resets, TAP, the other scan ports
      - left edge of the elbow
      - M4, M6
-     - 32
+     - 24
 
 The pin counts are those of the hand-off abstract. AXI outputs that the
 block does not drive (ARLOCK, ARCACHE, ARPROT, ARQOS, ARREGION) do not exist

@@ -97,8 +97,10 @@ that the top's registers and the banks' registers see the same mean arrival.
      - 60 ps at TT; the tree is built to 55 ps at SS
      - sign-off's limit for ASAP7
    * - bank clock pins against each other
-     - 10 ps at SS
-     - the trunk's delay buffers (``BLOCK_BALANCE_PS``)
+     - 10 ps at SS; not met: 16.4 ps in routes 10 and 11
+     - the trunk's delay buffers (``BLOCK_BALANCE_PS``), toward the latest
+       pin before any buffer; whole BUFx4 of about 23 ps leave a pin up to
+       half a buffer behind
 
 Every figure is taken at SS unless named. Insertion above the budget costs
 OCV (5% of it on both launch and capture), so a shorter trunk is the first
