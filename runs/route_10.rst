@@ -128,3 +128,48 @@ and 2 (62 ps), on their slices' gated clocks. A trial on that database moved
 each late leaf's buffer (or the clock gate above it) one level up the tree;
 the longer wires and the added load on the upper nets made the late side
 worse, up to 273 ps, so the change was dropped.
+
+Route-11
+--------
+
+Route-11 is route-10 with the reset synchronizer left where global placement
+puts it and the scan ports of banks 0 and 1 on the top edge. After the tree::
+
+    bank clock pins at 468.6 465.7 482.1 476.5 ps after 19 delay buffers
+    banks' registers at 910.3 ps, top registers at 905.7 ps, after 5 delay buffers
+    port registers: 3957 on clk, from 19.9 ps ahead of the mean 913.6 ps to 65.2 ps after it (232 delay buffers)
+    scan chain 8: leaf path 4413 um greedy, 3617 um after 2-opt
+    scan chain 9: leaf path 3951 um greedy, 2840 um after 2-opt
+    scan chain 10: leaf path 525 um greedy, 494 um after 2-opt
+    slow: setup WNS 3.6 ps TNS 0.0 ps, hold WNS 10.5 ps TNS 0.0 ps
+    fast: setup WNS 215.0 ps TNS 0.0 ps, hold WNS 9.9 ps TNS 0.0 ps
+
+with 1,902 hold buffers (route-10: 5,194; route-8: 5,146). The banks' reset
+meets setup (+10.1 ps after the setup repair, against -135.7 ps).
+
+Global routing left 354 overflow markers (363 overflowing tile edges: 354 on
+M3, 3 on M4, 6 on M7), all on two nets over bank 1: the links from chains 8
+and 9 to ``scan_out[8]`` and ``[9]`` on the elbow's left edge. The restitch
+had taken the first load of each chain's output gate for the chain's end, a
+repair buffer in the vertical strip, and ended the chains 40 um from it; the
+port stood 200 um further on. From route-12 the end is found past any buffers
+and inverters, at the port.
+
+On the global route's wires, before repair::
+
+    slow: setup WNS -217.7 ps TNS -44577.4 ps, hold WNS -158.9 ps TNS -55501.3 ps
+    fast: setup WNS 34.0 ps TNS 0.0 ps, hold WNS -162.1 ps TNS -97625.1 ps
+
+The hold misses are on clock arrivals. The crossbar slice registers of return
+port 3 were clocked at 1,184.9 ps at SS on the global route's wires and at
+1,016 ps on the estimates, with bank 1's pin at 394.5 ps in both. Along that
+clock path a leaf buffer driving 5.3 fF read 138.3 ps against 44.5 ps, and a
+delay buffer's load 53.4 fF against 23.8 fF. The global router keeps only a
+tree's trunk nets on the clock layers (M4 to M7) and routes the nets that
+reach sinks on the signal layers: the guides of the 2,414 clock nets hold
+13,594 um on M2 and 16,386 um on M3, of 55,400 um in all. The flow had
+estimated every clock wire on M5 (19 ohm/um) and every signal wire on M4
+(20 ohm/um); M2 and M3 have 46 and 36 ohm/um. From route-12 the top's wires
+are estimated with the platform's correlated values (clock 51 ohm/um,
+signal 32 ohm/um); the bank keeps M5 and M4, on which it was signed off
+(``CLOCK_WIRE_LAYER``, ``SIGNAL_WIRE_LAYER``).
