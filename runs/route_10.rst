@@ -173,3 +173,38 @@ estimated every clock wire on M5 (19 ohm/um) and every signal wire on M4
 are estimated with the platform's correlated values (clock 51 ohm/um,
 signal 32 ohm/um); the bank keeps M5 and M4, on which it was signed off
 (``CLOCK_WIRE_LAYER``, ``SIGNAL_WIRE_LAYER``).
+
+Route-11's global route was stopped in its hold repair: the setup repair had
+taken setup from -217.7 ps to -99.8 ps (603 endpoints, worst
+``ret3_data[358]``), and the hold repair then started on 2,328 endpoints.
+
+Route-12: estimates that match the global route
+-----------------------------------------------
+
+Route-12 (branch ``closure12``, commit f71e27c) is route-11 with the top's
+wires estimated with the platform's correlated values and the chains' ends
+found at their ports. After the tree, on the new estimates::
+
+    bank clock pins at 611.6 614.0 596.1 608.8 ps after 33 delay buffers
+    banks' registers at 1036.9 ps, top registers at 1029.3 ps, after 2 delay buffers
+    port registers: 3957 on clk, from 20.0 ps ahead of the mean 1034.5 ps to 99.1 ps after it
+    scan chain 8: 246.5 um from the last flop to scan_out[8]; 9: 308.7 um; 10: 347.2 um
+    slow: setup WNS -7.2 ps TNS -102.4 ps, hold WNS -72.9 ps TNS -720.6 ps
+    fast: setup WNS 187.4 ps TNS 0.0 ps, hold WNS -90.5 ps TNS -1983.8 ps
+
+The hold repair stopped with RSZ-0064 at -90.5 ps at FF. The insertion delay
+now reads about 1,030 ps at SS, over the plan's 900 ps; route-11's 906 ps was
+the M5 estimate, and its global route put the same registers near 1,018 ps.
+
+Global routing left no overflow (11.97% of the resources used). On the
+global route's wires, before repair::
+
+    slow: setup WNS -303.5 ps TNS -99135.5 ps, hold WNS -177.6 ps TNS -2187.8 ps
+    fast: setup WNS -23.3 ps TNS -438.7 ps, hold WNS -103.5 ps TNS -4565.5 ps
+
+Hold's total at FF fell from -97,625.1 ps (route-11) to -4,565.5 ps: the
+estimates now hold the clock arrivals that the global route gives. Setup's
+worst is a return port's ready into its head registers (review case L4's
+mechanism): ``ret2_ready`` reaches 449 head multiplexers along the port, and
+on the global route's wires a BUFx16f driving 20 of them over 42 fF read
+180.8 ps and the gate after it 248.7 ps.
