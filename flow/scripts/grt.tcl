@@ -33,6 +33,10 @@ if {$overflow} {
 }
 
 # TIMING REPAIR ON ROUTED WIRES
+# The incremental route after the repairs counts its overflow like the first one. Without
+# -allow_congestion it stops on any (route-12: GRT-0232 after 44 minutes of repairs, with nothing
+# written).
+set allow [expr {$::env(GRT_OVERFLOW_ALLOWED) ? "-allow_congestion" : ""}]
 estimate_parasitics -global_routing
 report_corners [file join $stage_dir routed.txt]
 if {$::env(GRT_REPAIR)} {
@@ -42,7 +46,7 @@ if {$::env(GRT_REPAIR)} {
     repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin 10
     global_route -start_incremental
     detailed_placement
-    global_route -end_incremental -congestion_report_file $congestion
+    global_route -end_incremental {*}$allow -congestion_report_file $congestion
     estimate_parasitics -global_routing
   }
   if {$::env(SETUP_REPAIR)} {
@@ -51,7 +55,7 @@ if {$::env(GRT_REPAIR)} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0 -max_buffer_percent 30
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $congestion
+  global_route -end_incremental {*}$allow -congestion_report_file $congestion
   set overflow [overflow_markers $congestion]
   if {$overflow && !$::env(GRT_OVERFLOW_ALLOWED)} {
     write_db [file join $stage_dir failed.odb]
