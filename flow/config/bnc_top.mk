@@ -156,10 +156,12 @@ export BLOCK_MASTERS := bnc_bank
 export BLOCK_LATENCY_FILE := build/bnc_bank/early/latency_SS.txt
 export BLOCK_BALANCE_PS := 10
 export CLOCK_DELAY_CELL := BUFx4_ASAP7_75t_L
+# A bank pin left more than BLOCK_BALANCE_PS behind has the buffer at its pin changed to one of these.
+export CLOCK_TRIM_CELLS := BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
 export FREE_BALANCE_PS := 0
 # Port registers ahead of the registers' mean clock arrival by more than this get delay buffers.
 export PORT_BALANCE_PS := 20
-CTS_VARS += BLOCK_MASTERS BLOCK_BALANCE_PS CLOCK_DELAY_CELL FREE_BALANCE_PS PORT_BALANCE_PS
+CTS_VARS += BLOCK_MASTERS BLOCK_BALANCE_PS CLOCK_DELAY_CELL CLOCK_TRIM_CELLS FREE_BALANCE_PS PORT_BALANCE_PS
 # In shift, scan_en has 3 ns; at the functional period its tree and the clock-gate logic miss 471 ps.
 export SCAN_ENABLE_SETUP_FREE := 1
 STAGE_VARS_LEVEL := SCAN_ENABLE_SETUP_FREE

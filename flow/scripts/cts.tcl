@@ -207,6 +207,49 @@ if {[llength $block_clocks]} {
   foreach pin $bank_pins { lappend arrivals [format %.1f [pin_arrival $pin slow]] }
   puts "bank clock pins at $arrivals ps after $pin_delays delay buffers"
 
+  # TRIM
+  # Whole buffers leave a pin up to half a buffer behind the target (routes 10 and 11: 16.4 ps
+  # between the pins against BLOCK_BALANCE_PS of 10). A pin still more than BLOCK_BALANCE_PS behind
+  # has the delay buffer at its pin changed to the master among CLOCK_TRIM_CELLS that brings it
+  # nearest the target.
+  if {[env_list CLOCK_TRIM_CELLS] ne ""} {
+    set trimmed 0
+    foreach pin $bank_pins {
+      mean_clock_arrival clk slow
+      set early [expr {$target - [pin_arrival $pin slow]}]
+      if {$early <= $::env(BLOCK_BALANCE_PS)} continue
+      set iterm [[$block findInst [lindex [split $pin /] 0]] findITerm clk]
+      set buffer "NULL"
+      foreach candidate [[$iterm getNet] getITerms] {
+        if {[$candidate isOutputSignal]} { set buffer [$candidate getInst] }
+      }
+      if {$buffer eq "NULL" || ![string match clkdelay_pin_* [$buffer getName]]} continue
+      set best [$buffer getMaster]
+      set best_error [expr {abs($early)}]
+      foreach name $::env(CLOCK_TRIM_CELLS) {
+        set master [[ord::get_db] findMaster $name]
+        if {$master eq "NULL"} { error "bank clock pins: no master $name" }
+        $buffer swapMaster $master
+        estimate_parasitics -placement
+        mean_clock_arrival clk slow
+        set error [expr {abs($target - [pin_arrival $pin slow])}]
+        if {$error < $best_error} {
+          set best $master
+          set best_error $error
+        }
+      }
+      $buffer swapMaster $best
+      estimate_parasitics -placement
+      if {$best_error < abs($early)} { incr trimmed }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    mean_clock_arrival clk slow
+    set arrivals {}
+    foreach pin $bank_pins { lappend arrivals [format %.1f [pin_arrival $pin slow]] }
+    puts "bank clock pins at $arrivals ps after trimming $trimmed delay buffers"
+  }
+
   set handle [open $::env(BLOCK_LATENCY_FILE)]
   set block_latency [string trim [read $handle]]
   close $handle
