@@ -30,6 +30,8 @@ export STORE_X := 151.2
 export STORE_Y := 64.8
 export STORE_GAP := 10.8
 export MACRO_ROW_HALO := 1.08
+# The return pins start this far from the notch's corner on both of its edges.
+export CORNER_PIN_GAP := 15
 export PIN_LAYERS_VERTICAL := M5 M7
 export PIN_LAYERS_HORIZONTAL := M4 M6
 export MIN_ROUTING_LAYER := M2
@@ -39,7 +41,7 @@ SCAN_DEPENDS := bank-early
 # Floorplan and placement restart on a change of the bank's abstract only. Its timing views enter the
 # hashes from the clock tree on, so that routing the bank again does not move the top's cells.
 FLOORPLAN_INPUTS := $(BLOCK_LEFS)
-FLOORPLAN_VARS := CORE_MARGIN CHANNEL V_STRIP_WIDTH H_STRIP_HEIGHT STORE_X STORE_Y STORE_GAP MACRO_ROW_HALO \
+FLOORPLAN_VARS := CORNER_PIN_GAP CORE_MARGIN CHANNEL V_STRIP_WIDTH H_STRIP_HEIGHT STORE_X STORE_Y STORE_GAP MACRO_ROW_HALO \
   PIN_LAYERS_VERTICAL PIN_LAYERS_HORIZONTAL MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 # POWER GRID

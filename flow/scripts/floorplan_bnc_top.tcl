@@ -121,8 +121,12 @@ proc return_port_order {ports} {
   }
   return $ordered
 }
-place_edge_pins [return_port_order {ret0 ret1}] right $horizontal_layers $die_height $half_height $half_width
-place_edge_pins [return_port_order {ret2 ret3}] top $vertical_layers $half_width $die_width $half_height
+# The return pins keep CORNER_PIN_GAP from the notch's corner. Route-11's detailed route left all of
+# its last 822 markers in the two 20 um tiles at the corner, where the first pins of both edges, the
+# straps and the notch's obstruction meet.
+set corner_gap $::env(CORNER_PIN_GAP)
+place_edge_pins [return_port_order {ret0 ret1}] right $horizontal_layers $die_height [expr {$half_height + $corner_gap}] $half_width
+place_edge_pins [return_port_order {ret2 ret3}] top $vertical_layers [expr {$half_width + $corner_gap}] $die_width $half_height
 place_edge_pins [ports_in_order {m_axi_* ahb_*}] bottom $vertical_layers $channel [expr {$half_width - $channel}]
 # The chains of banks 0 and 1 enter and leave on the top edge, over the band above bank 0 and next to
 # the request pins, near the banks' own scan pins on the strip side. From the elbow's left edge,
