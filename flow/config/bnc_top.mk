@@ -30,6 +30,8 @@ export STORE_X := 151.2
 export STORE_Y := 64.8
 export STORE_GAP := 10.8
 export MACRO_ROW_HALO := 1.08
+# The return pins start this far from the notch's corner on both of its edges.
+export CORNER_PIN_GAP := 15
 export PIN_LAYERS_VERTICAL := M5 M7
 export PIN_LAYERS_HORIZONTAL := M4 M6
 export MIN_ROUTING_LAYER := M2
@@ -39,7 +41,7 @@ SCAN_DEPENDS := bank-early
 # Floorplan and placement restart on a change of the bank's abstract only. Its timing views enter the
 # hashes from the clock tree on, so that routing the bank again does not move the top's cells.
 FLOORPLAN_INPUTS := $(BLOCK_LEFS)
-FLOORPLAN_VARS := CORE_MARGIN CHANNEL V_STRIP_WIDTH H_STRIP_HEIGHT STORE_X STORE_Y STORE_GAP MACRO_ROW_HALO \
+FLOORPLAN_VARS := CORNER_PIN_GAP CORE_MARGIN CHANNEL V_STRIP_WIDTH H_STRIP_HEIGHT STORE_X STORE_Y STORE_GAP MACRO_ROW_HALO \
   PIN_LAYERS_VERTICAL PIN_LAYERS_HORIZONTAL MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 # POWER GRID
@@ -156,10 +158,12 @@ export BLOCK_MASTERS := bnc_bank
 export BLOCK_LATENCY_FILE := build/bnc_bank/early/latency_SS.txt
 export BLOCK_BALANCE_PS := 10
 export CLOCK_DELAY_CELL := BUFx4_ASAP7_75t_L
+# A bank pin left more than BLOCK_BALANCE_PS behind has the buffer at its pin changed to one of these.
+export CLOCK_TRIM_CELLS := BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
 export FREE_BALANCE_PS := 0
 # Port registers ahead of the registers' mean clock arrival by more than this get delay buffers.
 export PORT_BALANCE_PS := 20
-CTS_VARS += BLOCK_MASTERS BLOCK_BALANCE_PS CLOCK_DELAY_CELL FREE_BALANCE_PS PORT_BALANCE_PS
+CTS_VARS += BLOCK_MASTERS BLOCK_BALANCE_PS CLOCK_DELAY_CELL CLOCK_TRIM_CELLS FREE_BALANCE_PS PORT_BALANCE_PS
 # In shift, scan_en has 3 ns; at the functional period its tree and the clock-gate logic miss 471 ps.
 export SCAN_ENABLE_SETUP_FREE := 1
 STAGE_VARS_LEVEL := SCAN_ENABLE_SETUP_FREE
