@@ -181,7 +181,7 @@ taken setup from -217.7 ps to -99.8 ps (603 endpoints, worst
 Route-12: estimates that match the global route
 -----------------------------------------------
 
-Route-12 (branch ``closure12``, commit f71e27c) is route-11 with the top's
+Route-12 (branch ``closure12``; commit f71e27c to the tree, 22cb46f for the global route) is route-11 with the top's
 wires estimated with the platform's correlated values and the chains' ends
 found at their ports. After the tree, on the new estimates::
 
@@ -208,3 +208,66 @@ worst is a return port's ready into its head registers (review case L4's
 mechanism): ``ret2_ready`` reaches 449 head multiplexers along the port, and
 on the global route's wires a BUFx16f driving 20 of them over 42 fF read
 180.8 ps and the gate after it 248.7 ps.
+
+With the incremental route allowed its congestion (the fix above), route-12's
+global route finished in 35 minutes. The setup repair took setup from
+-303.5 ps to -87.3 ps (851 endpoints left), and the hold repair then met hold
+with 221 buffers. The stage's own figures::
+
+    global route: 8 overflow markers left to the detailed router
+    slow: setup WNS -96.7 ps TNS -16134.7 ps, hold WNS 17.8 ps TNS 0.0 ps
+    fast: setup WNS 141.1 ps TNS 0.0 ps, hold WNS 3.5 ps TNS 0.0 ps
+
+All 8 markers lie within 2 um of the notch's corner (286.7, 263.9). The worst
+setup path is ``ret3_ready`` into a head register of port 3, whose clock
+arrives at 795.6 ps against the mean of 1,017.8 ps. The placement after the
+tree is ``runs/pictures/bnc_top_route12_cts.png``. Route-12 was not routed
+in detail.
+
+Detailed route of route-11
+--------------------------
+
+Route-11's global route before its repairs (the database written before the
+repairs, with 354 overflow markers on the two scan links) was routed in
+detail as a trial, on ten threads, outside make::
+
+    pass      0       1       2      3      4      5      6      7     8    9   10   11   12
+    markers 57,205 20,462 16,561  4,372  2,315  1,741  1,451  1,299 1,032  967  822  646  528
+
+(route-5: 63,163 after the first pass and 5,754 after the eighth). The
+router's report after the tenth pass puts all 822 markers in the two 20 um
+tiles at the notch's corner, (280, 240) and (280, 260): end-of-line keep-out
+338, shorts 212, metal spacing 122, on M2 to M4, among them 82 on VDD and VSS
+and 54 against the notch's obstruction. The first return pins of both notch
+edges stand at the corner, with the straps and the obstruction. From the
+next run the return pins keep 15 um from the corner on both edges
+(``CORNER_PIN_GAP``). The first pass took 26 minutes and 30.5 GB at its peak;
+later passes about 8 minutes.
+
+IR on route-11's tree
+---------------------
+
+The combined IR check (``make check-ir`` with ``TOP_IR_DB`` at route-11's
+tree-stage database and the route-4 bank's final database) reads, with the
+1.92 um bump straps::
+
+    Full-load power (mW): top 30.091 of its own, u_bank0 22.373, u_bank1 21.656, u_bank2 21.776, u_bank3 22.056; total 117.952.
+    VDD   top         19.26 mV  2.751%   2.00%  ir_pin_sink_u_bank0_VDD_43 (195.5, 470.3)  FAIL
+    VSS   top         16.62 mV  2.374%   2.00%  ir_pin_sink_u_bank0_VSS_439 (195.5, 431.0)  FAIL
+    VDD   u_bank0        3.439%    0.282%    3.721%   3.00%  FAIL   (combined, 1.25 times full load)
+    VDD   u_bank1        2.768%    0.283%    3.052%   3.00%  FAIL
+    VSS   u_bank0        2.968%    0.276%    3.244%   3.00%  FAIL
+    VSS   u_bank1        2.901%    0.278%    3.179%   3.00%  FAIL
+
+against route-3's 2.025% and 2.755%. The worst nodes are bank 0's pins at its
+upper end beside the strip. This database has no fill and is not the final
+one, but the cells and the grid are placed: the taller die of the 50 um strip
+moves bank 0 up by 46 um against the 50 um bump grid, which is fixed by the
+specification. The grid over the banks has not been changed yet.
+
+Not run
+-------
+
+No run of this record reached a routed database through make, finishing or
+sign-off. Route-13 (the trims and the corner gap) was started to global route
+at the end of the session.

@@ -31,3 +31,8 @@ route-7,40a3846,bnc_top,grt,-0.3860,-200.5334,-0.0218,2699,,,,final RTL; port re
 route-8,df6c2c0,bnc_top,grt,-0.2532,-58.5769,-0.1294,917,,,,request pins over the strip; overflow over bank 1 on scan-chain links
 route-8,df6c2c0,bnc_top,route,,,,,60569,,,first pass of the detailed route (route-5: 63163); still running at the end of the session
 route-9,c1cc821,bnc_top,grt,-0.4092,-94.7103,-0.1175,885,,,,trial: H_STRIP_HEIGHT=50 on the command line (die 573.7 x 528.1 um); neck at 59% of its tracks (route-8: 91%); after the tree -180.3 ps setup and 6233 hold buffers
+route-10,5a68a8f,bnc_top,grt,-0.2658,,-0.1079,886,,,,bank pins 16.4 ps after the fixed-target balance (route-9: 81 buffers); 885 markers on bank scan_out links across bank 1; reset synchronizer at the rst_n pin (-135.7 ps after the tree); stopped in the hold repair
+route-11,380bde9,bnc_top,cts,+0.0036,0,+0.0099,,,,,1902 hold buffers after the tree (route-10: 5194); banks' reset met
+route-11,380bde9,bnc_top,grt,-0.2177,-44.5774,-0.1621,354,,,,before repair; two top scan links over bank 1; leaf clock nets on M2 and M3 (hold -162.1 ps at FF against +9.9 ps estimated); setup repair to -99.8 ps then stopped in the hold repair
+route-11,380bde9,bnc_top,route,,,,,528,,,trial detailed route from the global route before repair on 10 threads: 57205 after the first pass, 528 after the thirteenth, all at the notch's corner
+route-12,22cb46f,bnc_top,grt,-0.0967,-16.1347,+0.0035,8,,,,correlated wire estimates; hold total at FF before repair -4565.5 ps (route-11: -97625.1); 221 hold buffers; 8 markers at the notch's corner; not routed
