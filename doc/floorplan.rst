@@ -259,11 +259,12 @@ Pins
      - M5, M7
    * - ``ret0``, ``ret1``
      - left edge of the notch, port 0 above; each port's ``valid`` and
-       ``ready`` in the middle of its data pins
+       ``ready`` in the middle of its data pins; the lowest pin 15 um above
+       the notch's corner (``CORNER_PIN_GAP``, from route-13)
      - M4, M6
    * - ``ret2``, ``ret3``
      - bottom edge of the notch, port 2 on the left; ``valid`` and ``ready``
-       as for ports 0 and 1
+       as for ports 0 and 1; the first pin 15 um right of the corner
      - M5, M7
    * - ``m_axi_*``, ``ahb_*``
      - outer bottom edge of the elbow

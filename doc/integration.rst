@@ -93,11 +93,13 @@ alternation.
      - M5, M7
      - 200
    * - ``ret0``, ``ret1``
-     - left edge of the notch, port 0 above
+     - left edge of the notch, port 0 above, from 15 um above the notch's
+       corner
      - M4, M6
      - 900
    * - ``ret2``, ``ret3``
-     - lower edge of the notch, port 2 on the left
+     - lower edge of the notch, port 2 on the left, from 15 um right of the
+       notch's corner
      - M5, M7
      - 900
    * - ``m_axi_*``, ``ahb_*``

@@ -85,7 +85,9 @@ that the top's registers and the banks' registers see the same mean arrival.
      - budget
      - reason
    * - ``clk`` insertion at SS, pin to registers' mean
-     - 900 ps (route-5: 897 ps)
+     - 900 ps (route-5: 897 ps on the M5 estimate); not met: about
+       1,018 ps on route-12's global route, and route-11's tree, estimated
+       on M5 at 906 ps, reads the same on its global route
      - the trunk to the farthest bank pin (about 470 ps) plus the bank's
        own latency (456 ps in its view); the top's registers are delayed to
        match
@@ -97,7 +99,9 @@ that the top's registers and the banks' registers see the same mean arrival.
      - 60 ps at TT; the tree is built to 55 ps at SS
      - sign-off's limit for ASAP7
    * - bank clock pins against each other
-     - 10 ps at SS; not met: 16.4 ps in routes 10 and 11
+     - 10 ps at SS; not met: 16.4 ps in routes 10 and 11 (6.9 ps in a
+       trial of the buffer trim on route-11's tree, in the flow from
+       route-13)
      - the trunk's delay buffers (``BLOCK_BALANCE_PS``), toward the latest
        pin before any buffer; whole BUFx4 of about 23 ps leave a pin up to
        half a buffer behind
