@@ -10,22 +10,34 @@ L-shaped top (`bnc_top`).
 
 **Status: `bnc_bank` is signed off (SIGNOFF PASS, 28 checks, on run
 route-4's layout, commit d60de6c); `bnc_top` is not.** The top's last
-sign-off is route-3's; its later runs (route-5 to route-8, `runs/route_5.rst`)
-have reached global route, and route-5's detailed route was stopped at 5,754
-markers. RTL froze at commit 5e4087d (see `doc/plan.rst`, "RTL freeze and
-outlines"). Three changes have followed, each with its report as reason: the
-clock-gate override's crossing (review case L3, commit 985d3a9), the return
-port's clock-gate enables (L4, commit e47c120) and the request ports' bank
-flags for the wake paths (L5, commit 54680fd). The bank has no change after
-route-4, so its sign-off stands for the bank of this commit; the top's
-route-7 and route-8 carry L5.
+sign-off is route-3's. Routes 5 to 12 (`runs/route_5.rst`,
+`runs/route_10.rst`) changed the top's placement, clocks, chains, strips and
+estimates and stopped at global route; the best, route-12, leaves 8 overflow
+markers, all at the notch's corner, with hold met and setup at -96.7 ps
+(return-port ready into the head registers, review case L4's mechanism). A
+detailed-route trial on route-11's global route went from 57,205 markers to
+528 in thirteen passes, every one at the notch's corner, where the first
+return pins of both notch edges stood; from route-13 those pins keep 15 um
+from the corner. Route-13 was started at the end of the session and has no
+result here. RTL froze at commit 5e4087d (see `doc/plan.rst`, "RTL freeze
+and outlines"). Three changes have followed, each with its report as reason:
+the clock-gate override's crossing (review case L3, commit 985d3a9), the
+return port's clock-gate enables (L4, commit e47c120) and the request ports'
+bank flags for the wake paths (L5, commit 54680fd). The bank has no RTL
+change after route-4, so its sign-off stands for the bank of this commit.
 
 The flow in this commit differs from the one that built the signed-off bank
-(route-4, commit 54a952d) only in settings that the bank leaves unset (the
-top's placement hook, repair limits, chain restitching, port-register
-balancing, clock-rule removal before global route) and in the ECO stage,
-whose timing repair is off at both levels. A fresh `make` of the bank has
-not been run on this commit.
+(route-4, commit 54a952d) in settings that the bank leaves unset or sets to
+its old values (the top's placement hook and pins, repair limits, chain
+restitching, port-register and bank-pin balancing, wire estimates, which the
+bank keeps on M5 and M4), in the ECO stage, whose timing repair is off at
+both levels, in the global route's incremental step, which allows congestion
+only where a level allows overflow (the bank does not), and in the views
+stage, which now writes every view with `scan_en` free so that the views
+carry the chains' `scan_out` arcs. The route-4 bank's views were written
+again so, and with them sign-off's `constrained` check on the top passes
+(26 of 27 items; the 27th was the pending row, now removed). A fresh `make`
+of the bank has not been run on this commit.
 
 The bank's full `signoff run` passes every check since the SRAM power
 that sign-off adds to each macro is the specification's figure alone (the
@@ -34,13 +46,15 @@ views). The top's full `signoff run` on route-3 was split into a run of
 every check but DRC and a DRC run of its own, because the DRC's 569 windows
 took about a minute each. The top's IR check is a tool item: it draws each
 bank's current at the middle of its supply pins. The project's combined IR
-check stands in, and gives at most 2.755% at 1.25 times full load against the
-specification's 3%. Figures below come from the runs named in the last
+check stands in; on route-3's finals it gave at most 2.755% at 1.25 times
+full load against the specification's 3%, and on route-11's tree-stage
+database, whose taller die moves bank 0 against the fixed bump grid, 3.721%
+(not a final database). Figures below come from the runs named in the last
 column (`runs/runs.csv`, `runs/signoff.csv` and the records in `runs/`).
 
 ![bnc_bank after routing (run route-4)](runs/pictures/bnc_bank_route4.png)
 
-![bnc_top placed (run route-8, not routed)](runs/pictures/bnc_top_route8_place.png)
+![bnc_top after its clock tree (run route-12, not routed)](runs/pictures/bnc_top_route12_cts.png)
 
 ## Targets
 
@@ -57,7 +71,7 @@ column (`runs/runs.csv`, `runs/signoff.csv` and the records in `runs/`).
 | setup and hold (top) | no negative slack | open: -254.5 ps setup at SS (return-port ready into port 3's clock gates, L4, fixed in the RTL since), -107.7 ps hold at FF (scan-in paths), 17 output paths on ret3_data -85.6 ps | route-3, `signoff run` (branch `r3-signoff`) |
 | slew, capacitance and clock checks (top) | Liberty limits, clock slew 60 ps, port skew 5% | open: 3,291 pins over the slew limit at SS, 1 over capacitance; port skew 131.3 ps; clock slew 153.3 ps at TT on 162 pins | route-3, `signoff run` |
 | LVS and DRC (top) | clean | open: 536 shorts; 1,862 DRC markers in 15 rules at the elbow (sampled windows) | route-3, `signoff run` |
-| routing (top) | no markers | open: 15,214 router markers in 35 rules, 2,360 shorts in the trace (two detailed-route iterations) | route-3, `signoff run` |
+| routing (top) | no markers | open: 15,214 router markers in 35 rules, 2,360 shorts in the trace (two detailed-route iterations); a later trial: 528 markers after 13 passes, all at the notch's corner | route-3, `signoff run`; route-11 trial (`runs/route_10.rst`) |
 | sign-off (top) | SIGNOFF PASS | FAIL: 21 checks pass; routing, LVS, DRC, slack, clocks and electrical fail; crossings (L3) and IR (tool) open | route-3, `signoff run` in two parts (branch `r3-signoff`) |
 | flat timing across the hierarchy | no negative slack in any mode | fails: func and mbist -237.6 ps setup (SS, return-port ready into port 3's clock gates, L4), hold -83.6 ps (SS) and -107.7 ps (FF) in every mode; shift setup met (+415.2 ps at SS); the banks' chain inputs are cut in func and mbist (`make check-scan-inputs`) | `make check-flat-timing`, route-3 (SDC after review case L6 and the chain-input cut) |
 | root clock-gate enables (review case R6) | met at SS and FF | met in every bank: setup +502.6 ps, hold +481.5 ps (SS); +793.8 ps, +262.5 ps (FF) | `make check-flat-timing`, route-3 |
@@ -69,8 +83,8 @@ column (`runs/runs.csv`, `runs/signoff.csv` and the records in `runs/`).
 | bank power at full load | for information | 23.2 mW (SRAM figures are estimates) | route-4, `signoff run` (d60de6c) |
 | flops behind clock gates | at least 90% | 99.0% over the design (bank 99.8% final, top 96.6% synthesis) | `make check-gating`, route-3 |
 | static IR drop, bank | 0.4% at full load (its share of 3% at 1.25x) | 0.225% (SRAM figures are estimates) | route-4, `signoff run` (d60de6c) |
-| static IR drop, top | 2.0% at full load (its share) | open: 2.025% on VDD, 1.984% on VSS (combined check; sign-off's own check is a tool item, 5.79%) | route-3, `make check-ir` |
-| static IR drop, combined | 3% at 1.25 times full load | 2.755% worst (bank 2's pins, VSS) | route-3, `make check-ir` |
+| static IR drop, top | 2.0% at full load (its share) | open: 2.025% on VDD, 1.984% on VSS (combined check; sign-off's own check is a tool item, 5.79%); 2.751% on VDD on route-11's tree-stage database (not final) | route-3, `make check-ir`; route-11 (`runs/route_10.rst`) |
+| static IR drop, combined | 3% at 1.25 times full load | 2.755% worst (bank 2's pins, VSS); 3.721% on route-11's tree-stage database (bank 0's pins, VDD; not final) | route-3, `make check-ir`; route-11 |
 | static IR drop, top grid only | 2.5% at 1.25x full load | 1.84% worst (VSS, channel between banks 2 and 3) | `ir-grid-2` (see `doc/floorplan.rst`) |
 | partition utilization | 54% | bank outline set at 54%, 63% routed | route-3 |
 | channels between partitions | at most 12 um | 5.4 um | floorplan check |
@@ -89,49 +103,35 @@ cell ceiling for the top (1.5 times the locked 32,000) is met.
 - The top's sign-off on route-3 (`runs/route_3.rst`, "Top sign-off, second
   run"): crossings is open on L3 (fixed in the RTL since), IR is a tool item,
   and routing (15,214 markers), LVS (536 shorts), DRC (1,862 markers at the
-  elbow), electrical, slack and clocks fail, each with its figure in `signoff/pending`. The shorts and
-  DRC markers lie where detailed routing stopped after two iterations.
-- Top closure after route-3 (`runs/route_5.rst`). Route-5 placed the top by
-  data flow (port buffers and each return port's head registers at their
-  pins, ready pins in the middle of their ports), stitched the scan chains
-  again after the tree by clock leaf (hold buffers 9,126 to 4,290; 2,579 in
-  route-6), balanced early port registers to the mean clock arrival (late
-  ones still 77.7 to 92.5 ps after it), and met timing after the tree
-  (+9.6 ps setup, +10.3 ps hold at SS). Its global route left 1,905 overflow
-  markers, and its detailed route 63,163 markers after the first pass and
-  5,754 after the eighth, when it was stopped. Routes 7 and 8 stagger the
-  port registers (bands along the notch's edges 17% to 33% dense instead of
-  up to 113%), keep the request entries out of the channel between banks 0
-  and 1 and put the request pins over the strip (917 overflow markers), but
-  route-8's detailed route still had 60,569 markers after its first pass,
-  most at the corner: the neck between the notch's corner and bank 2, and up
-  the vertical strip beside the notch. The strips' wiring demand there is the
-  next thing to size. Repairs after global route at the top run timing repair
-  only, since repair_design there checks about 1,000 nets a minute.
-- The top's own IR share (2.025% on VDD against 2.0%); the bump straps are
-  1.92 um wide from route-4 on.
+  elbow), electrical, slack and clocks fail, each with its figure in
+  `signoff/pending`.
+- No routed top after route-3. Route-12's global route (commit 22cb46f) is
+  the best so far: 8 overflow markers at the notch's corner, hold met,
+  setup -96.7 ps at SS. Route-11's detailed-route trial converged to 528
+  markers after 13 passes, all at the corner. The return pins keep 15 um
+  from the corner from route-13 on, which has not yet reached global route.
+- Setup at the top: each return port's ready fans out to its 449 head
+  multiplexers along the port (review case L4's mechanism), and on the
+  global route's wires the path misses by 96.7 ps after repair.
+- Port registers: early ones are delayed to within 20 ps of the mean, but
+  the late side stays 65 to 99 ps after it (return port 2's head registers
+  on their slices' gated clocks) against 58.8 ps. A trial that moved late
+  leaves up the tree made them later (`runs/route_10.rst`).
+- Clock insertion reads about 1,018 ps at SS on the global route's wires
+  against the plan's 900 ps; the bank pins' spread is 16.4 ps against 10 ps
+  (a buffer trim, 6.9 ps in a trial, is in the flow from route-13).
+- The top's IR share: 2.025% on route-3's finals, and 2.751% on VDD on
+  route-11's tree-stage database, where bank 0 moved against the fixed bump
+  grid with the taller die. The grid over the banks is unchanged.
 - Quarter-load power on the final databases: 40.5% of full load against 40%
-  (`runs/route_3.rst`, "Power at three loads on the final databases"). The
-  routed clock tree scales least (46% of full), below the banks' root gates,
-  which stay open at quarter load, and in the top's ungated tree.
-- The top's constrained check fails on `scan_out[0]` to `scan_out[7]` with
-  route-4's bank views, which carry no arc to the gated chain outputs
-  (`signoff/pending`, `bnc_top:constrained`).
-- The ECO stage's timing repair is off at both levels. Its cause of the
-  million markers is found and fixed (extraction in the same session dropped
-  the router's patches), but no trial has yet routed to zero markers
-  (`runs/eco_trial.rst`).
+  (`runs/route_3.rst`, "Power at three loads on the final databases").
+- The ECO stage's timing repair is off at both levels; no trial has yet
+  routed to zero markers (`runs/eco_trial.rst`).
 - Flat timing on route-3 fails setup in func and mbist (-237.6 ps at SS,
-  the return-port ready into port 3's clock gates) and hold in every mode.
-  The banks' chain inputs, -358.3 ps before, are cut where `scan_en` is
-  held at 0. The
-  top's wake flags into the banks' root-enable flops (-107.5 ps, review case
-  L5) and the return-port ready into the port gates (L4) are fixed in the RTL
-  since, and shift setup is met since `scan_en` also counts from `hclk`
-  (L6).
+  L4) and hold in every mode; shift setup is met, and the banks' chain
+  inputs are cut where `scan_en` is held at 0.
 - `scan_out` is unknown after reset on route-3's final netlists; route-4's
-  bank is routed and signed off with the scan-out gate, the top's layout
-  with it is not yet routed.
+  bank carries the scan-out gate, the top's layout with it is not routed.
 
 ## Documents
 
@@ -156,7 +156,7 @@ only its SIGNOFF PASS counts as signed off. `make model` needs `rumur`
 
 ## Use
 
-    make test                                   # the CI checks (about 11 minutes on 15 cores)
+    make test                                   # the CI checks (about 10 minutes on 15 cores)
     make own-checks                             # the project's own checks (see doc/own_checks.rst)
     make -f flow/flow.mk signoff                # both levels to GDS, sign-off and own checks (hours)
     make -f flow/flow.mk LEVEL=bnc_bank place   # one level through placement
