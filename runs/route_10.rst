@@ -271,3 +271,19 @@ Not run
 No run of this record reached a routed database through make, finishing or
 sign-off. Route-13 (the trims and the corner gap) was started to global route
 at the end of the session.
+
+Sign-off's ir check again
+-------------------------
+
+The ``bnc_top:ir`` row was a tool item: sign-off's ir check drew each bank's
+whole current at the middle of its M6 pins. Rerun alone with signoff 1.6d
+(``signoff run signoff/bnc_top.toml --only ir -j 2``, 33 minutes) on route-3's
+top finals with the route-4 bank::
+
+    OPEN  ir           1 of 2 items passed, 1979 s
+            fail drop/VDD: 2.19 % (at most 2), 15.3 mV at wire19904 (102.924, 453.87)
+            note: static, with ideal supplies: VDD over its 11 pin shapes on M9; VSS over its 11 pin shapes on M9
+
+The worst node is the one that the project's combined check found (14.17 mV,
+2.025%, at the same wire), so the row is now an ordinary miss of the top's
+grid above bank 0.

@@ -44,9 +44,13 @@ that sign-off adds to each macro is the specification's figure alone (the
 kit's views carry placeholder energies, now set to zero in generated
 views). The top's full `signoff run` on route-3 was split into a run of
 every check but DRC and a DRC run of its own, because the DRC's 569 windows
-took about a minute each. The top's IR check is a tool item: it draws each
-bank's current at the middle of its supply pins. The project's combined IR
-check stands in; on route-3's finals it gave at most 2.755% at 1.25 times
+took about a minute each. Sign-off's top IR check was a tool item while it
+drew each bank's current at the middle of its supply pins; rerun with
+signoff 1.6d on route-3's finals it reads 2.19% on VDD above bank 0 against
+the top's 2.0% share, at the node that the project's combined IR check also
+finds worst, so it is now an ordinary miss (`signoff/pending`,
+`bnc_top:ir`). The combined check, which adds the banks' own drop, on
+route-3's finals gave at most 2.755% at 1.25 times
 full load against the specification's 3%, and on route-11's tree-stage
 database, whose taller die moves bank 0 against the fixed bump grid, 3.721%
 (not a final database). Figures below come from the runs named in the last
@@ -83,7 +87,7 @@ column (`runs/runs.csv`, `runs/signoff.csv` and the records in `runs/`).
 | bank power at full load | for information | 23.2 mW (SRAM figures are estimates) | route-4, `signoff run` (d60de6c) |
 | flops behind clock gates | at least 90% | 99.0% over the design (bank 99.8% final, top 96.6% synthesis) | `make check-gating`, route-3 |
 | static IR drop, bank | 0.4% at full load (its share of 3% at 1.25x) | 0.225% (SRAM figures are estimates) | route-4, `signoff run` (d60de6c) |
-| static IR drop, top | 2.0% at full load (its share) | open: 2.025% on VDD, 1.984% on VSS (combined check; sign-off's own check is a tool item, 5.79%); 2.751% on VDD on route-11's tree-stage database (not final) | route-3, `make check-ir`; route-11 (`runs/route_10.rst`) |
+| static IR drop, top | 2.0% at full load (its share) | open: 2.025% on VDD, 1.984% on VSS (combined check); sign-off's ir check (1.6d) 2.19% on VDD; 2.751% on VDD on route-11's tree-stage database (not final) | route-3, `make check-ir`; route-11 (`runs/route_10.rst`) |
 | static IR drop, combined | 3% at 1.25 times full load | 2.755% worst (bank 2's pins, VSS); 3.721% on route-11's tree-stage database (bank 0's pins, VDD; not final) | route-3, `make check-ir`; route-11 |
 | static IR drop, top grid only | 2.5% at 1.25x full load | 1.84% worst (VSS, channel between banks 2 and 3) | `ir-grid-2` (see `doc/floorplan.rst`) |
 | partition utilization | 54% | bank outline set at 54%, 63% routed | route-3 |
@@ -101,7 +105,8 @@ cell ceiling for the top (1.5 times the locked 32,000) is met.
 ## Open
 
 - The top's sign-off on route-3 (`runs/route_3.rst`, "Top sign-off, second
-  run"): crossings is open on L3 (fixed in the RTL since), IR is a tool item,
+  run"): crossings is open on L3 (fixed in the RTL since), IR misses (2.19%
+  on VDD against 2.0% in sign-off's check rerun with signoff 1.6d),
   and routing (15,214 markers), LVS (536 shorts), DRC (1,862 markers at the
   elbow), electrical, slack and clocks fail, each with its figure in
   `signoff/pending`.
