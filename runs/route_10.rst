@@ -231,8 +231,11 @@ Route-11's global route before its repairs (the database written before the
 repairs, with 354 overflow markers on the two scan links) was routed in
 detail as a trial, on ten threads, outside make::
 
-    pass      0       1       2      3      4      5      6      7     8    9   10   11   12
-    markers 57,205 20,462 16,561  4,372  2,315  1,741  1,451  1,299 1,032  967  822  646  528
+    pass      0       1       2      3      4      5      6      7     8    9   10   11   12   13   14   15
+    markers 57,205 20,462 16,561  4,372  2,315  1,741  1,451  1,299 1,032  967  822  646  528  475  443  408
+
+and 397 after the seventeenth, when the session's record was written; the
+trial was still running and has no routed database
 
 (route-5: 63,163 after the first pass and 5,754 after the eighth). The
 router's report after the tenth pass puts all 822 markers in the two 20 um
@@ -269,8 +272,15 @@ Not run
 -------
 
 No run of this record reached a routed database through make, finishing or
-sign-off. Route-13 (the trims and the corner gap) was started to global route
-at the end of the session.
+sign-off. Route-13 (commit a0a7491: the bank-pin trim and the corner gap) was
+started from the floorplan at the end of the session. Its tree read the bank
+pins at 616.1, 619.5, 600.6 and 613.4 ps before the trim, and the trim was
+still running after 30 minutes: each candidate master is judged after a new
+estimate of every net and a full timing update, about 90 s at the top. A
+quicker trial that judged candidates after ``replace_cell`` alone, without new
+estimates, chose too slow a master for bank 0's pin (488.8 ps against a target
+of 463.4 ps once estimated again) and was dropped. Route-13 has no result in
+this record.
 
 Sign-off's ir check again
 -------------------------
