@@ -34,5 +34,5 @@ route-9,c1cc821,bnc_top,grt,-0.4092,-94.7103,-0.1175,885,,,,trial: H_STRIP_HEIGH
 route-10,5a68a8f,bnc_top,grt,-0.2658,,-0.1079,886,,,,bank pins 16.4 ps after the fixed-target balance (route-9: 81 buffers); 885 markers on bank scan_out links across bank 1; reset synchronizer at the rst_n pin (-135.7 ps after the tree); stopped in the hold repair
 route-11,380bde9,bnc_top,cts,+0.0036,0,+0.0099,,,,,1902 hold buffers after the tree (route-10: 5194); banks' reset met
 route-11,380bde9,bnc_top,grt,-0.2177,-44.5774,-0.1621,354,,,,before repair; two top scan links over bank 1; leaf clock nets on M2 and M3 (hold -162.1 ps at FF against +9.9 ps estimated); setup repair to -99.8 ps then stopped in the hold repair
-route-11,380bde9,bnc_top,route,,,,,528,,,trial detailed route from the global route before repair on 10 threads: 57205 after the first pass, 528 after the thirteenth, all at the notch's corner
+route-11,380bde9,bnc_top,route,,,,,397,,,trial detailed route from the global route before repair on 10 threads: 57205 after the first pass, 397 after the seventeenth; the last 822 all at the notch's corner
 route-12,22cb46f,bnc_top,grt,-0.0967,-16.1347,+0.0035,8,,,,correlated wire estimates; hold total at FF before repair -4565.5 ps (route-11: -97625.1); 221 hold buffers; 8 markers at the notch's corner; not routed

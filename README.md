@@ -16,7 +16,7 @@ estimates and stopped at global route; the best, route-12, leaves 8 overflow
 markers, all at the notch's corner, with hold met and setup at -96.7 ps
 (return-port ready into the head registers, review case L4's mechanism). A
 detailed-route trial on route-11's global route went from 57,205 markers to
-528 in thirteen passes, every one at the notch's corner, where the first
+397 in seventeen passes, the last 822 all at the notch's corner, where the first
 return pins of both notch edges stood; from route-13 those pins keep 15 um
 from the corner. Route-13 was started at the end of the session and has no
 result here. RTL froze at commit 5e4087d (see `doc/plan.rst`, "RTL freeze
@@ -75,7 +75,7 @@ column (`runs/runs.csv`, `runs/signoff.csv` and the records in `runs/`).
 | setup and hold (top) | no negative slack | open: -254.5 ps setup at SS (return-port ready into port 3's clock gates, L4, fixed in the RTL since), -107.7 ps hold at FF (scan-in paths), 17 output paths on ret3_data -85.6 ps | route-3, `signoff run` (branch `r3-signoff`) |
 | slew, capacitance and clock checks (top) | Liberty limits, clock slew 60 ps, port skew 5% | open: 3,291 pins over the slew limit at SS, 1 over capacitance; port skew 131.3 ps; clock slew 153.3 ps at TT on 162 pins | route-3, `signoff run` |
 | LVS and DRC (top) | clean | open: 536 shorts; 1,862 DRC markers in 15 rules at the elbow (sampled windows) | route-3, `signoff run` |
-| routing (top) | no markers | open: 15,214 router markers in 35 rules, 2,360 shorts in the trace (two detailed-route iterations); a later trial: 528 markers after 13 passes, all at the notch's corner | route-3, `signoff run`; route-11 trial (`runs/route_10.rst`) |
+| routing (top) | no markers | open: 15,214 router markers in 35 rules, 2,360 shorts in the trace (two detailed-route iterations); a later trial: 397 markers after 17 passes, the last 822 all at the notch's corner | route-3, `signoff run`; route-11 trial (`runs/route_10.rst`) |
 | sign-off (top) | SIGNOFF PASS | FAIL: 21 checks pass; routing, LVS, DRC, slack, clocks and electrical fail; crossings (L3) and IR (tool) open | route-3, `signoff run` in two parts (branch `r3-signoff`) |
 | flat timing across the hierarchy | no negative slack in any mode | fails: func and mbist -237.6 ps setup (SS, return-port ready into port 3's clock gates, L4), hold -83.6 ps (SS) and -107.7 ps (FF) in every mode; shift setup met (+415.2 ps at SS); the banks' chain inputs are cut in func and mbist (`make check-scan-inputs`) | `make check-flat-timing`, route-3 (SDC after review case L6 and the chain-input cut) |
 | root clock-gate enables (review case R6) | met at SS and FF | met in every bank: setup +502.6 ps, hold +481.5 ps (SS); +793.8 ps, +262.5 ps (FF) | `make check-flat-timing`, route-3 |
@@ -112,8 +112,8 @@ cell ceiling for the top (1.5 times the locked 32,000) is met.
   `signoff/pending`.
 - No routed top after route-3. Route-12's global route (commit 22cb46f) is
   the best so far: 8 overflow markers at the notch's corner, hold met,
-  setup -96.7 ps at SS. Route-11's detailed-route trial converged to 528
-  markers after 13 passes, all at the corner. The return pins keep 15 um
+  setup -96.7 ps at SS. Route-11's detailed-route trial reached 397
+  markers after 17 passes; the last 822 all lay at the corner. The return pins keep 15 um
   from the corner from route-13 on, which has not yet reached global route.
 - Setup at the top: each return port's ready fans out to its 449 head
   multiplexers along the port (review case L4's mechanism), and on the
@@ -124,7 +124,8 @@ cell ceiling for the top (1.5 times the locked 32,000) is met.
   leaves up the tree made them later (`runs/route_10.rst`).
 - Clock insertion reads about 1,018 ps at SS on the global route's wires
   against the plan's 900 ps; the bank pins' spread is 16.4 ps against 10 ps
-  (a buffer trim, 6.9 ps in a trial, is in the flow from route-13).
+  (a buffer trim, 6.9 ps in a trial, is in the flow from route-13, but it
+  took over 30 minutes in route-13's tree stage, about 90 s a candidate).
 - The top's IR share: 2.025% on route-3's finals, and 2.751% on VDD on
   route-11's tree-stage database, where bank 0 moved against the fixed bump
   grid with the taller die. The grid over the banks is unchanged.
