@@ -274,12 +274,15 @@ Not run
 No run of this record reached a routed database through make, finishing or
 sign-off. Route-13 (commit a0a7491: the bank-pin trim and the corner gap) was
 started from the floorplan at the end of the session. Its tree read the bank
-pins at 616.1, 619.5, 600.6 and 613.4 ps before the trim, and the trim was
-still running after 30 minutes: each candidate master is judged after a new
-estimate of every net and a full timing update, about 90 s at the top. A
-quicker trial that judged candidates after ``replace_cell`` alone, without new
-estimates, chose too slow a master for bank 0's pin (488.8 ps against a target
-of 463.4 ps once estimated again) and was dropped. Route-13 has no result in
+pins at 616.1, 619.5, 600.6 and 613.4 ps before the trim; the out-of-memory
+killer then ended the stage (09:56), with the routing trial and sign-off's ir
+check running beside it, so the trim has not run in the flow. It was started
+again from its tree stage. Offline on route-11's tree the trim took about five
+minutes (ten candidates, each judged after a new estimate of every net and a
+timing update) and gave 464.5, 464.7, 463.4 and 457.8 ps. A quicker variant
+that judged candidates after ``replace_cell`` alone, without new estimates,
+chose too slow a master for bank 0's pin (488.8 ps against a target of
+463.4 ps once estimated again) and was dropped. Route-13 has no result in
 this record.
 
 Sign-off's ir check again

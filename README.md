@@ -124,8 +124,9 @@ cell ceiling for the top (1.5 times the locked 32,000) is met.
   leaves up the tree made them later (`runs/route_10.rst`).
 - Clock insertion reads about 1,018 ps at SS on the global route's wires
   against the plan's 900 ps; the bank pins' spread is 16.4 ps against 10 ps
-  (a buffer trim, 6.9 ps in a trial, is in the flow from route-13, but it
-  took over 30 minutes in route-13's tree stage, about 90 s a candidate).
+  (a buffer trim, 6.9 ps in an offline trial of about five minutes, is in
+  the flow from route-13, whose first tree stage was ended by the
+  out-of-memory killer before the trim).
 - The top's IR share: 2.025% on route-3's finals, and 2.751% on VDD on
   route-11's tree-stage database, where bank 0 moved against the fixed bump
   grid with the taller die. The grid over the banks is unchanged.
