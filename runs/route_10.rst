@@ -282,8 +282,24 @@ minutes (ten candidates, each judged after a new estimate of every net and a
 timing update) and gave 464.5, 464.7, 463.4 and 457.8 ps. A quicker variant
 that judged candidates after ``replace_cell`` alone, without new estimates,
 chose too slow a master for bank 0's pin (488.8 ps against a target of
-463.4 ps once estimated again) and was dropped. Route-13 has no result in
-this record.
+463.4 ps once estimated again) and was dropped.
+
+The restarted route-13 (commit a0a7491) reached its global route after the
+session's landing::
+
+    bank clock pins at 616.1 619.5 600.6 613.4 ps after 33 delay buffers
+    bank clock pins at 616.1 619.5 618.6 613.4 ps after trimming 1 delay buffers
+    banks' registers at 1041.6 ps, top registers at 1047.4 ps, after 8 delay buffers
+    port registers: 3957 on clk, from 20.0 ps ahead of the mean 1054.8 ps to 83.0 ps after it
+    after the tree: slow setup WNS -0.9 ps, hold WNS -36.4 ps; fast hold WNS -80.3 ps TNS -3725.9 ps
+    global route: 1 overflow marker left to the detailed router
+    before repair: slow setup WNS -257.5 ps TNS -51012.5 ps, hold WNS -139.0 ps; fast hold WNS -150.3 ps TNS -3365.2 ps
+
+The bank pins' spread is 6.1 ps after the trim, within the plan's 10 ps. The
+one overflow marker is still at the notch's corner, (283.9, 263.9), at the
+lowest tile of the vertical strip beside the corner (capacity 26, usage 27),
+so the corner gap moved the pins but not all of the corner's demand. Its
+repairs after global route were running when this record was written.
 
 Sign-off's ir check again
 -------------------------

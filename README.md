@@ -114,7 +114,8 @@ cell ceiling for the top (1.5 times the locked 32,000) is met.
   the best so far: 8 overflow markers at the notch's corner, hold met,
   setup -96.7 ps at SS. Route-11's detailed-route trial reached 397
   markers after 17 passes; the last 822 all lay at the corner. The return pins keep 15 um
-  from the corner from route-13 on, which has not yet reached global route.
+  from the corner from route-13 on, whose first global route still left one
+  marker there (its repairs were running at the end of the session).
 - Setup at the top: each return port's ready fans out to its 449 head
   multiplexers along the port (review case L4's mechanism), and on the
   global route's wires the path misses by 96.7 ps after repair.
@@ -124,9 +125,7 @@ cell ceiling for the top (1.5 times the locked 32,000) is met.
   leaves up the tree made them later (`runs/route_10.rst`).
 - Clock insertion reads about 1,018 ps at SS on the global route's wires
   against the plan's 900 ps; the bank pins' spread is 16.4 ps against 10 ps
-  (a buffer trim, 6.9 ps in an offline trial of about five minutes, is in
-  the flow from route-13, whose first tree stage was ended by the
-  out-of-memory killer before the trim).
+  (a buffer trim in the flow from route-13 took route-13's pins to 6.1 ps).
 - The top's IR share: 2.025% on route-3's finals, and 2.751% on VDD on
   route-11's tree-stage database, where bank 0 moved against the fixed bump
   grid with the taller die. The grid over the banks is unchanged.
