@@ -99,9 +99,8 @@ that the top's registers and the banks' registers see the same mean arrival.
      - 60 ps at TT; the tree is built to 55 ps at SS
      - sign-off's limit for ASAP7
    * - bank clock pins against each other
-     - 10 ps at SS; not met: 16.4 ps in routes 10 and 11 (6.9 ps in a
-       trial of the buffer trim on route-11's tree, in the flow from
-       route-13)
+     - 10 ps at SS; 16.4 ps in routes 10 and 11, 6.1 ps in route-13 with
+       the buffer trim (``CLOCK_TRIM_CELLS``)
      - the trunk's delay buffers (``BLOCK_BALANCE_PS``), toward the latest
        pin before any buffer; whole BUFx4 of about 23 ps leave a pin up to
        half a buffer behind
