@@ -1,0 +1,46 @@
+Route-13: the top through detailed routing
+==========================================
+
+Route-13 is the top of commit a0a7491: the bank-pin trim in the tree stage
+and the return pins 15 um from the notch's corner (``CORNER_PIN_GAP``). Its
+floorplan, grid, placement, scan and tree stages ran in the previous record
+(``runs/route_10.rst``, "Not run"), with the bank of route-4. This record
+takes it from the global route through make to the end.
+
+Global route
+------------
+
+The global route stage was run again from the tree stage's database, since
+the previous run of it was ended with the session. The first global route
+left one overflow marker at the notch's corner, and the repairs after it
+took setup from -257.5 ps to -32.2 ps before the incremental route::
+
+    before repair: slow setup WNS -257.5 ps TNS -51012.5 ps, hold WNS -139.0 ps; fast hold WNS -150.3 ps
+    [INFO RSZ-0059] Removed 291 buffers.
+    [INFO RSZ-0045] Inserted 153 buffers, 1 to split loads.
+    [INFO RSZ-0051] Resized 924 instances: 274 up, 0 up match, 0 down, 650 VT
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 14 hold buffers.
+    slow: setup WNS -46.4 ps TNS -1504.4 ps, hold WNS -0.9 ps TNS -0.9 ps
+    fast: setup WNS 171.0 ps TNS 0.0 ps, hold WNS -9.9 ps TNS -21.3 ps
+    grt: exit 0 after 2338 s
+
+The stage took 39 minutes. The incremental route after the repairs left four
+markers, all in the four tiles around (285.5, 264.2) at the notch's corner
+(``runs/pictures/bnc_top_route13_congestion.png``): two of them are a
+single net (``net22204``) through tiles of zero capacity at the corner
+itself, the other two one track over in tiles of 26 and 27 tracks, taken by
+the return crossbar's selected buses and their buffers.
+
+- **Setup.** The worst path is still review case L4's mechanism: from
+  ``ret3_ready`` through a chain of buffers to the head registers of return
+  port 3 (``ret3_data[385]``), 512 ps from the port to the register, whose
+  clock arrives 187 ps ahead of the port's reference. 34 endpoints missed
+  after the repair.
+- **Hold.** The worst hold path at FF is a scan link between return ports
+  (``ret2_data[119]`` into ``ret3_data[393]/SI``), with the capture clock
+  235 ps after the launch clock. The repair put 15 buffers on it and then
+  stopped (RSZ-0064).
+
+Timing is within 4% of the period at SS with hold 9.9 ps short at FF, and
+the four markers lie in a 4 um square, so the detailed route was started.
