@@ -127,14 +127,12 @@ GRT_VARS := ROUTING_ADJUSTMENTS SETUP_MARGIN_PS HOLD_MARGIN_PS SETUP_REPAIR GRT_
   GRT_SLEW_MARGIN
 
 # ECO
-# Timing repair on the routed database stays off until a trial routes to zero markers. Its first run
-# on the bank routed after an extraction in the same session, which had dropped the router's patches,
-# and reached over a million markers. With extraction in a session of its own, a trial on route-4
-# ended the router's first pass at 462 markers but was stopped before the end (run record "Timing
-# ECO on the routed bank").
-export ECO_TIMING_REPAIR := 0
+# Timing repair on the routed database, against the routed bank's views, with a change bounded to 1%
+# of the instances. The hold margin allows for the small difference between the stage's extraction
+# and sign-off's.
+export ECO_TIMING_REPAIR := 1
 export ECO_SETUP_MARGIN_PS := 0
-export ECO_HOLD_MARGIN_PS := 0
+export ECO_HOLD_MARGIN_PS := 5
 export ECO_BUFFER_PERCENT := 1
 # Markers that detailed routing leaves are rerouted here, from the kept guides.
 export ECO_DRC_REPAIR := 1
