@@ -44,3 +44,36 @@ the return crossbar's selected buses and their buffers.
 
 Timing is within 4% of the period at SS with hold 9.9 ps short at FF, and
 the four markers lie in a 4 um square, so the detailed route was started.
+
+Clock arrivals on the global route's wires
+------------------------------------------
+
+The worst setup path's capture register (``ret3_data[385]``) is clocked
+187 ps ahead of the port's reference register, although the tree stage had
+put every port register within 20 ps ahead of the mean. Its clock path on
+the two estimates, at SS::
+
+    stage                              tree stage (placement estimate)   global route's wires
+    clock pin to clkbuf_0_clk          539.6 ps                          449.3 ps
+    clkbuf_leaf_37_clk                 114.5 ps                          67.7 ps
+    capture clock at the register      981.3 ps                          827.8 ps
+
+The placement estimate gives every clock wire the platform's correlated
+resistance (51 ohm/um), while the global router puts the trunk on the upper
+layers and the long leaf nets partly there, so branches with long wires read
+early once routed. The port registers' spread on the global route's wires,
+from a script that lists every port register's clock arrival at SS against
+the registers' mean (961.97 ps)::
+
+    offset from the mean (ps)   -100  -80  -60  -40  -20    0   20   40   60  80 to 140
+    port registers                64  173  459  324  609  311  233  543  146   17
+
+that is from 90.2 ps ahead (``ret3_data[241]``) to 154.9 ps after
+(``ret3_data[393]``), against 20.0 ps ahead and 83.0 ps after on the tree
+stage's estimate. The worst hold path (a scan link from return port 2 into
+return port 3, 235 ps of skew at FF) and the worst setup path (L4's ready
+into an early head register) both come from this spread, and so would
+sign-off's port-skew item. The tree stage's balancing therefore has to read
+routed wires. The change that follows from this (``CTS_GLOBAL_ROUTE``)
+routes the design globally after the tree and again after each balancing
+change, and is judged in the next run; route-13 goes on with the tree it has.
