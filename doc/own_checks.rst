@@ -258,6 +258,11 @@ worst drop on a bank's pins to that bank's worst.
   row a pair of M8 straps, one strap of each rail, so a bump sits over each crossing of two pairs.
   VDD and VSS alternate in a checkerboard that starts with VDD at the lower left. Each bump is a
   16 um pad (``--bump-pad``), and every node of its rail's M9 strap inside the pad is a source.
+- The bump grid is square, so the M9 pairs give its pitch and origin in both directions. A row of
+  bumps lies on each line of that grid that has an M8 strap of each rail within a quarter pitch.
+  Other M8 straps have no bump: the straps between the rows of bumps, and the thin pairs that pdngen
+  adds in the channel between two banks. Up to route-13 the rows were taken from every M8 pair, and
+  these channel pairs gave 17 bumps that do not exist (rows at y = 104.96 and 369.04 um).
 - The bank is fed at its M6 pins.
 - The loads come from a session like the power check's: its TT libraries, clock slews and estimated
   wires, with the full-load activity of each bank copy and of the top. Each SRAM draws the
@@ -285,4 +290,5 @@ through sinks every 4.32 um, and over the banks' and macros' areas, and fails wh
 over the top's share times ``--scale``. It was seen failing on copies of the top's power-grid
 database without VDD's vias from M7 to M8 (``check_power_grid`` finds 1,001 open shapes) and without
 VDD's M8 straps (no pair of straps, so no bumps), and on the grid itself, whose VSS rail under the
-notch drops 35.8%.
+notch drops 35.8%. With its M8 pairs moved half a bump pitch off the bumps it stops with "fewer than
+two rows of bumps with M8 straps of both rails".

@@ -37,6 +37,10 @@ proc macro_load {name milliwatts} {
 # under every row, so the bumps are found from the straps. A bump sits over each crossing of two
 # pairs, VDD and VSS alternating in a checkerboard that starts with VDD at the lower left. It feeds
 # its own rail at every node of that rail's M9 strap inside its pad.
+# The bump grid is square, so the M9 pairs give its pitch and origin in both directions, and a row of
+# bumps lies on each grid line that has an M8 strap of each rail within a quarter pitch. Other M8 straps
+# carry current but have no bump over them: pdngen adds thin pairs in the channels between two banks,
+# and the grid runs straps between the rows of bumps.
 proc strap_boxes {net layer} {
   set boxes {}
   foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
@@ -85,17 +89,36 @@ if {$level eq "bnc_top"} {
   set m9 [dict create VDD [strap_boxes VDD M9] VSS [strap_boxes VSS M9]]
   set m8 [dict create VDD [strap_boxes VDD M8] VSS [strap_boxes VSS M8]]
   set columns [pair_centres $m9 1]
-  set rows [pair_centres $m8 0]
-  if {[llength $columns] < 2 || [llength $rows] < 2} {
-    error "fewer than two pairs of VDD and VSS straps on M8 or M9"
+  if {[llength $columns] < 2} {
+    error "fewer than two pairs of VDD and VSS straps on M9"
   }
-  set pitch [expr {min([lindex $columns 1] - [lindex $columns 0], [lindex $rows 1] - [lindex $rows 0])}]
+  set pitch [expr {[lindex $columns 1] - [lindex $columns 0]}]
+  set origin [lindex $columns 0]
+  set rows {}
+  for {set y [expr {$origin % $pitch}]} {$y <= [[$block getDieArea] yMax]} {incr y $pitch} {
+    set under 1
+    foreach net {VDD VSS} {
+      set near 0
+      foreach centre [centres [dict get $m8 $net] 0] {
+        if {abs($centre - 2 * $y) < $pitch / 2} {
+          set near 1
+        }
+      }
+      set under [expr {$under && $near}]
+    }
+    if {$under} {
+      lappend rows $y
+    }
+  }
+  if {[llength $rows] < 2} {
+    error "fewer than two rows of bumps with M8 straps of both rails"
+  }
   set files [dict create VDD [open $out_dir/bumps_VDD.csv w] VSS [open $out_dir/bumps_VSS.csv w]]
   set counts [dict create VDD 0 VSS 0]
   foreach x $columns {
     foreach y $rows {
-      set column [expr {round(double($x - [lindex $columns 0]) / $pitch)}]
-      set row [expr {round(double($y - [lindex $rows 0]) / $pitch)}]
+      set column [expr {round(double($x - $origin) / $pitch)}]
+      set row [expr {round(double($y - $origin) / $pitch)}]
       set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
 
       # A bump is placed only where its own rail's M9 strap passes under it.
