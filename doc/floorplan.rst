@@ -336,9 +336,17 @@ straps of 0.544 um at a 10.8 um pitch over the whole L, banks included,
 where they land on the banks' M6 straps. M8 and M9 carry VDD and VSS from
 bumps on a 50 um grid in a checkerboard: under each row and column of bumps
 lies a pair of 1.92 um straps, one for each supply, so every bump lands on
-its own supply's strap. The deck allows at most 2.0 um on M8. The vias between M6 and M7 use a cut pitch of 0.34
-by 0.08 um and those between M8 and M9 0.114 um, as the deck's via spacing
-requires.
+its own supply's strap. M8 has a second pair halfway between the rows
+(``M8_STRAP_PITCH``, 25 um), so that no point of an M7 strap over a bank
+lies more than 25 um from an M8 strap of its rail. The top routes no signal above M7,
+so these straps take no track. The deck allows at most 2.0 um on M8. The
+vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um and those between
+M8 and M9 0.114 um, as the deck's via spacing requires.
+
+Around each bank the core grid keeps out of the rows' keep-out (1.08 um) on
+the sides, where the pins are, but only of 1.0 um above and below
+(``BANK_GRID_HALO``). The first row beyond the keep-out has its rail on the
+keep-out's edge, which the M5 straps must cross to feed it.
 
 Grid-only IR run
 ~~~~~~~~~~~~~~~~
@@ -422,6 +430,17 @@ The uniform density understates the banks, which draw about 0.96 W/mm2,
 twice the mean. With the power check's activity the placed top drops
 12.34 mV (1.76%) on VDD at bank 1's lowest pin at full load, against the 2.0%
 share.
+
+The 50 um horizontal strip made the die taller and moved bank 0 up by 46 um
+against the bump grid. On route-13's tree the upper 43 um of its M7 straps
+met no VDD strap on M8, and the top dropped 19.27 mV (2.75%) on VDD at bank
+0's upper pins, of which 11.9 mV was in M7. The row above bank 2 had its VDD
+rail on the edge of the grid's keep-out, with no via to M5 over the bank,
+and dropped 17.89 mV. With the M8 pairs between the bump rows and the
+narrower keep-out above and below the banks, the same database reads 1.262%
+on VDD and 1.261% on VSS, and the row above bank 2 1.91 mV (runs
+``ir-grid-3`` to ``ir-grid-6``, in the record "Top grid: M8 between the bump
+rows, and the rails beside the banks").
 
 Bank port budgets
 -----------------

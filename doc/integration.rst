@@ -247,10 +247,12 @@ The block is fed from the chip's bumps through its own M8 and M9 straps. The
 bumps sit on a 50 um grid over the L, VDD and VSS in a checkerboard that
 starts with VDD at the lower left corner of the die. Under every column of
 bumps runs a pair of M9 straps and under every row a pair of M8 straps, one
-of each supply, so each bump lands on its own supply's strap. The M9 straps
+of each supply, so each bump lands on its own supply's strap. M8 carries a
+second pair halfway between the rows. The M9 straps
 are the supply pins of the abstract (1.6 um wide in run ``route-3``, 1.92 um
 from run ``route-4`` on). The top's grid model has 46 VDD and 45 VSS bumps
-(run ``ir-grid-1``), each taken as a 16 um pad. The top has no M8 or M9 over
+(run ``ir-grid-1``), and 43 VDD and 42 VSS on the taller die of route-13
+(run ``ir-grid-3``), each taken as a 16 um pad. The top has no M8 or M9 over
 the notch, where its straps stop at the notch's edges.
 
 M7 straps (0.544 um at a 10.8 um pitch) join the bump straps to the top's

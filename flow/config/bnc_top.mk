@@ -54,8 +54,12 @@ export M7_STRAP_WIDTH := 0.544
 export M7_STRAP_PITCH := 10.8
 export BUMP_PITCH := 50
 export BUMP_STRAP_WIDTH := 1.92
+export M8_STRAP_PITCH := 25
+# The core grid's keep-out above and below each bank, 0.08 um inside the rows' keep-out, so that the M5
+# straps reach the first rail beyond it while the M6 straps on their own pitch stay out as before.
+export BANK_GRID_HALO := 1.0
 PDN_VARS := PDN_TOP_LAYER M5_STRAP_WIDTH M5_STRAP_PITCH M6_STRAP_WIDTH M6_STRAP_PITCH M7_STRAP_WIDTH \
-  M7_STRAP_PITCH BUMP_PITCH BUMP_STRAP_WIDTH MACRO_ROW_HALO
+  M7_STRAP_PITCH BUMP_PITCH BUMP_STRAP_WIDTH M8_STRAP_PITCH BANK_GRID_HALO MACRO_ROW_HALO
 
 # PLACEMENT
 # The top's cells cover about 5% of the L's free area. At 0.62 global placement packed them into the

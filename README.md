@@ -87,8 +87,8 @@ column (`runs/runs.csv`, `runs/signoff.csv` and the records in `runs/`).
 | bank power at full load | for information | 23.2 mW (SRAM figures are estimates) | route-4, `signoff run` (d60de6c) |
 | flops behind clock gates | at least 90% | 99.0% over the design (bank 99.8% final, top 96.6% synthesis) | `make check-gating`, route-3 |
 | static IR drop, bank | 0.4% at full load (its share of 3% at 1.25x) | 0.225% (SRAM figures are estimates) | route-4, `signoff run` (d60de6c) |
-| static IR drop, top | 2.0% at full load (its share) | open: 2.025% on VDD, 1.984% on VSS (combined check); sign-off's ir check (1.6d) 2.19% on VDD; 2.751% on VDD on route-11's tree-stage database (not final) | route-3, `make check-ir`; route-11 (`runs/route_10.rst`) |
-| static IR drop, combined | 3% at 1.25 times full load | 2.755% worst (bank 2's pins, VSS); 3.721% on route-11's tree-stage database (bank 0's pins, VDD; not final) | route-3, `make check-ir`; route-11 |
+| static IR drop, top | 2.0% at full load (its share) | open: 2.025% on VDD, 1.984% on VSS (combined check); sign-off's ir check (1.6d) 2.19% on VDD; 2.751% on VDD on route-11's tree-stage database (not final); 1.262% on VDD, 1.261% on VSS with the grid change on route-13's tree-stage database (not final) | route-3, `make check-ir`; route-11 (`runs/route_10.rst`); `ir-grid-6` |
+| static IR drop, combined | 3% at 1.25 times full load | 2.755% worst (bank 2's pins, VSS); 3.721% on route-11's tree-stage database (bank 0's pins, VDD; not final); 1.859% with the grid change on route-13's (not final) | route-3, `make check-ir`; route-11; `ir-grid-6` |
 | static IR drop, top grid only | 2.5% at 1.25x full load | 1.84% worst (VSS, channel between banks 2 and 3) | `ir-grid-2` (see `doc/floorplan.rst`) |
 | partition utilization | 54% | bank outline set at 54%, 63% routed | route-3 |
 | channels between partitions | at most 12 um | 5.4 um | floorplan check |
@@ -128,7 +128,9 @@ cell ceiling for the top (1.5 times the locked 32,000) is met.
   (a buffer trim in the flow from route-13 took route-13's pins to 6.1 ps).
 - The top's IR share: 2.025% on route-3's finals, and 2.751% on VDD on
   route-11's tree-stage database, where bank 0 moved against the fixed bump
-  grid with the taller die. The grid over the banks is unchanged.
+  grid with the taller die. M8 straps between the bump rows and a narrower
+  grid keep-out above and below the banks take route-13's tree-stage
+  database to 1.262% (run `ir-grid-6`); no layout has this grid yet.
 - Quarter-load power on the final databases: 40.5% of full load against 40%
   (`runs/route_3.rst`, "Power at three loads on the final databases").
 - The ECO stage's timing repair is off at both levels; no trial has yet
