@@ -77,3 +77,38 @@ sign-off's port-skew item. The tree stage's balancing therefore has to read
 routed wires. The change that follows from this (``CTS_GLOBAL_ROUTE``)
 routes the design globally after the tree and again after each balancing
 change, and is judged in the next run; route-13 goes on with the tree it has.
+
+Detailed route
+--------------
+
+The detailed route ran through make on twelve threads from the repaired
+global route (peak 31.7 GB). Markers after each pass, and the pass's time::
+
+    pass        0      1      2     3     4     5     6     7    8    9   10   11
+    markers 60274  22266  18110  3894  2057  1584  1313  1060  967  910  879  832
+    minutes    21     23     13    11     6     5     5     4    5    7   10   17
+
+Route-11's trial had 57,205, 20,462, 16,561, 4,372 and 1,032 after the
+first, second, third, fourth and ninth passes. The report after the tenth
+pass (879 markers) places them so::
+
+    4 um bins      x 272   276   280   284   288
+    y 264             10     5     1   116     0
+    y 260             27    18   103   386     6
+    y 256              0    29    96    62     0
+
+826 of them in the 16 um square at the notch's corner (286.848, 264.060),
+316 shorts and 310 end-of-line keep-outs, on M2 and M3 (579) and M4 (142);
+135 name the notch's routing obstruction and 89 the supply nets. Pin gap or
+not, the strips' buses turn round the corner there. From the sixth pass
+on, each pass took longer as the worker at the corner, on one thread, did
+most of the work, and the eleventh took 17 minutes for 47 markers. The
+trial on route-11 had gone on the same way to 397 markers after its
+seventeenth pass and then rose to 1,784. The route was stopped after the
+eleventh pass, since it could not end within the session, and its memory
+went to the bank's rebuild. Nothing was written; the ECO, finishing and
+sign-off did not run on route-13.
+
+The next run cuts the global router's capacity within 10 um of the corner
+by half on every layer (``GRT_CORNER_SIZE``, ``GRT_CORNER_ADJUSTMENT``),
+so that the buses turn further out, where the tiles have room.

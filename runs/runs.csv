@@ -38,3 +38,4 @@ route-11,380bde9,bnc_top,route,,,,,397,,,trial detailed route from the global ro
 route-12,22cb46f,bnc_top,grt,-0.0967,-16.1347,+0.0035,8,,,,correlated wire estimates; hold total at FF before repair -4565.5 ps (route-11: -97625.1); 221 hold buffers; 8 markers at the notch's corner; not routed
 route-13,a0a7491,bnc_top,grt,-0.2575,-51.0125,-0.1503,1,,,,before repair; bank pins 6.1 ps apart after the trim; return pins 15 um from the notch's corner; one marker still at the corner; repairs running at the end of the session
 route-13,a0a7491,bnc_top,grt,-0.0464,-1.5044,-0.0099,4,,,,after repair: 153 buffers inserted and 291 removed for setup (-32.2 ps before the incremental route); 14 hold buffers then RSZ-0064 on a scan link between return ports (235 ps of clock skew); 4 markers at the notch's corner
+route-13,a0a7491,bnc_top,route,,,,,832,,,detailed route through make on 12 threads stopped after pass 11 (60274 after pass 0; 879 after pass 10, 826 of them in a 16 um square at the notch's corner); passes slowing on one thread; nothing written
