@@ -102,8 +102,11 @@ export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # through the lane lookup and grant. The return port's bank is now chosen a cycle ahead from the
 # banks' registers, so the repair runs again.
 export SETUP_REPAIR := 1
+# The balancing after the tree reads global-route wires (route-13: port registers 245 ps apart on the
+# global route's wires after balancing to 103 ps on the placement estimate).
+export CTS_GLOBAL_ROUTE := 1
 CTS_VARS := ROOT_GATES CLOCK_SLEW_PS CTS_BUFFERS SETUP_MARGIN_PS HOLD_MARGIN_PS BLOCK_SLOW_LIB_FILES BLOCK_FAST_LIB_FILES \
-  SETUP_REPAIR
+  SETUP_REPAIR CTS_GLOBAL_ROUTE ROUTING_ADJUSTMENTS GRT_CONGESTION_ITERATIONS
 
 # ROUTING
 # At 0.25 on every layer the top's global route was still clearing overflow after 18 extra iterations

@@ -108,7 +108,32 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 release_scan_enable
 set_repair_limits
-estimate_parasitics -placement
+# CLOCK WIRES
+# The placement estimate gives every clock wire one resistance, but the global router puts the trunk
+# on the upper layers and most leaf nets on M2 and M3. Route-13's port registers lay from 20 ps ahead
+# of the mean to 83 ps after it on the estimate, and from 90 ps ahead to 155 ps after on its global
+# route's wires. Where CTS_GLOBAL_ROUTE is 1, the balancing below reads global-route wires, and
+# every change is routed again before the next reading.
+set global_wires [expr {[env_list CTS_GLOBAL_ROUTE] eq "1"}]
+proc estimate_wires {} {
+  if {$::global_wires} {
+    global_route -end_incremental -allow_congestion
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+if {$global_wires} {
+  foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -allow_congestion
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 report_corners [file join $stage_dir tree.txt]
 
 # BLOCK CLOCKS
@@ -158,10 +183,10 @@ if {[llength $block_clocks]} {
     $iterm connect $trunk
     lappend bank_pins "[[$iterm getInst] getName]/clk"
   }
-  estimate_parasitics -placement
+  estimate_wires
   repair_clock_nets
   detailed_placement
-  estimate_parasitics -placement
+  estimate_wires
 
   # BANK PINS
   # The buffered trunk reached bank 0, at the far end of the vertical arm, 320 ps after bank 3. A bank
@@ -191,7 +216,7 @@ if {[llength $block_clocks]} {
     }
     if {!$added} break
     detailed_placement
-    estimate_parasitics -placement
+    estimate_wires
     mean_clock_arrival clk slow
     set before $arrivals
     set arrivals {}
@@ -230,7 +255,7 @@ if {[llength $block_clocks]} {
         set master [[ord::get_db] findMaster $name]
         if {$master eq "NULL"} { error "bank clock pins: no master $name" }
         $buffer swapMaster $master
-        estimate_parasitics -placement
+        estimate_wires
         mean_clock_arrival clk slow
         set error [expr {abs($target - [pin_arrival $pin slow])}]
         if {$error < $best_error} {
@@ -239,11 +264,11 @@ if {[llength $block_clocks]} {
         }
       }
       $buffer swapMaster $best
-      estimate_parasitics -placement
+      estimate_wires
       if {$best_error < abs($early)} { incr trimmed }
     }
     detailed_placement
-    estimate_parasitics -placement
+    estimate_wires
     mean_clock_arrival clk slow
     set arrivals {}
     foreach pin $bank_pins { lappend arrivals [format %.1f [pin_arrival $pin slow]] }
@@ -271,11 +296,11 @@ if {[llength $block_clocks]} {
       set bank_roots [list [add_delay $port_net $bank_roots $entry clkdelay_$inserted]]
     }
     incr inserted
-    estimate_parasitics -placement
+    estimate_wires
   }
   puts [format "banks' registers at %.1f ps, top registers at %.1f ps, after %d delay buffers" $banks $top $inserted]
   detailed_placement
-  estimate_parasitics -placement
+  estimate_wires
   report_corners [file join $stage_dir balanced.txt]
 }
 
@@ -317,13 +342,13 @@ if {$::env(FREE_BALANCE_PS) > 0} {
       if {$free - $mean <= $::env(FREE_BALANCE_PS)} break
       add_delay [$clock_iterm getNet] [list $clock_iterm] $location clkdelay_root_$added
       incr added
-      estimate_parasitics -placement
+      estimate_wires
     }
     puts [format "%d free-clock registers at %.1f ps, registers' mean %.1f ps, after %d delay buffers" \
       [llength $pins] $free $mean $added]
   }
   detailed_placement
-  estimate_parasitics -placement
+  estimate_wires
 }
 
 # PORT REGISTERS
@@ -391,7 +416,7 @@ if {[env_list PORT_BALANCE_PS] ne ""} {
       incr added
     }
     detailed_placement
-    estimate_parasitics -placement
+    estimate_wires
   }
   puts "port registers: $added delay buffers"
 }
@@ -400,8 +425,14 @@ if {[env_list PORT_BALANCE_PS] ne ""} {
 if {[env_list SCAN_RESTITCH] eq "1"} {
   source flow/scripts/scan_restitch.tcl
   detailed_placement
-  estimate_parasitics -placement
+  estimate_wires
   report_corners [file join $stage_dir restitched.txt]
+}
+
+# The repairs route their own changes while they run.
+if {$global_wires} {
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
 }
 
 # TIMING REPAIR
@@ -411,9 +442,16 @@ if {$::env(SETUP_REPAIR)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_pin_swap
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0 -max_buffer_percent 30
-detailed_placement
+if {$global_wires} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+} else {
+  detailed_placement
+  estimate_parasitics -placement
+}
 check_placement -verbose
-estimate_parasitics -placement
 
 global_connect
 write_checkpoint cts
