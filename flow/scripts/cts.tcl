@@ -124,13 +124,16 @@ proc estimate_wires {} {
     estimate_parasitics -placement
   }
 }
+proc route_all {} {
+  global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -allow_congestion
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+}
 if {$global_wires} {
   foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -allow_congestion
-  global_route -start_incremental
-  estimate_parasitics -global_routing
+  route_all
 } else {
   estimate_parasitics -placement
 }
@@ -183,10 +186,13 @@ if {[llength $block_clocks]} {
     $iterm connect $trunk
     lappend bank_pins "[[$iterm getInst] getName]/clk"
   }
-  estimate_wires
+  # repair_clock_nets stops with EST-0104 while the global route is incremental, so the trunk is
+  # buffered on the placement estimate and the design routed again after it.
+  if {$global_wires} { global_route -end_incremental -allow_congestion }
+  estimate_parasitics -placement
   repair_clock_nets
   detailed_placement
-  estimate_wires
+  if {$global_wires} { route_all } else { estimate_parasitics -placement }
 
   # BANK PINS
   # The buffered trunk reached bank 0, at the far end of the vertical arm, 320 ps after bank 3. A bank
