@@ -115,23 +115,37 @@ set_repair_limits
 # route's wires. Where CTS_GLOBAL_ROUTE is 1, the balancing below reads global-route wires, and
 # every change is routed again before the next reading.
 set global_wires [expr {[env_list CTS_GLOBAL_ROUTE] eq "1"}]
+proc route_all {} {
+  global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -allow_congestion
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+}
+# An incremental route that fails is replaced by a whole one (route-13's tree: GRT-0183, heap
+# underflow in the maze router, just after it took the root net's rule off).
+proc close_global_route {} {
+  if {[catch {global_route -end_incremental -allow_congestion} message]} {
+    puts "incremental global route failed ($message), routing the whole design"
+    global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -allow_congestion
+  }
+}
 proc estimate_wires {} {
   if {$::global_wires} {
-    global_route -end_incremental -allow_congestion
+    close_global_route
     global_route -start_incremental
     estimate_parasitics -global_routing
   } else {
     estimate_parasitics -placement
   }
 }
-proc route_all {} {
-  global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -allow_congestion
-  global_route -start_incremental
-  estimate_parasitics -global_routing
-}
 if {$global_wires} {
   foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
+  }
+  # As in the global route stage, the tree's rules come off where GRT_CLOCK_NDR is 0.
+  if {[env_list GRT_CLOCK_NDR] eq "0"} {
+    foreach net [$block getNets] {
+      if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+    }
   }
   route_all
 } else {
@@ -188,7 +202,7 @@ if {[llength $block_clocks]} {
   }
   # repair_clock_nets stops with EST-0104 while the global route is incremental, so the trunk is
   # buffered on the placement estimate and the design routed again after it.
-  if {$global_wires} { global_route -end_incremental -allow_congestion }
+  if {$global_wires} { close_global_route }
   estimate_parasitics -placement
   repair_clock_nets
   detailed_placement
@@ -437,7 +451,7 @@ if {[env_list SCAN_RESTITCH] eq "1"} {
 
 # The repairs route their own changes while they run.
 if {$global_wires} {
-  global_route -end_incremental -allow_congestion
+  close_global_route
   estimate_parasitics -global_routing
 }
 
@@ -451,7 +465,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0 -max_buf
 if {$global_wires} {
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -allow_congestion
+  close_global_route
   estimate_parasitics -global_routing
 } else {
   detailed_placement
