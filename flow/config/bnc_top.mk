@@ -163,7 +163,10 @@ export CLOCK_TRIM_CELLS := BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R
 export FREE_BALANCE_PS := 0
 # Port registers ahead of the registers' mean clock arrival by more than this get delay buffers.
 export PORT_BALANCE_PS := 20
-CTS_VARS += BLOCK_MASTERS BLOCK_BALANCE_PS CLOCK_DELAY_CELL CLOCK_TRIM_CELLS FREE_BALANCE_PS PORT_BALANCE_PS
+# Port registers later than this behind the mean have their branch moved past one of the tree builder's
+# delay buffers at a time. It leaves 18.8 ps of the 58.8 ps limit for the routed wires.
+export PORT_LATE_PS := 40
+CTS_VARS += BLOCK_MASTERS BLOCK_BALANCE_PS CLOCK_DELAY_CELL CLOCK_TRIM_CELLS FREE_BALANCE_PS PORT_BALANCE_PS PORT_LATE_PS
 # In shift, scan_en has 3 ns; at the functional period its tree and the clock-gate logic miss 471 ps.
 export SCAN_ENABLE_SETUP_FREE := 1
 STAGE_VARS_LEVEL := SCAN_ENABLE_SETUP_FREE

@@ -358,6 +358,130 @@ proc port_registers {clock} {
   return $registers
 }
 
+# LATE PORT REGISTERS
+# The tree builder balances the gated branches with its own delay buffers (delaybuf_*) in front of
+# their gates, sized from its estimate of each gated subtree. In route-13 the request ports' entry
+# gates of lanes 0 and 1 stood behind two to four more of them than their neighbours, whose subtrees
+# are the same, and their registers came out up to 83 ps after the mean. Moving a leaf up the tree
+# proper made such registers later (route-10), because of the longer wire and the load on the upper
+# net. Here the nearest gate or buffer above a late port register that is driven by a delay buffer
+# is moved to that buffer's input, one at a time. A move is undone if a port register under it ends
+# more than PORT_BALANCE_PS ahead of the mean, or if the latest port register gets later by more
+# than the mean's drift (1 ps), since the upstream net now carries the extra load.
+proc clock_driver {net} {
+  if {$net eq "NULL"} { return NULL }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { return $iterm }
+  }
+  return NULL
+}
+
+# The clock input, on the path up from a register, that a tree builder's delay buffer drives.
+proc delayed_input {iterm} {
+  while {1} {
+    set driver [clock_driver [$iterm getNet]]
+    if {$driver eq "NULL"} { return NULL }
+    set inst [$driver getInst]
+    if {[string match delaybuf_* [$inst getName]]} { return $iterm }
+    set iterm [clock_input $inst]
+    if {$iterm eq "NULL"} { return NULL }
+  }
+}
+
+proc clocked_registers {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match *DFF* $master] || [string match SDF* $master]} { return [list "[$inst getName]/CLK"] }
+  set pins {}
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal]} { lappend pins {*}[clocked_registers $load] }
+    }
+  }
+  return $pins
+}
+
+proc arrival_range {pins mean} {
+  set low 1e9
+  set high -1e9
+  foreach name $pins {
+    if {[catch {pin_arrival $name slow} arrival]} continue
+    set low [expr {min($low, $arrival - $mean)}]
+    set high [expr {max($high, $arrival - $mean)}]
+  }
+  return [list $low $high]
+}
+
+if {[env_list PORT_LATE_PS] ne ""} {
+  set registers [port_registers clk]
+  set is_port [dict create]
+  foreach name $registers { dict set is_port $name 1 }
+  set moved 0
+  set tried {}
+  set mean [mean_clock_arrival clk slow]
+  lassign [arrival_range $registers $mean] low first_latest
+  for {set trial 0} {$trial < 16} {incr trial} {
+    set mean [mean_clock_arrival clk slow]
+    set candidate NULL
+    set latest -1e9
+    set worst $::env(PORT_LATE_PS)
+    foreach name $registers {
+      if {[catch {pin_arrival $name slow} arrival]} continue
+      set latest [expr {max($latest, $arrival - $mean)}]
+      if {$arrival - $mean <= $worst} continue
+      set input [delayed_input [sta::sta_to_db_pin [get_pins $name]]]
+      if {$input eq "NULL" || [[$input getInst] getName] in $tried} continue
+      set candidate $input
+      set worst [expr {$arrival - $mean}]
+    }
+    if {$candidate eq "NULL"} break
+
+    set under {}
+    foreach name [clocked_registers $candidate] {
+      if {[dict exists $is_port $name]} { lappend under $name }
+    }
+    lassign [arrival_range $under $mean] low_before high_before
+    set delayed_net [$candidate getNet]
+    set delay [[clock_driver $delayed_net] getInst]
+    $candidate disconnect
+    $candidate connect [[$delay findITerm A] getNet]
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival clk slow]
+    lassign [arrival_range $under $mean] low high
+    lassign [arrival_range $registers $mean] all_low all_high
+    set keep [expr {$low >= -$::env(PORT_BALANCE_PS) && $high < $high_before && $all_high <= $latest + 1.0}]
+    puts [format "late port registers: %s past %s, %d port registers from %.1f..%.1f to %.1f..%.1f ps, latest %.1f to %.1f ps, %s" \
+      [[$candidate getInst] getName] [$delay getName] [llength $under] $low_before $high_before $low $high $latest $all_high \
+      [expr {$keep ? "kept" : "undone"}]]
+    if {!$keep} {
+      $candidate disconnect
+      $candidate connect $delayed_net
+      estimate_parasitics -placement
+      lappend tried [[$candidate getInst] getName]
+      continue
+    }
+    incr moved
+    if {[llength [$delayed_net getITerms]] == 1} {
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $delayed_net
+      estimate_parasitics -placement
+    }
+  }
+  set mean [mean_clock_arrival clk slow]
+  lassign [arrival_range $registers $mean] low latest
+  puts [format "late port registers: %d moved past a delay buffer in %d trials, latest from %.1f to %.1f ps after the mean" \
+    $moved $trial $first_latest $latest]
+}
+
 if {[env_list PORT_BALANCE_PS] ne ""} {
   set registers [port_registers clk]
   set added 0
