@@ -37,3 +37,4 @@ route-11,380bde9,bnc_top,grt,-0.2177,-44.5774,-0.1621,354,,,,before repair; two 
 route-11,380bde9,bnc_top,route,,,,,397,,,trial detailed route from the global route before repair on 10 threads: 57205 after the first pass, 397 after the seventeenth; the last 822 all at the notch's corner
 route-12,22cb46f,bnc_top,grt,-0.0967,-16.1347,+0.0035,8,,,,correlated wire estimates; hold total at FF before repair -4565.5 ps (route-11: -97625.1); 221 hold buffers; 8 markers at the notch's corner; not routed
 route-13,a0a7491,bnc_top,grt,-0.2575,-51.0125,-0.1503,1,,,,before repair; bank pins 6.1 ps apart after the trim; return pins 15 um from the notch's corner; one marker still at the corner; repairs running at the end of the session
+cts-8,44509e2,bnc_top,cts,-0.0019,-0.0086,-0.0803,,,,,route-13 tree with late port-register branches moved past the tree builder's delay buffers: port registers -19.8 to +56.1 ps against the mean (route-13: +83.0); 0 hold buffers; not global-routed

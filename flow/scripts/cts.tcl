@@ -360,9 +360,9 @@ proc port_registers {clock} {
 
 # LATE PORT REGISTERS
 # The tree builder balances the gated branches with its own delay buffers (delaybuf_*) in front of
-# their gates, sized from its estimate of each gated subtree. In route-13 the request ports' entry
-# gates of lanes 0 and 1 stood behind two to four more of them than their neighbours, whose subtrees
-# are the same, and their registers came out up to 83 ps after the mean. Moving a leaf up the tree
+# their gates, sized from its estimate of each gated subtree. In route-13 the entry gate of lane 1's
+# request port stood behind four more of them than lane 3's, 34 um away with the same subtree, and
+# its registers came out up to 83 ps after the mean. Moving a leaf up the tree
 # proper made such registers later (route-10), because of the longer wire and the load on the upper
 # net. Here the nearest gate or buffer above a late port register that is driven by a delay buffer
 # is moved to that buffer's input, one at a time. A move is undone if a port register under it ends
