@@ -15,9 +15,12 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
 # capacity, so that the buses turn further out.
 if {[env_list GRT_CORNER_SIZE] ne ""} {
   set corner {}
+  set largest 0
   foreach obstruction [[ord::get_db_block] getObstructions] {
     set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] eq "M2"} { set corner [list [$box xMin] [$box yMin]] }
+    if {[[$box getTechLayer] getName] ne "M2" || [$box getDX] * double([$box getDY]) <= $largest} continue
+    set largest [expr {[$box getDX] * double([$box getDY])}]
+    set corner [list [$box xMin] [$box yMin]]
   }
   if {![llength $corner]} { error "global route: no notch obstruction for GRT_CORNER_SIZE" }
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
