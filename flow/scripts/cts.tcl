@@ -585,9 +585,11 @@ if {[env_list SCAN_RESTITCH] eq "1"} {
   report_corners [file join $stage_dir restitched.txt]
 }
 
-# The repairs route their own changes while they run.
+# The repairs route their own changes while they run. After an incremental route, repair_design
+# stops with EST-0104 (route-14's tree), so the design is routed again as a whole first.
 if {$global_wires} {
   close_global_route
+  route_whole
   estimate_routed
 }
 
