@@ -106,8 +106,11 @@ export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 # through the lane lookup and grant. The return port's bank is now chosen a cycle ahead from the
 # banks' registers, so the repair runs again.
 export SETUP_REPAIR := 1
+# The balancing after the tree reads global-route wires (route-13: port registers 245 ps apart on the
+# global route's wires after balancing to 103 ps on the placement estimate).
+export CTS_GLOBAL_ROUTE := 1
 CTS_VARS := ROOT_GATES CLOCK_SLEW_PS CTS_BUFFERS SETUP_MARGIN_PS HOLD_MARGIN_PS BLOCK_SLOW_LIB_FILES BLOCK_FAST_LIB_FILES \
-  SETUP_REPAIR
+  SETUP_REPAIR CTS_GLOBAL_ROUTE ROUTING_ADJUSTMENTS GRT_CONGESTION_ITERATIONS GRT_CLOCK_NDR
 
 # ROUTING
 # At 0.25 on every layer the top's global route was still clearing overflow after 18 extra iterations
@@ -120,6 +123,10 @@ export ROUTING_ADJUSTMENTS := M2 0.10 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10
 export GRT_CONGESTION_ITERATIONS := 5
 export GRT_CLOCK_NDR := 0
 export GRT_OVERFLOW_ALLOWED := 1
+# Route-13's detailed route left nearly all its markers at the notch's corner ("NOTCH CORNER" in the
+# global route script).
+export GRT_CORNER_SIZE := 10
+export GRT_CORNER_ADJUSTMENT := 0.5
 # Timing repair after global route, on the global route's parasitics.
 export GRT_REPAIR := 1
 # repair_design there reroutes each repaired net in the global router: in route-5's trial it checked
@@ -127,7 +134,7 @@ export GRT_REPAIR := 1
 # with the clock tree, on the library's limits at block pins, and only timing is repaired here.
 export GRT_REPAIR_DESIGN := 0
 export GRT_SLEW_MARGIN := 25
-GRT_VARS := ROUTING_ADJUSTMENTS SETUP_MARGIN_PS HOLD_MARGIN_PS SETUP_REPAIR GRT_CONGESTION_ITERATIONS GRT_OVERFLOW_ALLOWED GRT_REPAIR GRT_REPAIR_DESIGN GRT_CLOCK_NDR \
+GRT_VARS := ROUTING_ADJUSTMENTS GRT_CORNER_SIZE GRT_CORNER_ADJUSTMENT SETUP_MARGIN_PS HOLD_MARGIN_PS SETUP_REPAIR GRT_CONGESTION_ITERATIONS GRT_OVERFLOW_ALLOWED GRT_REPAIR GRT_REPAIR_DESIGN GRT_CLOCK_NDR \
   GRT_SLEW_MARGIN
 
 # ECO
@@ -165,7 +172,10 @@ export CLOCK_TRIM_CELLS := BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R
 export FREE_BALANCE_PS := 0
 # Port registers ahead of the registers' mean clock arrival by more than this get delay buffers.
 export PORT_BALANCE_PS := 20
-CTS_VARS += BLOCK_MASTERS BLOCK_BALANCE_PS CLOCK_DELAY_CELL CLOCK_TRIM_CELLS FREE_BALANCE_PS PORT_BALANCE_PS
+# Port registers later than this behind the mean have their branch moved past one of the tree builder's
+# delay buffers at a time. It leaves 18.8 ps of the 58.8 ps limit for the routed wires.
+export PORT_LATE_PS := 40
+CTS_VARS += BLOCK_MASTERS BLOCK_BALANCE_PS CLOCK_DELAY_CELL CLOCK_TRIM_CELLS FREE_BALANCE_PS PORT_BALANCE_PS PORT_LATE_PS
 # In shift, scan_en has 3 ns; at the functional period its tree and the clock-gate logic miss 471 ps.
 export SCAN_ENABLE_SETUP_FREE := 1
 STAGE_VARS_LEVEL := SCAN_ENABLE_SETUP_FREE

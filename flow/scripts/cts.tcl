@@ -108,7 +108,61 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 release_scan_enable
 set_repair_limits
-estimate_parasitics -placement
+# CLOCK WIRES
+# The placement estimate gives every clock wire one resistance, but the global router puts the trunk
+# on the upper layers and most leaf nets on M2 and M3. Route-13's port registers lay from 20 ps ahead
+# of the mean to 83 ps after it on the estimate, and from 90 ps ahead to 155 ps after on its global
+# route's wires. Where CTS_GLOBAL_ROUTE is 1, the balancing below reads global-route wires, and
+# every change is routed again before the next reading.
+set global_wires [expr {[env_list CTS_GLOBAL_ROUTE] eq "1"}]
+# An incremental route that fails is replaced by a whole one (route-13's tree: GRT-0183, heap
+# underflow in the maze router, just after it took the root net's rule off). After an incremental
+# route that left congestion, the estimate can find no routes (EST-0005); the design is then routed
+# again as a whole too.
+proc route_whole {} {
+  global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -allow_congestion
+}
+proc close_global_route {} {
+  if {[catch {global_route -end_incremental -allow_congestion} message]} {
+    puts "incremental global route failed ($message), routing the whole design"
+    route_whole
+  }
+}
+proc estimate_routed {} {
+  if {[catch {estimate_parasitics -global_routing} message]} {
+    puts "no global route to estimate ($message), routing the whole design"
+    route_whole
+    estimate_parasitics -global_routing
+  }
+}
+proc route_all {} {
+  route_whole
+  estimate_routed
+  global_route -start_incremental
+}
+proc estimate_wires {} {
+  if {$::global_wires} {
+    close_global_route
+    estimate_routed
+    global_route -start_incremental
+  } else {
+    estimate_parasitics -placement
+  }
+}
+if {$global_wires} {
+  foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  # As in the global route stage, the tree's rules come off where GRT_CLOCK_NDR is 0.
+  if {[env_list GRT_CLOCK_NDR] eq "0"} {
+    foreach net [$block getNets] {
+      if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+    }
+  }
+  route_all
+} else {
+  estimate_parasitics -placement
+}
 report_corners [file join $stage_dir tree.txt]
 
 # BLOCK CLOCKS
@@ -158,10 +212,13 @@ if {[llength $block_clocks]} {
     $iterm connect $trunk
     lappend bank_pins "[[$iterm getInst] getName]/clk"
   }
+  # repair_clock_nets stops with EST-0104 while the global route is incremental, so the trunk is
+  # buffered on the placement estimate and the design routed again after it.
+  if {$global_wires} { close_global_route }
   estimate_parasitics -placement
   repair_clock_nets
   detailed_placement
-  estimate_parasitics -placement
+  if {$global_wires} { route_all } else { estimate_parasitics -placement }
 
   # BANK PINS
   # The buffered trunk reached bank 0, at the far end of the vertical arm, 320 ps after bank 3. A bank
@@ -191,7 +248,7 @@ if {[llength $block_clocks]} {
     }
     if {!$added} break
     detailed_placement
-    estimate_parasitics -placement
+    estimate_wires
     mean_clock_arrival clk slow
     set before $arrivals
     set arrivals {}
@@ -230,7 +287,7 @@ if {[llength $block_clocks]} {
         set master [[ord::get_db] findMaster $name]
         if {$master eq "NULL"} { error "bank clock pins: no master $name" }
         $buffer swapMaster $master
-        estimate_parasitics -placement
+        estimate_wires
         mean_clock_arrival clk slow
         set error [expr {abs($target - [pin_arrival $pin slow])}]
         if {$error < $best_error} {
@@ -239,11 +296,11 @@ if {[llength $block_clocks]} {
         }
       }
       $buffer swapMaster $best
-      estimate_parasitics -placement
+      estimate_wires
       if {$best_error < abs($early)} { incr trimmed }
     }
     detailed_placement
-    estimate_parasitics -placement
+    estimate_wires
     mean_clock_arrival clk slow
     set arrivals {}
     foreach pin $bank_pins { lappend arrivals [format %.1f [pin_arrival $pin slow]] }
@@ -271,11 +328,11 @@ if {[llength $block_clocks]} {
       set bank_roots [list [add_delay $port_net $bank_roots $entry clkdelay_$inserted]]
     }
     incr inserted
-    estimate_parasitics -placement
+    estimate_wires
   }
   puts [format "banks' registers at %.1f ps, top registers at %.1f ps, after %d delay buffers" $banks $top $inserted]
   detailed_placement
-  estimate_parasitics -placement
+  estimate_wires
   report_corners [file join $stage_dir balanced.txt]
 }
 
@@ -317,13 +374,13 @@ if {$::env(FREE_BALANCE_PS) > 0} {
       if {$free - $mean <= $::env(FREE_BALANCE_PS)} break
       add_delay [$clock_iterm getNet] [list $clock_iterm] $location clkdelay_root_$added
       incr added
-      estimate_parasitics -placement
+      estimate_wires
     }
     puts [format "%d free-clock registers at %.1f ps, registers' mean %.1f ps, after %d delay buffers" \
       [llength $pins] $free $mean $added]
   }
   detailed_placement
-  estimate_parasitics -placement
+  estimate_wires
 }
 
 # PORT REGISTERS
@@ -356,6 +413,130 @@ proc port_registers {clock} {
     if {$clock_pin ni $registers} { lappend registers $clock_pin }
   }
   return $registers
+}
+
+# LATE PORT REGISTERS
+# The tree builder balances the gated branches with its own delay buffers (delaybuf_*) in front of
+# their gates, sized from its estimate of each gated subtree. In route-13 the entry gate of lane 1's
+# request port stood behind four more of them than lane 3's, 34 um away with the same subtree, and
+# its registers came out up to 83 ps after the mean. Moving a leaf up the tree
+# proper made such registers later (route-10), because of the longer wire and the load on the upper
+# net. Here the nearest gate or buffer above a late port register that is driven by a delay buffer
+# is moved to that buffer's input, one at a time. A move is undone if a port register under it ends
+# more than PORT_BALANCE_PS ahead of the mean, or if the latest port register gets later by more
+# than the mean's drift (1 ps), since the upstream net now carries the extra load.
+proc clock_driver {net} {
+  if {$net eq "NULL"} { return NULL }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { return $iterm }
+  }
+  return NULL
+}
+
+# The clock input, on the path up from a register, that a tree builder's delay buffer drives.
+proc delayed_input {iterm} {
+  while {1} {
+    set driver [clock_driver [$iterm getNet]]
+    if {$driver eq "NULL"} { return NULL }
+    set inst [$driver getInst]
+    if {[string match delaybuf_* [$inst getName]]} { return $iterm }
+    set iterm [clock_input $inst]
+    if {$iterm eq "NULL"} { return NULL }
+  }
+}
+
+proc clocked_registers {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match *DFF* $master] || [string match SDF* $master]} { return [list "[$inst getName]/CLK"] }
+  set pins {}
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+      if {[$load isInputSignal]} { lappend pins {*}[clocked_registers $load] }
+    }
+  }
+  return $pins
+}
+
+proc arrival_range {pins mean} {
+  set low 1e9
+  set high -1e9
+  foreach name $pins {
+    if {[catch {pin_arrival $name slow} arrival]} continue
+    set low [expr {min($low, $arrival - $mean)}]
+    set high [expr {max($high, $arrival - $mean)}]
+  }
+  return [list $low $high]
+}
+
+if {[env_list PORT_LATE_PS] ne ""} {
+  set registers [port_registers clk]
+  set is_port [dict create]
+  foreach name $registers { dict set is_port $name 1 }
+  set moved 0
+  set tried {}
+  set mean [mean_clock_arrival clk slow]
+  lassign [arrival_range $registers $mean] low first_latest
+  for {set trial 0} {$trial < 16} {incr trial} {
+    set mean [mean_clock_arrival clk slow]
+    set candidate NULL
+    set latest -1e9
+    set worst $::env(PORT_LATE_PS)
+    foreach name $registers {
+      if {[catch {pin_arrival $name slow} arrival]} continue
+      set latest [expr {max($latest, $arrival - $mean)}]
+      if {$arrival - $mean <= $worst} continue
+      set input [delayed_input [sta::sta_to_db_pin [get_pins $name]]]
+      if {$input eq "NULL" || [[$input getInst] getName] in $tried} continue
+      set candidate $input
+      set worst [expr {$arrival - $mean}]
+    }
+    if {$candidate eq "NULL"} break
+
+    set under {}
+    foreach name [clocked_registers $candidate] {
+      if {[dict exists $is_port $name]} { lappend under $name }
+    }
+    lassign [arrival_range $under $mean] low_before high_before
+    set delayed_net [$candidate getNet]
+    set delay [[clock_driver $delayed_net] getInst]
+    $candidate disconnect
+    $candidate connect [[$delay findITerm A] getNet]
+    estimate_wires
+    set mean [mean_clock_arrival clk slow]
+    lassign [arrival_range $under $mean] low high
+    lassign [arrival_range $registers $mean] all_low all_high
+    set keep [expr {$low >= -$::env(PORT_BALANCE_PS) && $high < $high_before && $all_high <= $latest + 1.0}]
+    puts [format "late port registers: %s past %s, %d port registers from %.1f..%.1f to %.1f..%.1f ps, latest %.1f to %.1f ps, %s" \
+      [[$candidate getInst] getName] [$delay getName] [llength $under] $low_before $high_before $low $high $latest $all_high \
+      [expr {$keep ? "kept" : "undone"}]]
+    if {!$keep} {
+      $candidate disconnect
+      $candidate connect $delayed_net
+      estimate_wires
+      lappend tried [[$candidate getInst] getName]
+      continue
+    }
+    incr moved
+    if {[llength [$delayed_net getITerms]] == 1} {
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $delayed_net
+      estimate_wires
+    }
+  }
+  set mean [mean_clock_arrival clk slow]
+  lassign [arrival_range $registers $mean] low latest
+  puts [format "late port registers: %d moved past a delay buffer in %d trials, latest from %.1f to %.1f ps after the mean" \
+    $moved $trial $first_latest $latest]
 }
 
 if {[env_list PORT_BALANCE_PS] ne ""} {
@@ -391,7 +572,7 @@ if {[env_list PORT_BALANCE_PS] ne ""} {
       incr added
     }
     detailed_placement
-    estimate_parasitics -placement
+    estimate_wires
   }
   puts "port registers: $added delay buffers"
 }
@@ -400,8 +581,16 @@ if {[env_list PORT_BALANCE_PS] ne ""} {
 if {[env_list SCAN_RESTITCH] eq "1"} {
   source flow/scripts/scan_restitch.tcl
   detailed_placement
-  estimate_parasitics -placement
+  estimate_wires
   report_corners [file join $stage_dir restitched.txt]
+}
+
+# The repairs route their own changes while they run. After an incremental route, repair_design
+# stops with EST-0104 (route-14's tree), so the design is routed again as a whole first.
+if {$global_wires} {
+  close_global_route
+  route_whole
+  estimate_routed
 }
 
 # TIMING REPAIR
@@ -411,9 +600,16 @@ if {$::env(SETUP_REPAIR)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_pin_swap
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0 -max_buffer_percent 30
-detailed_placement
+if {$global_wires} {
+  global_route -start_incremental
+  detailed_placement
+  close_global_route
+  estimate_routed
+} else {
+  detailed_placement
+  estimate_parasitics -placement
+}
 check_placement -verbose
-estimate_parasitics -placement
 
 global_connect
 write_checkpoint cts
