@@ -7,10 +7,6 @@ endif
 export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export THREADS := 4
-# Detailed routing, most of each run, takes eight threads; the other stages four, so that a level's
-# routing and the other level's placement can run side by side. Both counts are pinned, because
-# the router's result depends on its thread count.
-ROUTE_THREADS := 8
 export LEVEL
 
 # PLATFORM
@@ -27,6 +23,14 @@ lib_files = $(foreach vt,$(1),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(2)_nldm_211120
 LEVEL_SETTINGS := $(shell sed -n 's/^\(export \)\{0,1\}\([A-Z][A-Z0-9_]*\) *[:?+]\{0,1\}=.*/\2/p' flow/config/*.mk | sort -u)
 $(foreach setting,$(filter-out LEVEL BUILD DESIGN_JSON,$(LEVEL_SETTINGS)),$(eval $(setting) :=))
 include flow/config/$(LEVEL).mk
+
+# Detailed routing, most of each run, takes eight threads unless the level sets its own; the other
+# stages four, so that a level's routing and the other level's placement can run side by side. Both
+# counts are pinned, because the router's result depends on its thread count. The default comes after
+# the level's settings, which clear every setting that any level makes.
+ifeq ($(ROUTE_THREADS),)
+ROUTE_THREADS := 8
+endif
 
 PRIMARY_VT := $(word 1,$(VT_LIST))
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
