@@ -585,12 +585,12 @@ if {[env_list SCAN_RESTITCH] eq "1"} {
   report_corners [file join $stage_dir restitched.txt]
 }
 
-# The repairs route their own changes while they run. After an incremental route, repair_design
-# stops with EST-0104 (route-14's tree), so the design is routed again as a whole first.
+# The repairs run on the placement estimate. On the global route's wires in the same session,
+# repair_design stopped with EST-0104 (route-14's tree), after an incremental route and after a whole
+# one. The global route stage repairs again on routed wires.
 if {$global_wires} {
   close_global_route
-  route_whole
-  estimate_routed
+  estimate_parasitics -placement
 }
 
 # TIMING REPAIR
@@ -600,15 +600,8 @@ if {$::env(SETUP_REPAIR)} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_pin_swap
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0 -max_buffer_percent 30
-if {$global_wires} {
-  global_route -start_incremental
-  detailed_placement
-  close_global_route
-  estimate_routed
-} else {
-  detailed_placement
-  estimate_parasitics -placement
-}
+detailed_placement
+estimate_parasitics -placement
 check_placement -verbose
 
 global_connect
