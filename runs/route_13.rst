@@ -89,8 +89,8 @@ global route (peak 31.7 GB). Markers after each pass, and the pass's time::
     minutes    21     23     13    11     6     5     5     4    5    7   10   17
 
 Route-11's trial had 57,205, 20,462, 16,561, 4,372 and 1,032 after the
-first, second, third, fourth and ninth passes. The report after the tenth
-pass (879 markers) places them so::
+first, second, third, fourth and ninth passes (passes 0, 1, 2, 3 and 8).
+The router's report after pass 10 (879 markers) places them so::
 
     4 um bins      x 272   276   280   284   288
     y 264             10     5     1   116     0
@@ -100,12 +100,12 @@ pass (879 markers) places them so::
 826 of them in the 16 um square at the notch's corner (286.848, 264.060),
 316 shorts and 310 end-of-line keep-outs, on M2 and M3 (579) and M4 (142);
 135 name the notch's routing obstruction and 89 the supply nets. Pin gap or
-not, the strips' buses turn round the corner there. From the sixth pass
+not, the strips' buses turn round the corner there. From pass 7
 on, each pass took longer as the worker at the corner, on one thread, did
-most of the work, and the eleventh took 17 minutes for 47 markers. The
+most of the work, and pass 11 took 17 minutes for 47 markers. The
 trial on route-11 had gone on the same way to 397 markers after its
-seventeenth pass and then rose to 1,784. The route was stopped after the
-eleventh pass, since it could not end within the session, and its memory
+seventeenth pass and then rose to 1,784. The route was stopped after
+pass 11, since it could not end within the session, and its memory
 went to the bank's rebuild. Nothing was written; the ECO, finishing and
 sign-off did not run on route-13.
 

@@ -10,17 +10,29 @@ L-shaped top (`bnc_top`).
 
 **Status: `bnc_bank` is signed off (SIGNOFF PASS, 28 checks, on run
 route-4's layout, commit d60de6c); `bnc_top` is not.** The top's last
-sign-off is route-3's. Routes 5 to 12 (`runs/route_5.rst`,
-`runs/route_10.rst`) changed the top's placement, clocks, chains, strips and
-estimates and stopped at global route; the best, route-12, leaves 8 overflow
-markers, all at the notch's corner, with hold met and setup at -96.7 ps
-(return-port ready into the head registers, review case L4's mechanism). A
-detailed-route trial on route-11's global route went from 57,205 markers to
-397 in seventeen passes, the last 822 all at the notch's corner, where the first
-return pins of both notch edges stood; from route-13 those pins keep 15 um
-from the corner. Route-13 was started at the end of the session and has no
-result here. RTL froze at commit 5e4087d (see `doc/plan.rst`, "RTL freeze
-and outlines"). Three changes have followed, each with its report as reason:
+sign-off is route-3's, and no later top has a routed database. Route-13
+(commit a0a7491, `runs/route_13.rst`) is the first top taken through make
+into detailed routing since route-3: after its global route's repairs setup
+read -46.4 ps at SS and hold -9.9 ps at FF with 4 overflow markers, and its
+detailed route went from 60,274 markers after its first pass (pass 0) to
+832 after pass 11, with 826 of the 879 after pass 10 in a 16 um square at
+the notch's corner and each pass slower. It was stopped there, so the ECO,
+finishing and sign-off did not run on it. Its global route also showed that
+the tree stage's placement estimate misjudged the clock wires: the port
+registers, balanced to 20 ps ahead and 83 ps after the mean on the estimate,
+lay from 90 ps ahead to 155 ps after it on the global route's wires, and its
+worst setup and hold paths come from that spread.
+
+Route-14 (this commit's flow) carries the fixes: the tree stage balances on
+global-route wires (`CTS_GLOBAL_ROUTE`), late port registers are moved past
+the tree builder's delay buffers (`PORT_LATE_PS`), the global router's
+capacity is cut by half within 10 um of the notch's corner, and the top's
+grid has M8 straps between the bump rows (`runs/ir_grid.rst`). Its tree
+stage put the port registers from 20.0 ps ahead of the mean to 63.0 ps after
+it on global-route wires (before its repairs), with the banks' and the top's
+registers at 988.8 and 988.9 ps. Its global route had not run when this was
+written. RTL froze at commit 5e4087d (see `doc/plan.rst`, "RTL freeze and
+outlines"). Three changes have followed, each with its report as reason:
 the clock-gate override's crossing (review case L3, commit 985d3a9), the
 return port's clock-gate enables (L4, commit e47c120) and the request ports'
 bank flags for the wake paths (L5, commit 54680fd). The bank has no RTL
@@ -30,14 +42,18 @@ The flow in this commit differs from the one that built the signed-off bank
 (route-4, commit 54a952d) in settings that the bank leaves unset or sets to
 its old values (the top's placement hook and pins, repair limits, chain
 restitching, port-register and bank-pin balancing, wire estimates, which the
-bank keeps on M5 and M4), in the ECO stage, whose timing repair is off at
-both levels, in the global route's incremental step, which allows congestion
-only where a level allows overflow (the bank does not), and in the views
-stage, which now writes every view with `scan_en` free so that the views
-carry the chains' `scan_out` arcs. The route-4 bank's views were written
-again so, and with them sign-off's `constrained` check on the top passes
-(26 of 27 items; the 27th was the pending row, now removed). A fresh `make`
-of the bank has not been run on this commit.
+bank keeps on M5 and M4, and the tree stage's global routes), in the ECO
+stage, whose timing repair is on at the top only, in the global route's
+incremental step, which allows congestion only where a level allows
+overflow (the bank does not), and in the views stage, which now writes every
+view with `scan_en` free so that the views carry the chains' `scan_out`
+arcs. The route-4 bank's views were written again so, and with them
+sign-off's `constrained` check on the top passes (26 of 27 items; the 27th
+was the pending row, now removed). A fresh `make` of the bank on this commit
+was started in this session but has not reached its detailed route; it had
+first run its detailed route on one thread, because the flow cleared the
+routing thread count of any level that does not set its own (fixed in commit
+b383e21).
 
 The bank's full `signoff run` passes every check since the SRAM power
 that sign-off adds to each macro is the specification's figure alone (the
@@ -75,7 +91,7 @@ column (`runs/runs.csv`, `runs/signoff.csv` and the records in `runs/`).
 | setup and hold (top) | no negative slack | open: -254.5 ps setup at SS (return-port ready into port 3's clock gates, L4, fixed in the RTL since), -107.7 ps hold at FF (scan-in paths), 17 output paths on ret3_data -85.6 ps | route-3, `signoff run` (branch `r3-signoff`) |
 | slew, capacitance and clock checks (top) | Liberty limits, clock slew 60 ps, port skew 5% | open: 3,291 pins over the slew limit at SS, 1 over capacitance; port skew 131.3 ps; clock slew 153.3 ps at TT on 162 pins | route-3, `signoff run` |
 | LVS and DRC (top) | clean | open: 536 shorts; 1,862 DRC markers in 15 rules at the elbow (sampled windows) | route-3, `signoff run` |
-| routing (top) | no markers | open: 15,214 router markers in 35 rules, 2,360 shorts in the trace (two detailed-route iterations); a later trial: 397 markers after 17 passes, the last 822 all at the notch's corner | route-3, `signoff run`; route-11 trial (`runs/route_10.rst`) |
+| routing (top) | no markers | open: 15,214 router markers in 35 rules, 2,360 shorts in the trace (two detailed-route iterations); a later trial: 397 markers after 17 passes, the last 822 all at the notch's corner; route-13 through make: 832 markers after pass 11, stopped (826 of 879 at the corner after pass 10) | route-3, `signoff run`; route-11 trial (`runs/route_10.rst`); route-13 (`runs/route_13.rst`, a0a7491) |
 | sign-off (top) | SIGNOFF PASS | FAIL: 21 checks pass; routing, LVS, DRC, slack, clocks and electrical fail; crossings (L3) and IR (tool) open | route-3, `signoff run` in two parts (branch `r3-signoff`) |
 | flat timing across the hierarchy | no negative slack in any mode | fails: func and mbist -237.6 ps setup (SS, return-port ready into port 3's clock gates, L4), hold -83.6 ps (SS) and -107.7 ps (FF) in every mode; shift setup met (+415.2 ps at SS); the banks' chain inputs are cut in func and mbist (`make check-scan-inputs`) | `make check-flat-timing`, route-3 (SDC after review case L6 and the chain-input cut) |
 | root clock-gate enables (review case R6) | met at SS and FF | met in every bank: setup +502.6 ps, hold +481.5 ps (SS); +793.8 ps, +262.5 ps (FF) | `make check-flat-timing`, route-3 |
@@ -110,22 +126,25 @@ cell ceiling for the top (1.5 times the locked 32,000) is met.
   and routing (15,214 markers), LVS (536 shorts), DRC (1,862 markers at the
   elbow), electrical, slack and clocks fail, each with its figure in
   `signoff/pending`.
-- No routed top after route-3. Route-12's global route (commit 22cb46f) is
-  the best so far: 8 overflow markers at the notch's corner, hold met,
-  setup -96.7 ps at SS. Route-11's detailed-route trial reached 397
-  markers after 17 passes; the last 822 all lay at the corner. The return pins keep 15 um
-  from the corner from route-13 on, whose first global route still left one
-  marker there (its repairs were running at the end of the session).
+- No routed top after route-3. Route-13's detailed route through make
+  stopped at 832 markers after pass 11, nearly all in a 16 um square at the
+  notch's corner (`runs/route_13.rst`); route-11's trial had ended the same
+  way. Route-14 cuts the global router's capacity at the corner; whether the
+  detailed route then clears the corner has not been run.
 - Setup at the top: each return port's ready fans out to its 449 head
-  multiplexers along the port (review case L4's mechanism), and on the
-  global route's wires the path misses by 96.7 ps after repair.
-- Port registers: early ones are delayed to within 20 ps of the mean, but
-  the late side stays 65 to 99 ps after it (return port 2's head registers
-  on their slices' gated clocks) against 58.8 ps. A trial that moved late
-  leaves up the tree made them later (`runs/route_10.rst`).
-- Clock insertion reads about 1,018 ps at SS on the global route's wires
-  against the plan's 900 ps; the bank pins' spread is 16.4 ps against 10 ps
-  (a buffer trim in the flow from route-13 took route-13's pins to 6.1 ps).
+  multiplexers along the port (review case L4's mechanism). On route-13's
+  global route it misses by 46.4 ps after repair, into a head register
+  clocked 187 ps ahead of the port's reference, so the clock spread below is
+  most of it.
+- Port registers on routed wires: route-13's spread from 90 ps ahead of the
+  mean to 155 ps after it on its global route, against 58.8 ps. Route-14
+  balances on global-route wires, and its tree stage reads 20.0 ps ahead to
+  63.0 ps after, still 4.2 ps over on the late side before its global route.
+- Clock insertion: 989 ps at SS to the registers' mean in route-14's tree
+  stage on global-route wires, against the plan's 900 ps. Clock slew at SS
+  on the placement estimate of route-13's tree: 355 clock pins over the
+  tree's 55 ps target, the worst 246.7 ps at a leaf buffer's input
+  (`runs/cts_late.rst`); TT slew on routed wires has not been measured.
 - The top's IR share: 2.025% on route-3's finals, and 2.751% on VDD on
   route-11's tree-stage database, where bank 0 moved against the fixed bump
   grid with the taller die. M8 straps between the bump rows and a narrower
@@ -133,8 +152,9 @@ cell ceiling for the top (1.5 times the locked 32,000) is met.
   database to 1.262% (run `ir-grid-6`); no layout has this grid yet.
 - Quarter-load power on the final databases: 40.5% of full load against 40%
   (`runs/route_3.rst`, "Power at three loads on the final databases").
-- The ECO stage's timing repair is off at both levels; no trial has yet
-  routed to zero markers (`runs/eco_trial.rst`).
+- The ECO stage's timing repair is on at the top, off at the bank. No trial
+  has yet routed to zero markers (`runs/eco_trial.rst`); a second trial on
+  route-4's bank was running when this was written.
 - Flat timing on route-3 fails setup in func and mbist (-237.6 ps at SS,
   L4) and hold in every mode; shift setup is met, and the banks' chain
   inputs are cut where `scan_en` is held at 0.
