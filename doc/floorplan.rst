@@ -232,6 +232,17 @@ strip. Route-11's global route left one overflow marker at the neck
 (capacity 26, usage 27) and none elsewhere in the strips; its other markers
 were two scan links over bank 1 (runs/route_10.rst).
 
+The strips carry their demand, but the corner itself does not. Route-13's
+detailed route left 826 of its 879 markers after ten passes in a 16 um
+square at the notch's corner (runs/route_13.rst), where the global route
+turns the buses of both strips with tiles of 26 and 27 tracks full and
+some of its guides pass through tiles that the notch's obstruction cuts to
+no capacity. The global router therefore sees half of every layer's
+capacity within 10 um of the corner (``GRT_CORNER_SIZE``,
+``GRT_CORNER_ADJUSTMENT``), so that the buses turn a few micrometres further
+out, where the strips have room. This is judged first at route-14's global
+route; its detailed route has not been run.
+
 Notch
 ~~~~~
 

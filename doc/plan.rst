@@ -86,14 +86,16 @@ that the top's registers and the banks' registers see the same mean arrival.
      - reason
    * - ``clk`` insertion at SS, pin to registers' mean
      - 900 ps (route-5: 897 ps on the M5 estimate); not met: about
-       1,018 ps on route-12's global route, and route-11's tree, estimated
-       on M5 at 906 ps, reads the same on its global route
+       1,018 ps on route-12's global route, and 989 ps in route-14's tree
+       stage, which balances on global-route wires
      - the trunk to the farthest bank pin (about 470 ps) plus the bank's
        own latency (456 ps in its view); the top's registers are delayed to
        match
    * - port registers against that mean, every corner
      - within 5% of the period (58.8 ps), with 20 ps of it for the flow's
-       balancing
+       balancing; route-13 spread from -90 to +155 ps on its global route
+       after balancing on the placement estimate, route-14's tree stage
+       from -20.0 to +63.0 ps on global-route wires
      - port budgets count from the mean
    * - clock slew at every register clock pin
      - 60 ps at TT; the tree is built to 55 ps at SS
