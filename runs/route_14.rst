@@ -50,7 +50,7 @@ The balancing is the same in each, since the runs repeat exactly::
     port registers: 3957 on clk, from 20.0 ps ahead of the mean 992.4 ps to 63.0 ps after it, 0 leaves to delay
     port registers: 305 delay buffers
 
-On global-route wires the bank pins are 17.7 ps apart after the trim
+On global-route wires the bank pins are 11.8 ps apart after the trim
 (route-13: 6.1 ps on the estimate), the banks' and the top's registers
 agree within 0.1 ps, and insertion is 989 ps (route-13: about 1,015 ps on
 its global route). The port registers lie from 20.0 ps ahead of the mean to
