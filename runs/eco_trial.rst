@@ -146,3 +146,41 @@ Not done
   zero markers. At the top, the detailed route stops after two iterations
   with its markers left for sign-off, so a timing ECO there would first
   have to route those.
+
+Second trial
+------------
+
+The trial was run again on the same copy of route-4's routed bank through
+make (``make -f flow/flow.mk LEVEL=bnc_bank eco ECO_TIMING_REPAIR=1
+ECO_SETUP_MARGIN_PS=30 ECO_HOLD_MARGIN_PS=13``), now on eight threads. The
+first trial, and a first start of this one that was stopped to free memory
+for route-13, had routed on one thread: the flow's clearing of every level's
+settings had left ``ROUTE_THREADS`` empty for the bank, so OpenROAD was
+started with ``-threads -no_init`` (fixed in commit b383e21). The repair was
+the same as before (24 hold buffers, 7 cells resized, 65 nets to route
+again). Markers after each pass::
+
+    first route     462  265  (DRT-1231 on a scan flop's SE pin, scan_en_tree_0_237_net's wires destroyed)
+    second route    731  530  528  267  265  265 ... 265 (passes 4 to 63)
+    eco: 265 markers and 0 unrouted nets after detailed route, see build/bnc_bank/eco/drc_timing.rpt
+
+The stage stopped with its own error and wrote nothing for finishing, as it
+should. It took 53 minutes, with a peak of 22.0 GB. The 265 markers that no
+pass changed are metal spacing on M2 (230) and M1 (33) and four shorts,
+spread over the whole bank (x from 2 to 154 um, y from 14 to 96 um). 174 of
+them name VDD or VSS and nearly all the others the gated clocks' nets and
+gates (``clknet_0_*`` below the clock gates, the gates' outputs such as
+``u_miss_fifo.u_fifo.g_ring[2].entry_clk``, ``bist_clk``), which the repair
+did not touch and the stage did not route again. The bank's clock nets keep
+the tree's non-default rule (double spacing) through routing, so the likely
+cause is that the router, started on a routed database, holds the clock
+wires that it did not route to a rule that they do not meet beside the M2
+rails. This is not proven: a fresh ``check_drc`` of the unchanged routed
+database, which would show whether the markers are there before any change,
+was ended by the out-of-memory killer beside the bank's rebuild.
+
+The timing ECO therefore still has no run that routed to zero markers, and
+``ECO_TIMING_REPAIR`` stays 0 at the bank. The next steps are the
+``check_drc`` of the unchanged database alone, and a trial with the clock
+nets' rules taken off before the ECO's route, or with those nets routed
+again too.
