@@ -153,8 +153,12 @@ cell ceiling for the top (1.5 times the locked 32,000) is met.
 - Quarter-load power on the final databases: 40.5% of full load against 40%
   (`runs/route_3.rst`, "Power at three loads on the final databases").
 - The ECO stage's timing repair is on at the top, off at the bank. No trial
-  has yet routed to zero markers (`runs/eco_trial.rst`); a second trial on
-  route-4's bank was running when this was written.
+  has yet routed to zero markers (`runs/eco_trial.rst`): the second trial
+  on route-4's bank stopped with 265 markers that no pass changed, M1 and M2
+  spacing between the rails and gated-clock wires that the ECO did not
+  touch. The top's clock nets lose their non-default rules before routing,
+  which the bank's keep; whether that matters there is not known until the
+  top's ECO runs.
 - Flat timing on route-3 fails setup in func and mbist (-237.6 ps at SS,
   L4) and hold in every mode; shift setup is met, and the banks' chain
   inputs are cut where `scan_en` is held at 0.
