@@ -58,3 +58,18 @@ its global route). The port registers lie from 20.0 ps ahead of the mean to
 global route: the late side is still 4.2 ps over the 58.8 ps limit, from
 the request ports' entry registers along the top edge, the part of the top
 farthest from the clock's root.
+
+The stage's repairs ran on the placement estimate and took 66 minutes in
+all; after them::
+
+    slow: setup WNS -7.1 ps TNS -232.0 ps, hold WNS -42.8 ps TNS -407.2 ps
+    fast: setup WNS 177.6 ps TNS 0.0 ps, hold WNS -97.2 ps TNS -9183.3 ps
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 13 hold buffers.
+
+The hold repair stopped after 13 buffers at -97.2 ps at FF (a return
+register's scan input), on the estimate that the balancing no longer
+matches. The global route stage repairs again on routed wires; it was
+running when this record was written::
+
+    notch corner at (286.848, 264.06): capacity cut by 0.5 within 10 um

@@ -30,8 +30,9 @@ capacity is cut by half within 10 um of the notch's corner, and the top's
 grid has M8 straps between the bump rows (`runs/ir_grid.rst`). Its tree
 stage put the port registers from 20.0 ps ahead of the mean to 63.0 ps after
 it on global-route wires (before its repairs), with the banks' and the top's
-registers at 988.8 and 988.9 ps. Its global route had not run when this was
-written. RTL froze at commit 5e4087d (see `doc/plan.rst`, "RTL freeze and
+registers at 988.8 and 988.9 ps; after the stage's repairs, which run on
+the placement estimate, setup read -7.1 ps at SS and hold -97.2 ps at FF.
+Its global route was running when this was written. RTL froze at commit 5e4087d (see `doc/plan.rst`, "RTL freeze and
 outlines"). Three changes have followed, each with its report as reason:
 the clock-gate override's crossing (review case L3, commit 985d3a9), the
 return port's clock-gate enables (L4, commit e47c120) and the request ports'
