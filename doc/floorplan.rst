@@ -237,11 +237,11 @@ detailed route left 826 of its 879 markers after ten passes in a 16 um
 square at the notch's corner (runs/route_13.rst), where the global route
 turns the buses of both strips with tiles of 26 and 27 tracks full and
 some of its guides pass through tiles that the notch's obstruction cuts to
-no capacity. The global router therefore sees half of every layer's
-capacity within 10 um of the corner (``GRT_CORNER_SIZE``,
-``GRT_CORNER_ADJUSTMENT``), so that the buses turn a few micrometres further
-out, where the strips have room. This is judged first at route-14's global
-route; its detailed route has not been run.
+no capacity. Halving the global router's capacity within 10 um of the
+corner (route-14) only moved the overflow to the edges of that box, 23
+markers against one, and sent a clock leaf net round it (runs/route_14.rst),
+so it was dropped. Room at the corner has to come from the placement or
+from fewer buses turning there.
 
 Notch
 ~~~~~

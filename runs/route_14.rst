@@ -11,7 +11,8 @@ finding of route-13 (``runs/route_13.rst``) or of the IR analysis
 - Late port registers have their branch moved past one of the tree
   builder's delay buffers at a time (``PORT_LATE_PS``, ``runs/cts_late.rst``).
 - The global router sees half of every layer's capacity within 10 um of the
-  notch's corner (``GRT_CORNER_SIZE``, ``GRT_CORNER_ADJUSTMENT``).
+  notch's corner (``GRT_CORNER_SIZE``, ``GRT_CORNER_ADJUSTMENT``); taken out
+  again after this run (below).
 - M8 straps between the bump rows and a 1.0 um grid keep-out above and
   below the banks (``M8_STRAP_PITCH``, ``BANK_GRID_HALO``).
 
@@ -69,7 +70,35 @@ all; after them::
 
 The hold repair stopped after 13 buffers at -97.2 ps at FF (a return
 register's scan input), on the estimate that the balancing no longer
-matches. The global route stage repairs again on routed wires; it was
-running when this record was written::
+matches.
+
+Global route
+------------
+
+The global route stage cut the capacity within 10 um of the notch's corner
+by half::
 
     notch corner at (286.848, 264.06): capacity cut by 0.5 within 10 um
+    global route: 23 overflow markers left to the detailed router, see build/bnc_top/grt/congestion.rpt
+    slow: setup WNS -236.2 ps TNS -44534.1 ps, hold WNS -300.5 ps TNS -19546.3 ps
+    fast: setup WNS 33.9 ps TNS 0.0 ps, hold WNS -296.1 ps TNS -58297.3 ps
+
+against route-13's one marker and -257.5 ps, -139.0 ps and -150.3 ps before
+repair. The 23 markers stand on the cut box's own edges (x = 277 um,
+y = 254 um) and in the tiles that the notch's obstruction shares at the
+corner (286.7 to 289.0 um, 263.9 to 266.2 um): the cut moved the jam, it did
+not make room. The worst hold path is a scan link into ``ret3_data[393]``,
+clocked 1,331.8 ps after the edge against about 990 ps for the registers'
+mean. Its leaf net, from ``clkbuf_2_0_0_u_ret_xbar.g_port[3].g_slice[6].head_clk``
+with 48.2 fF, reads 175.8 ps of wire delay and 527 ps of slew at the
+register's clock pin on the stage's global route, where the tree stage's
+own global route, without the cut, had put every port register within
+63 ps of the mean. The repairs after the global route were stopped in the
+hold repair (1,415 endpoints), since a clock net's detour is not theirs to
+mend.
+
+The corner cut is therefore taken out of the flow again. The corner needs
+room made by the placement (fewer cells and pins within a few micrometres
+of it) or fewer buses turning there, and a detailed route to judge it;
+neither has been run. The tree stage's balancing on global-route wires and
+the grid stay.

@@ -41,3 +41,4 @@ route-13,a0a7491,bnc_top,grt,-0.0464,-1.5044,-0.0099,4,,,,after repair: 153 buff
 route-13,a0a7491,bnc_top,route,,,,,832,,,detailed route through make on 12 threads stopped after pass 11 (60274 after pass 0; 879 after pass 10, 826 of them in a 16 um square at the notch's corner); passes slowing on one thread; nothing written
 cts-8,44509e2,bnc_top,cts,-0.0019,-0.0086,-0.0803,,,,,route-13 tree with late port-register branches moved past the tree builder's delay buffers: port registers -19.8 to +56.1 ps against the mean (route-13: +83.0); 0 hold buffers; not global-routed
 route-14,860ba6a,bnc_top,cts,-0.0071,-0.2320,-0.0972,,,,,balanced on global-route wires: port registers -20.0 to +63.0 ps (route-13 on its global route: -90.2 to +154.9), bank pins 11.8 ps apart, insertion 989 ps; repairs on the placement estimate, hold RSZ-0064 after 13 buffers; M8 grid straps and the corner capacity cut in
+route-14,860ba6a,bnc_top,grt,-0.2362,-44.5341,-0.3005,23,,,,before repair: the corner capacity cut moved the overflow to the cut box's edges (route-13: 1) and detoured a return port's clock leaf net (527 ps slew at ret3_data[393]/CLK, hold -300.5 ps); repairs stopped; the cut was taken out of the flow

@@ -123,10 +123,6 @@ export ROUTING_ADJUSTMENTS := M2 0.10 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.10
 export GRT_CONGESTION_ITERATIONS := 5
 export GRT_CLOCK_NDR := 0
 export GRT_OVERFLOW_ALLOWED := 1
-# Route-13's detailed route left nearly all its markers at the notch's corner ("NOTCH CORNER" in the
-# global route script).
-export GRT_CORNER_SIZE := 10
-export GRT_CORNER_ADJUSTMENT := 0.5
 # Timing repair after global route, on the global route's parasitics.
 export GRT_REPAIR := 1
 # repair_design there reroutes each repaired net in the global router: in route-5's trial it checked
@@ -134,7 +130,7 @@ export GRT_REPAIR := 1
 # with the clock tree, on the library's limits at block pins, and only timing is repaired here.
 export GRT_REPAIR_DESIGN := 0
 export GRT_SLEW_MARGIN := 25
-GRT_VARS := ROUTING_ADJUSTMENTS GRT_CORNER_SIZE GRT_CORNER_ADJUSTMENT SETUP_MARGIN_PS HOLD_MARGIN_PS SETUP_REPAIR GRT_CONGESTION_ITERATIONS GRT_OVERFLOW_ALLOWED GRT_REPAIR GRT_REPAIR_DESIGN GRT_CLOCK_NDR \
+GRT_VARS := ROUTING_ADJUSTMENTS SETUP_MARGIN_PS HOLD_MARGIN_PS SETUP_REPAIR GRT_CONGESTION_ITERATIONS GRT_OVERFLOW_ALLOWED GRT_REPAIR GRT_REPAIR_DESIGN GRT_CLOCK_NDR \
   GRT_SLEW_MARGIN
 
 # ECO

@@ -7,33 +7,6 @@ open_checkpoint [file join $build cts cts.odb]
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# NOTCH CORNER
-# Route-13's detailed route left 826 of its 879 markers after ten passes in a 16 um square at the
-# notch's corner, where the global route turned the strips' buses round the corner with tiles of 26 and
-# 27 tracks full. Where GRT_CORNER_SIZE is set, every routing layer within that distance of the
-# corner (the lower left corner of the notch's obstruction) loses GRT_CORNER_ADJUSTMENT of its
-# capacity, so that the buses turn further out.
-if {[env_list GRT_CORNER_SIZE] ne ""} {
-  set corner {}
-  set largest 0
-  foreach obstruction [[ord::get_db_block] getObstructions] {
-    set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] ne "M2" || [$box getDX] * double([$box getDY]) <= $largest} continue
-    set largest [expr {[$box getDX] * double([$box getDY])}]
-    set corner [list [$box xMin] [$box yMin]]
-  }
-  if {![llength $corner]} { error "global route: no notch obstruction for GRT_CORNER_SIZE" }
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set x [expr {[lindex $corner 0] / double($dbu)}]
-  set y [expr {[lindex $corner 1] / double($dbu)}]
-  set size $::env(GRT_CORNER_SIZE)
-  set region [list [expr {$x - $size}] [expr {$y - $size}] [expr {$x + $size}] [expr {$y + $size}]]
-  foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
-    set_global_routing_region_adjustment $region -layer $layer -adjustment $::env(GRT_CORNER_ADJUSTMENT)
-  }
-  puts "notch corner at ($x, $y): capacity cut by $::env(GRT_CORNER_ADJUSTMENT) within $size um"
-}
-
 # CLOCK WIRE RULES
 # With overflow left at the notch's edge, the global router disables the tree's non-default rules one
 # net at a time and runs its congestion iterations again after each (route-5: three nets in ten
