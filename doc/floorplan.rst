@@ -239,8 +239,8 @@ turns the buses of both strips with tiles of 26 and 27 tracks full and
 some of its guides pass through tiles that the notch's obstruction cuts to
 no capacity. Halving the global router's capacity within 10 um of the
 corner (route-14) only moved the overflow to the edges of that box, 23
-markers against one, and sent a clock leaf net round it (runs/route_14.rst),
-so it was dropped. Room at the corner has to come from the placement or
+markers against one, and a clock leaf net beside it came out with 527 ps
+of slew (runs/route_14.rst), so it was dropped. Room at the corner has to come from the placement or
 from fewer buses turning there.
 
 Notch

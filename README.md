@@ -23,16 +23,20 @@ registers, balanced to 20 ps ahead and 83 ps after the mean on the estimate,
 lay from 90 ps ahead to 155 ps after it on the global route's wires, and its
 worst setup and hold paths come from that spread.
 
-Route-14 (this commit's flow) carries the fixes: the tree stage balances on
-global-route wires (`CTS_GLOBAL_ROUTE`), late port registers are moved past
-the tree builder's delay buffers (`PORT_LATE_PS`), the global router's
-capacity is cut by half within 10 um of the notch's corner, and the top's
-grid has M8 straps between the bump rows (`runs/ir_grid.rst`). Its tree
+Route-14 (`runs/route_14.rst`) carries the fixes that this commit keeps:
+the tree stage balances on global-route wires (`CTS_GLOBAL_ROUTE`), late
+port registers are moved past the tree builder's delay buffers
+(`PORT_LATE_PS`), and the top's grid has M8 straps between the bump rows
+(`runs/ir_grid.rst`). It also cut the global router's capacity by half
+within 10 um of the notch's corner, which moved the overflow to the cut's
+edges (23 markers against route-13's one) and left a clock leaf net beside
+it with 527 ps of slew and a hold miss of 300.5 ps; that cut is out of the
+flow again, and the corner stays open. Its tree
 stage put the port registers from 20.0 ps ahead of the mean to 63.0 ps after
 it on global-route wires (before its repairs), with the banks' and the top's
 registers at 988.8 and 988.9 ps; after the stage's repairs, which run on
 the placement estimate, setup read -7.1 ps at SS and hold -97.2 ps at FF.
-Its global route was running when this was written. RTL froze at commit 5e4087d (see `doc/plan.rst`, "RTL freeze and
+Its global route's repairs were stopped. RTL froze at commit 5e4087d (see `doc/plan.rst`, "RTL freeze and
 outlines"). Three changes have followed, each with its report as reason:
 the clock-gate override's crossing (review case L3, commit 985d3a9), the
 return port's clock-gate enables (L4, commit e47c120) and the request ports'
@@ -130,8 +134,9 @@ cell ceiling for the top (1.5 times the locked 32,000) is met.
 - No routed top after route-3. Route-13's detailed route through make
   stopped at 832 markers after pass 11, nearly all in a 16 um square at the
   notch's corner (`runs/route_13.rst`); route-11's trial had ended the same
-  way. Route-14 cuts the global router's capacity at the corner; whether the
-  detailed route then clears the corner has not been run.
+  way. Cutting the global router's capacity at the corner (route-14) moved
+  the overflow rather than clearing it; the corner needs room from the
+  placement, not yet tried.
 - Setup at the top: each return port's ready fans out to its 449 head
   multiplexers along the port (review case L4's mechanism). On route-13's
   global route it misses by 46.4 ps after repair, into a head register
