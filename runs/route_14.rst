@@ -97,6 +97,9 @@ own global route, without the cut, had put every port register within
 hold repair (1,415 endpoints), since a clock net's detour is not theirs to
 mend.
 
+The overflow map is ``runs/pictures/bnc_top_route14_congestion.png``
+(drawn over the tree stage's layout, since the stage wrote no DEF).
+
 The corner cut is therefore taken out of the flow again. The corner needs
 room made by the placement (fewer cells and pins within a few micrometres
 of it) or fewer buses turning there, and a detailed route to judge it;
