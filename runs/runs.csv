@@ -42,3 +42,4 @@ route-13,a0a7491,bnc_top,route,,,,,832,,,detailed route through make on 12 threa
 cts-8,44509e2,bnc_top,cts,-0.0019,-0.0086,-0.0803,,,,,route-13 tree with late port-register branches moved past the tree builder's delay buffers: port registers -19.8 to +56.1 ps against the mean (route-13: +83.0); 0 hold buffers; not global-routed
 route-14,860ba6a,bnc_top,cts,-0.0071,-0.2320,-0.0972,,,,,balanced on global-route wires: port registers -20.0 to +63.0 ps (route-13 on its global route: -90.2 to +154.9), bank pins 11.8 ps apart, insertion 989 ps; repairs on the placement estimate, hold RSZ-0064 after 13 buffers; M8 grid straps and the corner capacity cut in
 route-14,860ba6a,bnc_top,grt,-0.2362,-44.5341,-0.3005,23,,,,before repair: the corner capacity cut moved the overflow to the cut box's edges (route-13: 1) and detoured a return port's clock leaf net (527 ps slew at ret3_data[393]/CLK, hold -300.5 ps); repairs stopped; the cut was taken out of the flow
+bank-14,47bb9af,bnc_bank,final,+0.0016,0,+0.0101,,0,,,fresh make from an empty build folder (synthesis to scan on 3bd48c6); detailed route 21385 to 0 markers in 9 passes on 8 threads; final DEF and netlist identical to route-4's; SIGNOFF PASS (28 checks)

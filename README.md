@@ -9,7 +9,9 @@ ASAP7 at 850 MHz as four copies of one bank partition (`bnc_bank`) and an
 L-shaped top (`bnc_top`).
 
 **Status: `bnc_bank` is signed off (SIGNOFF PASS, 28 checks, on run
-route-4's layout, commit d60de6c); `bnc_top` is not.** The top's last
+route-4's layout, commit d60de6c, and again on run bank-14, a fresh make
+from an empty build folder on commit 47bb9af that rebuilt the same layout,
+`runs/bank_rebuild.rst`); `bnc_top` is not.** The top's last
 sign-off is route-3's, and no later top has a routed database. Route-13
 (commit a0a7491, `runs/route_13.rst`) is the first top taken through make
 into detailed routing since route-3: after its global route's repairs setup
@@ -54,11 +56,12 @@ overflow (the bank does not), and in the views stage, which now writes every
 view with `scan_en` free so that the views carry the chains' `scan_out`
 arcs. The route-4 bank's views were written again so, and with them
 sign-off's `constrained` check on the top passes (26 of 27 items; the 27th
-was the pending row, now removed). A fresh `make` of the bank on this commit
-was started in this session but has not reached its detailed route; it had
-first run its detailed route on one thread, because the flow cleared the
-routing thread count of any level that does not set its own (fixed in commit
-b383e21).
+was the pending row, now removed). A fresh `make` of the bank (run bank-14, commit 47bb9af, whose scripts
+differ from this commit's only in the corner cut that the bank does not
+take) gave a final DEF and netlist identical to route-4's and SIGNOFF PASS.
+Its first start had run the detailed route on one thread, because the flow
+cleared the routing thread count of any level that does not set its own
+(fixed in commit b383e21).
 
 The bank's full `signoff run` passes every check since the SRAM power
 that sign-off adds to each macro is the specification's figure alone (the
@@ -92,7 +95,7 @@ column (`runs/runs.csv`, `runs/signoff.csv` and the records in `runs/`).
 | port skew (bank) | at most 5% of the period | met: 33.6 ps | route-4, `signoff run` (d60de6c) |
 | gate-level bench (bank) | passes from random starts and all ones | 24 of 24 | route-4, `signoff run` (d60de6c) |
 | bank die area | at most 19,789 um2 (goal) | 19,788.6 um2 | route-4, `signoff run` (d60de6c) |
-| sign-off (bank) | SIGNOFF PASS | SIGNOFF PASS, 28 checks | route-4, `signoff run` (d60de6c) |
+| sign-off (bank) | SIGNOFF PASS | SIGNOFF PASS, 28 checks | route-4, `signoff run` (d60de6c); bank-14, `signoff run` (47bb9af, same layout rebuilt by make) |
 | setup and hold (top) | no negative slack | open: -254.5 ps setup at SS (return-port ready into port 3's clock gates, L4, fixed in the RTL since), -107.7 ps hold at FF (scan-in paths), 17 output paths on ret3_data -85.6 ps | route-3, `signoff run` (branch `r3-signoff`) |
 | slew, capacitance and clock checks (top) | Liberty limits, clock slew 60 ps, port skew 5% | open: 3,291 pins over the slew limit at SS, 1 over capacitance; port skew 131.3 ps; clock slew 153.3 ps at TT on 162 pins | route-3, `signoff run` |
 | LVS and DRC (top) | clean | open: 536 shorts; 1,862 DRC markers in 15 rules at the elbow (sampled windows) | route-3, `signoff run` |
