@@ -175,9 +175,13 @@ did not touch and the stage did not route again. The bank's clock nets keep
 the tree's non-default rule (double spacing) through routing, so the likely
 cause is that the router, started on a routed database, holds the clock
 wires that it did not route to a rule that they do not meet beside the M2
-rails. This is not proven: a fresh ``check_drc`` of the unchanged routed
-database, which would show whether the markers are there before any change,
-was ended by the out-of-memory killer beside the bank's rebuild.
+rails. This is not proven. A fresh ``drt::check_drc`` of the unchanged routed
+database was first ended by the out-of-memory killer beside the bank's
+rebuild; run again alone (four minutes), it reports 618 markers (end-of-line
+keep-out 387, metal spacing 89, corner spacing 58; M3 319, M2 220) on the
+layout that the router had left at zero and that sign-off's DRC passed, and
+none of them at the place of any of the ECO's 265. That check, run outside
+the router, does not decide the question.
 
 The timing ECO therefore still has no run that routed to zero markers, and
 ``ECO_TIMING_REPAIR`` stays 0 at the bank. The next steps are the
