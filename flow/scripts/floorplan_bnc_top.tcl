@@ -49,6 +49,19 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$notch
 }
 
+# NOTCH CORNER
+# No cell stands within CORNER_KEEPOUT of the notch's inner corner, on either side of either edge.
+# Route-13's detailed route left 826 of its 879 markers after pass 10 in a 16 um square there, most of
+# them within 6 um of the corner point (M2 and M3 shorts and end-of-line keep-outs among the pins of
+# the crossbar's AND-OR gates and registers, 150 to 200 pins in each 16 um2 bin), where both strips'
+# buses turn beside the notch's obstruction. The part inside the notch is blocked already.
+set keepout $::env(CORNER_KEEPOUT)
+if {$keepout > 0} {
+  odb::dbBlockage_create $block [expr {round(($half_width - $keepout) * $dbu)}] \
+    [expr {round(($half_height - $keepout) * $dbu)}] [expr {round(($half_width + $keepout) * $dbu)}] \
+    [expr {round(($half_height + $keepout) * $dbu)}]
+}
+
 # BANKS
 # Banks 0 and 1 are mirrored so that their pins face the vertical strip on the notch side; banks 2
 # and 3 face the elbow as they are.
