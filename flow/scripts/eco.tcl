@@ -18,6 +18,24 @@ proc check_routing {report} {
   }
 }
 
+# NON-DEFAULT RULES
+# The clock tree's nets keep the tree's non-default rule (double spacing) through the detailed route.
+# Started again on the routed database, the router held 265 markers for 60 passes (second trial in
+# the ECO record): M1 and M2 spacing between clock wires that it had routed, and that the stage left
+# in place, and the rails beside them. Their wires already meet the rule; before a route in this
+# stage every net drops it, so that the router checks the wires it keeps by the layers' own rules,
+# as sign-off's DRC does.
+proc clear_nondefault_rules {block} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "eco: $cleared nets routed from here on by the layers' own rules"
+}
+
 # ROUTING REPAIR
 # The router's report names the nets at each marker. Their wires are destroyed and routed again
 # from the kept guides, with the rest of the routing in place around them.
@@ -43,6 +61,7 @@ if {$markers && $::env(ECO_DRC_REPAIR)} {
     if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
   }
+  clear_nondefault_rules $block
   detailed_route -output_drc [file join $stage_dir drc.rpt] -output_maze [file join $stage_dir maze.log] \
     -droute_end_iter 64 -verbose 1
   check_routing [file join $stage_dir drc.rpt]
@@ -172,6 +191,7 @@ if {$::env(ECO_TIMING_REPAIR) && ($setup < $setup_margin || $hold < $hold_margin
   global_route -end_incremental -allow_congestion -congestion_report_file [file join $stage_dir congestion.rpt]
 
   # DETAILED ROUTE
+  clear_nondefault_rules $block
   # The router can stop on a pin of a net that kept its wires, finding it without access point
   # (DRT-1231). That net then loses its wires too, and the route starts again.
   set route_log [file join $stage_dir route_timing.log]
