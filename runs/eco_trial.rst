@@ -188,3 +188,51 @@ The timing ECO therefore still has no run that routed to zero markers, and
 ``check_drc`` of the unchanged database alone, and a trial with the clock
 nets' rules taken off before the ECO's route, or with those nets routed
 again too.
+
+Third trial
+-----------
+
+The stage now takes every net's non-default rule off before each of its
+detailed routes (``clear_nondefault_rules`` in ``flow/scripts/eco.tcl``,
+commit ecc8439). The
+trial ran on the same copy of route-4's routed bank, through make on eight
+threads with the same margins (``ECO_TIMING_REPAIR=1
+ECO_SETUP_MARGIN_PS=30 ECO_HOLD_MARGIN_PS=13``); the copy's tree and
+global-route stamps were renewed by hand, since their scripts had changed
+only in the top's branches since route-4, and the bank's rebuild (run
+bank-14) had given route-4's layout byte for byte with them. Its lines::
+
+    eco: 0 markers after detailed route on 0 signal nets
+    eco: setup 1.6 ps, hold 10.1 ps, 0 pins over the slew limit on extracted wires
+    [INFO RSZ-0051] Resized 7 instances: 1 up, 0 up match, 0 down, 6 VT
+    [INFO RSZ-0032] Inserted 24 hold buffers.
+    eco: 24 cells new, 7 resized, 0 moved, 0 removed; 65 nets to route again
+    eco: 143 nets routed from here on by the layers' own rules
+    [INFO DRT-0199]   Number of violations = 189.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: repaired and routed in 12.0 minutes
+    slow: setup WNS 34.1 ps TNS 0.0 ps, hold WNS 25.1 ps TNS 0.0 ps
+    fast: setup WNS 238.8 ps TNS 0.0 ps, hold WNS 13.1 ps TNS 0.0 ps
+    eco: exit 0 after 830 s
+
+The repair was the same as in the first two trials; the route ended at zero
+markers after four passes without a DRT-1231 stop, and the whole stage took
+14 minutes with a peak of 19.5 GB.
+
+===========================  ===============  ==============
+figure (bank, route-4)       before the ECO   after the ECO
+===========================  ===============  ==============
+setup, SS                    +1.6 ps          +34.1 ps
+hold, FF                     +10.1 ps         +13.1 ps
+hold, SS                     +24.9 ps         +25.1 ps
+markers after the route      0                0
+===========================  ===============  ==============
+
+The 265 markers of the second trial came with the 143 clock nets' rule:
+without it the same repair routes clean, which supports the cause given
+above (the router holding kept clock wires to the double spacing beside the
+rails) without proving it. Timing repair in the ECO is therefore switched on
+at the bank with these margins. Sign-off had not been run on this trial's
+layout when this was written.

@@ -84,15 +84,15 @@ GRT_VARS := ROUTING_ADJUSTMENTS SETUP_MARGIN_PS HOLD_MARGIN_PS GRT_CONGESTION_IT
   GRT_SLEW_MARGIN
 
 # ECO
-# Timing repair on the routed database stays off until a trial routes to zero markers. Its first run
-# on the bank routed after an extraction in the same session, which had dropped the router's patches,
-# and reached over a million markers. With extraction in a session of its own, a trial on route-4
-# ended the router's first pass at 462 markers but was stopped before the end (run record "Timing
-# ECO on the routed bank").
-export ECO_TIMING_REPAIR := 0
-export ECO_SETUP_MARGIN_PS := 0
-# Flat timing at the top reads hold inside a bank 4 to 6 ps worse than the bank alone.
-export ECO_HOLD_MARGIN_PS := 6
+# Timing repair on the routed database, bounded to 1% of the instances, routed incrementally. Its
+# third trial on route-4's bank routed 24 hold buffers and 7 resized cells to zero markers in four
+# passes, once every net had dropped the tree's non-default rule (run record "Timing ECO on the
+# routed bank"). The margins cover the difference between this stage's extraction and sign-off's
+# (within 25 ps of setup in the sign-off tool's closing notes) and flat timing at the top, which
+# reads hold inside a bank 4 to 6 ps worse than the bank alone, plus 7 ps for the extraction.
+export ECO_TIMING_REPAIR := 1
+export ECO_SETUP_MARGIN_PS := 30
+export ECO_HOLD_MARGIN_PS := 13
 export ECO_BUFFER_PERCENT := 1
 export ECO_DRC_REPAIR := 1
 
