@@ -32,7 +32,7 @@ export STORE_GAP := 10.8
 export MACRO_ROW_HALO := 1.08
 # The return pins start this far from the notch's corner on both of its edges.
 export CORNER_PIN_GAP := 15
-# No cell within this distance of the notch's inner corner (route-13's last markers lay within 6 um of
+# Global placement puts no cell within this distance of the notch's inner corner (route-13's last markers lay within 6 um of
 # it); less than the pins' gap, so that the first ports' registers stay beside their pins.
 export CORNER_KEEPOUT := 10.8
 export PIN_LAYERS_VERTICAL := M5 M7

@@ -50,16 +50,19 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 }
 
 # NOTCH CORNER
-# No cell stands within CORNER_KEEPOUT of the notch's inner corner, on either side of either edge.
+# Global placement puts no cell within CORNER_KEEPOUT of the notch's inner corner, on either side of either edge.
 # Route-13's detailed route left 826 of its 879 markers after pass 10 in a 16 um square there, most of
 # them within 6 um of the corner point (M2 and M3 shorts and end-of-line keep-outs among the pins of
 # the crossbar's AND-OR gates and registers, 150 to 200 pins in each 16 um2 bin), where both strips'
-# buses turn beside the notch's obstruction. The part inside the notch is blocked already.
+# buses turn beside the notch's obstruction. The part inside the notch is blocked already. The
+# blockage is soft: the rows' tap cells stand in it, which a hard one fails in the placement check
+# (run route-15's first start, DPL-0033 on 61 taps), and global placement keeps out of it either way.
 set keepout $::env(CORNER_KEEPOUT)
 if {$keepout > 0} {
-  odb::dbBlockage_create $block [expr {round(($half_width - $keepout) * $dbu)}] \
+  set blockage [odb::dbBlockage_create $block [expr {round(($half_width - $keepout) * $dbu)}] \
     [expr {round(($half_height - $keepout) * $dbu)}] [expr {round(($half_width + $keepout) * $dbu)}] \
-    [expr {round(($half_height + $keepout) * $dbu)}]
+    [expr {round(($half_height + $keepout) * $dbu)}]]
+  $blockage setSoft
 }
 
 # BANKS
