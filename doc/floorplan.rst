@@ -243,6 +243,19 @@ markers against one, and a clock leaf net beside it came out with 527 ps
 of slew (runs/route_14.rst), so it was dropped. Room at the corner has to come from the placement or
 from fewer buses turning there.
 
+Route-13's markers after pass 10 lay mostly within 6 um of the corner point
+(170 of them in the 2 um square just below and left of it), and on its
+global-route database the corner's 4 um bins held 30% to 70% cells with 150
+to 200 signal pins each: the return
+crossbar's AND-OR gates and registers of port 2, which global placement put
+between the banks' pins and the port. From route-15 on, a soft placement
+blockage covers 10.8 um round the corner on both sides of both edges
+(``CORNER_KEEPOUT``), less than the return pins' 15 um gap, so that the
+first pins' registers stay beside them. Global placement keeps out of it;
+the rows' tap cells stay, and legalization and the repairs may still put a
+cell there. Route-15's placed database has the 4 um bins wholly inside it
+at 1% to 9% cells with at most 21 signal pins each.
+
 Notch
 ~~~~~
 
@@ -593,6 +606,16 @@ stops on any overflow. Timing is repaired again on the routed wires before
 detailed routing. The technology LEF has no antenna rules, so
 ``check_antennas`` is run but has nothing to repair. An ECO stage reroutes
 the nets at any marker that detailed routing leaves, from the kept guides.
+It then extracts the routed wires in a session of its own and, where setup,
+hold or slew misses its margins, repairs timing with at most 1% new buffers,
+locks every unchanged cell while the new and resized ones are legalized,
+destroys the wires of every net whose pins changed or moved, and routes
+them again around the rest. Before each of its routes every net drops the
+clock tree's non-default rule: the bank's clock wires keep it through the
+detailed route, and with it the router, started again on the routed bank,
+held 265 markers beside the rails for 60 passes; without it the same repair
+(24 hold buffers, 7 cells resized) routed to zero markers in four passes
+(``runs/eco_trial.rst``, third trial).
 The final stage adds fillers (no decap after routing), writes the database,
 DEF, netlist and GDS (KLayout, the platform's layer map) and extracts the
 parasitics for the views.
