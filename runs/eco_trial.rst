@@ -236,3 +236,28 @@ above (the router holding kept clock wires to the double spacing beside the
 rails) without proving it. Timing repair in the ECO is therefore switched on
 at the bank with these margins. Sign-off had not been run on this trial's
 layout when this was written.
+
+In the flow (run bank-15)
+-------------------------
+
+With timing repair on at the bank (commit 2d5aeb9), ``make -f flow/flow.mk
+LEVEL=bnc_bank block-views`` on bank-14's build folder ran the ECO again
+(the same repair and the same four passes: 189, 5, 3 and 0 markers; 822 s),
+then finishing and the views, in 17 minutes. Sign-off on the result
+(``signoff run signoff/bnc_bank.toml -j 8 --record``, 12.5 minutes)::
+
+    PASS  slack        54 of 54 items passed, 273 s
+    PASS  drc          3 of 3 items passed, 642 s
+    PASS  routing      6 of 6 items passed, 686 s
+    PASS  clocks       15 of 15 items passed, 695 s
+    figures: ... setup_slack_ns=0.037294 hold_slack_ns=0.012571 ...
+    SIGNOFF PASS bnc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=====================  ====================  ====================
+sign-off figure        route-4 (bank-14)     bank-15 (with ECO)
+=====================  ====================  ====================
+setup slack            +6.3 ps               +37.3 ps
+hold slack             +10.1 ps              +12.6 ps
+cell area              7,025.4 um2           7,027.2 um2
+power at full load     23.160 mW             23.161 mW
+=====================  ====================  ====================

@@ -44,3 +44,4 @@ route-14,860ba6a,bnc_top,cts,-0.0071,-0.2320,-0.0972,,,,,balanced on global-rout
 route-14,860ba6a,bnc_top,grt,-0.2362,-44.5341,-0.3005,23,,,,before repair: the corner capacity cut moved the overflow to the cut box's edges (route-13: 1) and detoured a return port's clock leaf net (527 ps slew at ret3_data[393]/CLK, hold -300.5 ps); repairs stopped; the cut was taken out of the flow
 bank-14,47bb9af,bnc_bank,final,+0.0016,0,+0.0101,,0,,,fresh make from an empty build folder (synthesis to scan on 3bd48c6); detailed route 21385 to 0 markers in 9 passes on 8 threads; final DEF and netlist identical to route-4's; SIGNOFF PASS (28 checks)
 eco-3,ecc8439,bnc_bank,eco,+0.0341,0,+0.0131,,0,,,route-4's bank: every net's non-default rule taken off before the ECO's route; 24 hold buffers and 7 resized routed to 0 markers in 4 passes (second trial: 265 markers held for 60 passes); 14 minutes; setup +1.6 to +34.1 ps SS
+bank-15,a4c5bc4,bnc_bank,final,+0.0373,0,+0.0126,,0,,7027.2,ECO with timing repair on (24 hold buffers and 7 resized; routed 189-5-3-0 markers); SIGNOFF PASS (28 checks; setup +6.3 to +37.3 ps and hold +10.1 to +12.6 ps against route-4)
