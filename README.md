@@ -9,8 +9,10 @@ ASAP7 at 850 MHz as four copies of one bank partition (`bnc_bank`) and an
 L-shaped top (`bnc_top`).
 
 **Status: `bnc_bank` is signed off (SIGNOFF PASS, 28 checks, on run
-route-4's layout, commit d60de6c, and again on run bank-14, a fresh make
-from an empty build folder on commit 47bb9af that rebuilt the same layout,
+bank-15, commit 2d5aeb9's flow: route-4's layout with the ECO stage's
+timing repair, setup +37.3 ps and hold +12.6 ps, `runs/eco_trial.rst`;
+before it on route-4, commit d60de6c, and on run bank-14, a fresh make
+from an empty build folder that rebuilt route-4's layout,
 `runs/bank_rebuild.rst`); `bnc_top` is not.** The top's last
 sign-off is route-3's, and no later top has a routed database. Route-13
 (commit a0a7491, `runs/route_13.rst`) is the first top taken through make
@@ -90,12 +92,12 @@ column (`runs/runs.csv`, `runs/signoff.csv` and the records in `runs/`).
 |---|---|---|---|
 | hit latency | at most 14 cycles | 12 cycles | bench, every run (route-3 sign-off) |
 | lookups per bank | min(1, ENTRIES/14) per cycle (857 per 1,000 at ENTRIES 12) | 922 per 1,000 cycles | bench `test=workload` (route-3 sign-off) |
-| setup and hold, every mode, SS and FF (bank) | no negative slack | met: 54 of 54 sign-off items; setup +6.3 ps, hold +10.1 ps | route-4, `signoff run` (d60de6c) |
+| setup and hold, every mode, SS and FF (bank) | no negative slack | met: 54 of 54 sign-off items; setup +37.3 ps, hold +12.6 ps (route-4 without the ECO's repair: +6.3 ps, +10.1 ps) | bank-15, `signoff run --record` (2ed54b1's flow = 2d5aeb9) |
 | slew and capacitance (bank) | Liberty limits | met: 19 of 19 electrical items | route-4, `signoff run` (d60de6c) |
 | port skew (bank) | at most 5% of the period | met: 33.6 ps | route-4, `signoff run` (d60de6c) |
 | gate-level bench (bank) | passes from random starts and all ones | 24 of 24 | route-4, `signoff run` (d60de6c) |
 | bank die area | at most 19,789 um2 (goal) | 19,788.6 um2 | route-4, `signoff run` (d60de6c) |
-| sign-off (bank) | SIGNOFF PASS | SIGNOFF PASS, 28 checks | route-4, `signoff run` (d60de6c); bank-14, `signoff run` (47bb9af, same layout rebuilt by make) |
+| sign-off (bank) | SIGNOFF PASS | SIGNOFF PASS, 28 checks | bank-15, `signoff run --record` (2d5aeb9's flow, ECO with timing repair); route-4 (d60de6c); bank-14 (47bb9af, same layout rebuilt by make) |
 | setup and hold (top) | no negative slack | open: -254.5 ps setup at SS (return-port ready into port 3's clock gates, L4, fixed in the RTL since), -107.7 ps hold at FF (scan-in paths), 17 output paths on ret3_data -85.6 ps | route-3, `signoff run` (branch `r3-signoff`) |
 | slew, capacitance and clock checks (top) | Liberty limits, clock slew 60 ps, port skew 5% | open: 3,291 pins over the slew limit at SS, 1 over capacitance; port skew 131.3 ps; clock slew 153.3 ps at TT on 162 pins | route-3, `signoff run` |
 | LVS and DRC (top) | clean | open: 536 shorts; 1,862 DRC markers in 15 rules at the elbow (sampled windows) | route-3, `signoff run` |
@@ -161,13 +163,11 @@ cell ceiling for the top (1.5 times the locked 32,000) is met.
   database to 1.262% (run `ir-grid-6`); no layout has this grid yet.
 - Quarter-load power on the final databases: 40.5% of full load against 40%
   (`runs/route_3.rst`, "Power at three loads on the final databases").
-- The ECO stage's timing repair is on at the top, off at the bank. No trial
-  has yet routed to zero markers (`runs/eco_trial.rst`): the second trial
-  on route-4's bank stopped with 265 markers that no pass changed, M1 and M2
-  spacing between the rails and gated-clock wires that the ECO did not
-  touch. The top's clock nets lose their non-default rules before routing,
-  which the bank's keep; whether that matters there is not known until the
-  top's ECO runs.
+- The ECO stage's timing repair is on at both levels. At the bank it routes
+  to zero markers since every net drops the clock tree's non-default rule
+  before the stage's route (`runs/eco_trial.rst`, third trial and run
+  bank-15); the cause of the second trial's 265 markers is inferred from
+  that, not proven. The top's ECO has not run on a routed top.
 - Flat timing on route-3 fails setup in func and mbist (-237.6 ps at SS,
   L4) and hold in every mode; shift setup is met, and the banks' chain
   inputs are cut where `scan_en` is held at 0.
