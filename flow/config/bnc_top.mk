@@ -133,7 +133,10 @@ export GRT_REPAIR := 1
 # with the clock tree, on the library's limits at block pins, and only timing is repaired here.
 export GRT_REPAIR_DESIGN := 0
 export GRT_SLEW_MARGIN := 25
-GRT_VARS := ROUTING_ADJUSTMENTS SETUP_MARGIN_PS HOLD_MARGIN_PS SETUP_REPAIR GRT_CONGESTION_ITERATIONS GRT_OVERFLOW_ALLOWED GRT_REPAIR GRT_REPAIR_DESIGN GRT_CLOCK_NDR \
+# Chains of repair buffers left on a scan output's old way after restitching are laid straight before
+# the global route (route-15: 177 overflow markers on scan_out[8] over bank 1).
+export GRT_STRAIGHTEN_CHAINS := 1
+GRT_VARS := GRT_STRAIGHTEN_CHAINS ROUTING_ADJUSTMENTS SETUP_MARGIN_PS HOLD_MARGIN_PS SETUP_REPAIR GRT_CONGESTION_ITERATIONS GRT_OVERFLOW_ALLOWED GRT_REPAIR GRT_REPAIR_DESIGN GRT_CLOCK_NDR \
   GRT_SLEW_MARGIN
 
 # ECO

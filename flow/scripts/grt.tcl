@@ -21,6 +21,133 @@ if {[env_list GRT_CLOCK_NDR] eq "0"} {
   }
   puts "non-default rules taken off $cleared nets"
 }
+# DETOURED BUFFER CHAINS
+# A chain of single-fanout buffers between a gate and its one load can be left on the way that its
+# net took before the chains were stitched again after the tree: route-15's scan_out[8] went from its
+# gate below bank 1 up the strip to above bank 0 and back over bank 1 to the left edge, through four
+# repair buffers placed for the chain's end before restitching, and global routing put 177 overflow
+# markers on it over bank 1. Where a chain's hops are more than twice the straight distance plus
+# 50 um, its buffers are spread evenly along the straight line between the gate and the load, if that
+# line crosses no macro, and legalized.
+proc straighten_buffer_chains {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "BLOCK"} {
+      set box [$inst getBBox]
+      lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set straightened 0
+  set skipped 0
+  foreach inst [$block getInsts] {
+    if {![is_chain_buffer $inst]} continue
+    # A chain starts at a buffer whose driver is not a chain buffer.
+    set source [chain_driver $inst]
+    if {$source eq "NULL" || [is_chain_buffer $source]} continue
+    set chain [list $inst]
+    set load "NULL"
+    set next $inst
+    while {1} {
+      set loads [chain_loads $next]
+      if {[llength $loads] != 1} { set chain {}; break }
+      set load [lindex $loads 0]
+      if {![is_chain_buffer $load]} break
+      lappend chain $load
+      set next $load
+    }
+    if {[llength $chain] < 2} continue
+    set points [list [inst_center $source]]
+    foreach buffer $chain { lappend points [inst_center $buffer] }
+    lappend points [inst_center $load]
+    set hops 0
+    for {set i 1} {$i < [llength $points]} {incr i} {
+      lassign [lindex $points [expr {$i - 1}]] x0 y0
+      lassign [lindex $points $i] x1 y1
+      set hops [expr {$hops + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    lassign [lindex $points 0] xs ys
+    lassign [lindex $points end] xe ye
+    set direct [expr {abs($xe - $xs) + abs($ye - $ys)}]
+    if {$hops <= 2 * $direct + 50 * $dbu} continue
+    set n [llength $chain]
+    set crosses 0
+    for {set k 0} {$k <= 100} {incr k} {
+      set x [expr {$xs + ($xe - $xs) * $k / 100.0}]
+      set y [expr {$ys + ($ye - $ys) * $k / 100.0}]
+      foreach box $macros {
+        lassign $box mx0 my0 mx1 my1
+        if {$x > $mx0 && $x < $mx1 && $y > $my0 && $y < $my1} { set crosses 1 }
+      }
+    }
+    set names [lmap buffer $chain {$buffer getName}]
+    if {$crosses} {
+      puts [format "detoured chain kept (its straight line crosses a macro): %s, %.0f um of hops for %.0f um" \
+        [join $names] [expr {$hops / double($dbu)}] [expr {$direct / double($dbu)}]]
+      incr skipped
+      continue
+    }
+    set k 1
+    foreach buffer $chain {
+      set master [$buffer getMaster]
+      set x [expr {$xs + ($xe - $xs) * $k / double($n + 1) - [$master getWidth] / 2}]
+      set y [expr {$ys + ($ye - $ys) * $k / double($n + 1) - [$master getHeight] / 2}]
+      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+      $buffer setPlacementStatus PLACED
+      incr k
+    }
+    puts [format "detoured chain straightened: %s, %.0f um of hops for %.0f um" [join $names] \
+      [expr {$hops / double($dbu)}] [expr {$direct / double($dbu)}]]
+    incr straightened
+  }
+  puts "detoured buffer chains: $straightened straightened, $skipped kept"
+  return $straightened
+}
+
+# A chain buffer is a placed single-fanout buffer on a signal net. The clock tree's buffers and a port's
+# own buffer, which stands at its pin, are none.
+proc is_chain_buffer {inst} {
+  if {$inst eq "PORT"} { return 0 }
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]] || [$inst isFixed]} { return 0 }
+  if {[string match clkbuf* [$inst getName]] || [string match delaybuf* [$inst getName]]} { return 0 }
+  set a [$inst findITerm A]
+  set y [$inst findITerm Y]
+  if {$a eq "NULL" || $y eq "NULL" || [$a getNet] eq "NULL" || [$y getNet] eq "NULL"} { return 0 }
+  if {[[$a getNet] getSigType] ne "SIGNAL" || [[$y getNet] getSigType] ne "SIGNAL"} { return 0 }
+  set loads [chain_loads $inst]
+  return [expr {[llength $loads] == 1 && [lindex $loads 0] ne "PORT"}]
+}
+
+proc chain_driver {inst} {
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return "NULL"
+}
+
+# The loads of a buffer's output; a port counts as a load that is no buffer.
+proc chain_loads {inst} {
+  set net [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+  }
+  if {[llength [$net getBTerms]]} { lappend loads "PORT" }
+  return $loads
+}
+
+proc inst_center {inst} {
+  if {$inst eq "PORT"} { error "inst_center: a port" }
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+if {[env_list GRT_STRAIGHTEN_CHAINS] eq "1" && [straighten_buffer_chains]} {
+  detailed_placement
+}
+
 pin_access
 set congestion [file join $stage_dir congestion.rpt]
 global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -congestion_report_file $congestion \
