@@ -188,6 +188,7 @@ if {$::env(ECO_TIMING_REPAIR) && ($setup < $setup_margin || $hold < $hold_margin
     incr rerouted
   }
   puts "eco: $new cells new, $resized resized, $moved moved, $removed removed; $rerouted nets to route again"
+  file delete -force [file join $stage_dir congestion.rpt]
   global_route -end_incremental -allow_congestion -congestion_report_file [file join $stage_dir congestion.rpt]
 
   # DETAILED ROUTE

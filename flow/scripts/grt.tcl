@@ -150,7 +150,13 @@ if {[env_list GRT_STRAIGHTEN_CHAINS] eq "1" && [straighten_buffer_chains]} {
 
 pin_access
 set congestion [file join $stage_dir congestion.rpt]
-global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -congestion_report_file $congestion \
+# The global router writes its congestion report only where it leaves overflow, so an older report
+# is deleted before each route (route-15 counted a previous start's 177 markers after a clean route).
+proc fresh_report {file} {
+  file delete -force $file
+  return $file
+}
+global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) -congestion_report_file [fresh_report $congestion] \
   -allow_congestion -verbose
 set overflow [overflow_markers $congestion]
 if {$overflow} {
@@ -173,7 +179,7 @@ if {$::env(GRT_REPAIR)} {
     repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin 10
     global_route -start_incremental
     detailed_placement
-    global_route -end_incremental {*}$allow -congestion_report_file $congestion
+    global_route -end_incremental {*}$allow -congestion_report_file [fresh_report $congestion]
     estimate_parasitics -global_routing
   }
   if {$::env(SETUP_REPAIR)} {
@@ -182,7 +188,7 @@ if {$::env(GRT_REPAIR)} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0 -max_buffer_percent 30
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental {*}$allow -congestion_report_file $congestion
+  global_route -end_incremental {*}$allow -congestion_report_file [fresh_report $congestion]
   set overflow [overflow_markers $congestion]
   if {$overflow && !$::env(GRT_OVERFLOW_ALLOWED)} {
     write_db [file join $stage_dir failed.odb]
