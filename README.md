@@ -14,56 +14,40 @@ timing repair, setup +37.3 ps and hold +12.6 ps, `runs/eco_trial.rst`;
 before it on route-4, commit d60de6c, and on run bank-14, a fresh make
 from an empty build folder that rebuilt route-4's layout,
 `runs/bank_rebuild.rst`); `bnc_top` is not.** The top's last
-sign-off is route-3's, and no later top has a routed database. Route-13
-(commit a0a7491, `runs/route_13.rst`) is the first top taken through make
-into detailed routing since route-3: after its global route's repairs setup
-read -46.4 ps at SS and hold -9.9 ps at FF with 4 overflow markers, and its
-detailed route went from 60,274 markers after its first pass (pass 0) to
-832 after pass 11, with 826 of the 879 after pass 10 in a 16 um square at
-the notch's corner and each pass slower. It was stopped there, so the ECO,
-finishing and sign-off did not run on it. Its global route also showed that
-the tree stage's placement estimate misjudged the clock wires: the port
-registers, balanced to 20 ps ahead and 83 ps after the mean on the estimate,
-lay from 90 ps ahead to 155 ps after it on the global route's wires, and its
-worst setup and hold paths come from that spread.
-
-Route-14 (`runs/route_14.rst`) carries the fixes that this commit keeps:
-the tree stage balances on global-route wires (`CTS_GLOBAL_ROUTE`), late
-port registers are moved past the tree builder's delay buffers
-(`PORT_LATE_PS`), and the top's grid has M8 straps between the bump rows
-(`runs/ir_grid.rst`). It also cut the global router's capacity by half
-within 10 um of the notch's corner, which moved the overflow to the cut's
-edges (23 markers against route-13's one) and left a clock leaf net beside
-it with 527 ps of slew and a hold miss of 300.5 ps; that cut is out of the
-flow again, and the corner stays open. Its tree
-stage put the port registers from 20.0 ps ahead of the mean to 63.0 ps after
-it on global-route wires (before its repairs), with the banks' and the top's
-registers at 988.8 and 988.9 ps; after the stage's repairs, which run on
-the placement estimate, setup read -7.1 ps at SS and hold -97.2 ps at FF.
-Its global route's repairs were stopped. RTL froze at commit 5e4087d (see `doc/plan.rst`, "RTL freeze and
+sign-off is route-3's, and no later top has a finished routed database.
+Route-15 (commits d4cac59 to b645b2e, `runs/route_15.rst`) is the first top
+since route-3 whose detailed route comes close to the end: a soft placement
+keep-out of 10.8 um round the notch's inner corner, where route-13's
+detailed route had left 826 of its 879 markers, took the markers from
+route-13's 3,894 after pass 3 to 1,901, and to 3 after pass 19 and 2
+after pass 42 (spacing to the notch's obstruction at its left edge, and
+one short of two return buses at the corner point). Its global route's
+repairs left setup -74.7 ps at SS (a clock gate's enable in the AXI
+master) with hold met at both corners. Its tree stage on global-route wires
+put the port registers from 19.9 ps ahead of the mean to 89.1 ps after it
+(limit 58.8 ps), with 1,024 ps of insertion. Route-13 and route-14
+(`runs/route_13.rst`, `runs/route_14.rst`) found the corner's cause and
+moved the tree stage's balancing onto global-route wires; the top's grid
+has M8 straps between the bump rows (`runs/ir_grid.rst`). RTL froze at commit 5e4087d (see `doc/plan.rst`, "RTL freeze and
 outlines"). Three changes have followed, each with its report as reason:
 the clock-gate override's crossing (review case L3, commit 985d3a9), the
 return port's clock-gate enables (L4, commit e47c120) and the request ports'
 bank flags for the wake paths (L5, commit 54680fd). The bank has no RTL
 change after route-4, so its sign-off stands for the bank of this commit.
 
-The flow in this commit differs from the one that built the signed-off bank
-(route-4, commit 54a952d) in settings that the bank leaves unset or sets to
-its old values (the top's placement hook and pins, repair limits, chain
-restitching, port-register and bank-pin balancing, wire estimates, which the
-bank keeps on M5 and M4, and the tree stage's global routes), in the ECO
-stage, whose timing repair is on at the top only, in the global route's
-incremental step, which allows congestion only where a level allows
-overflow (the bank does not), and in the views stage, which now writes every
-view with `scan_en` free so that the views carry the chains' `scan_out`
-arcs. The route-4 bank's views were written again so, and with them
-sign-off's `constrained` check on the top passes (26 of 27 items; the 27th
-was the pending row, now removed). A fresh `make` of the bank (run bank-14, commit 47bb9af, whose scripts
-differ from this commit's only in the corner cut that the bank does not
-take) gave a final DEF and netlist identical to route-4's and SIGNOFF PASS.
-Its first start had run the detailed route on one thread, because the flow
-cleared the routing thread count of any level that does not set its own
-(fixed in commit b383e21).
+The signed-off bank (run bank-15) was built by this commit's flow up to two
+later changes in the global route and ECO scripts: the chain straightening,
+which only the top switches on, and the deletion of an old congestion report
+before each global route. The bank's tree and global-route stages were last
+run for route-4 (commit 54a952d); their scripts changed since only in
+branches that the bank does not take, and the bank's rebuild from an empty
+build folder (run bank-14, commit 47bb9af) gave route-4's final DEF and
+netlist byte for byte. The views stage writes every view with `scan_en`
+free, so that the views carry the chains' `scan_out` arcs; with them
+sign-off's `constrained` check on the top passed (26 of 27 items on
+route-3; the 27th was a pending row, since removed). The flow's clearing of
+every level's settings once left the bank's routing thread count empty, so
+that its detailed route ran on one thread (fixed in commit b383e21).
 
 The bank's full `signoff run` passes every check since the SRAM power
 that sign-off adds to each macro is the specification's figure alone (the
@@ -92,7 +76,7 @@ column (`runs/runs.csv`, `runs/signoff.csv` and the records in `runs/`).
 |---|---|---|---|
 | hit latency | at most 14 cycles | 12 cycles | bench, every run (route-3 sign-off) |
 | lookups per bank | min(1, ENTRIES/14) per cycle (857 per 1,000 at ENTRIES 12) | 922 per 1,000 cycles | bench `test=workload` (route-3 sign-off) |
-| setup and hold, every mode, SS and FF (bank) | no negative slack | met: 54 of 54 sign-off items; setup +37.3 ps, hold +12.6 ps (route-4 without the ECO's repair: +6.3 ps, +10.1 ps) | bank-15, `signoff run --record` (2ed54b1's flow = 2d5aeb9) |
+| setup and hold, every mode, SS and FF (bank) | no negative slack | met: 54 of 54 sign-off items; setup +37.3 ps, hold +12.6 ps (route-4 without the ECO's repair: +6.3 ps, +10.1 ps) | bank-15, `signoff run --record` (commit 2d5aeb9's flow) |
 | slew and capacitance (bank) | Liberty limits | met: 19 of 19 electrical items | route-4, `signoff run` (d60de6c) |
 | port skew (bank) | at most 5% of the period | met: 33.6 ps | route-4, `signoff run` (d60de6c) |
 | gate-level bench (bank) | passes from random starts and all ones | 24 of 24 | route-4, `signoff run` (d60de6c) |
@@ -101,7 +85,7 @@ column (`runs/runs.csv`, `runs/signoff.csv` and the records in `runs/`).
 | setup and hold (top) | no negative slack | open: -254.5 ps setup at SS (return-port ready into port 3's clock gates, L4, fixed in the RTL since), -107.7 ps hold at FF (scan-in paths), 17 output paths on ret3_data -85.6 ps | route-3, `signoff run` (branch `r3-signoff`) |
 | slew, capacitance and clock checks (top) | Liberty limits, clock slew 60 ps, port skew 5% | open: 3,291 pins over the slew limit at SS, 1 over capacitance; port skew 131.3 ps; clock slew 153.3 ps at TT on 162 pins | route-3, `signoff run` |
 | LVS and DRC (top) | clean | open: 536 shorts; 1,862 DRC markers in 15 rules at the elbow (sampled windows) | route-3, `signoff run` |
-| routing (top) | no markers | open: 15,214 router markers in 35 rules, 2,360 shorts in the trace (two detailed-route iterations); a later trial: 397 markers after 17 passes, the last 822 all at the notch's corner; route-13 through make: 832 markers after pass 11, stopped (826 of 879 at the corner after pass 10) | route-3, `signoff run`; route-11 trial (`runs/route_10.rst`); route-13 (`runs/route_13.rst`, a0a7491) |
+| routing (top) | no markers | open: 15,214 router markers in 35 rules, 2,360 shorts in the trace (two detailed-route iterations); a later trial: 397 markers after 17 passes, the last 822 all at the notch's corner; route-13 through make: 832 markers after pass 11, stopped (826 of 879 at the corner after pass 10); route-15 with the corner keep-out: 2 markers after pass 42 (route-13: 832 after pass 11) | route-3, `signoff run`; route-11 trial (`runs/route_10.rst`); route-13 (`runs/route_13.rst`, a0a7491); route-15 (`runs/route_15.rst`, b645b2e) |
 | sign-off (top) | SIGNOFF PASS | FAIL: 21 checks pass; routing, LVS, DRC, slack, clocks and electrical fail; crossings (L3) and IR (tool) open | route-3, `signoff run` in two parts (branch `r3-signoff`) |
 | flat timing across the hierarchy | no negative slack in any mode | fails: func and mbist -237.6 ps setup (SS, return-port ready into port 3's clock gates, L4), hold -83.6 ps (SS) and -107.7 ps (FF) in every mode; shift setup met (+415.2 ps at SS); the banks' chain inputs are cut in func and mbist (`make check-scan-inputs`) | `make check-flat-timing`, route-3 (SDC after review case L6 and the chain-input cut) |
 | root clock-gate enables (review case R6) | met at SS and FF | met in every bank: setup +502.6 ps, hold +481.5 ps (SS); +793.8 ps, +262.5 ps (FF) | `make check-flat-timing`, route-3 |
@@ -136,12 +120,12 @@ cell ceiling for the top (1.5 times the locked 32,000) is met.
   and routing (15,214 markers), LVS (536 shorts), DRC (1,862 markers at the
   elbow), electrical, slack and clocks fail, each with its figure in
   `signoff/pending`.
-- No routed top after route-3. Route-13's detailed route through make
-  stopped at 832 markers after pass 11, nearly all in a 16 um square at the
-  notch's corner (`runs/route_13.rst`); route-11's trial had ended the same
-  way. Cutting the global router's capacity at the corner (route-14) moved
-  the overflow rather than clearing it; the corner needs room from the
-  placement, not yet tried.
+- No finished routed top after route-3. Route-15's placement keep-out at
+  the notch's corner took its detailed route to 3 markers after pass 19 and
+  2 after pass 42 (route-13: 832 after pass 11, stopped), all within 4 um of
+  the corner: metal spacing to the notch's obstruction on wires from two
+  repair buffers that the repairs legalized inside the soft keep-out, and a
+  short between two return buses at the corner point (`runs/route_15.rst`).
 - Setup at the top: each return port's ready fans out to its 449 head
   multiplexers along the port (review case L4's mechanism). On route-13's
   global route it misses by 46.4 ps after repair, into a head register
