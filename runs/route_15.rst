@@ -179,3 +179,30 @@ cells in the horizontal strip (x 314 um): the router turns them round the
 corner on the last track beside the obstruction, which it treats as wide
 metal. The short is between two return ports' selected buses at the
 corner point itself.
+
+After pass 44 the count rose again (5 after pass 57), and pass 58 ran on one
+thread for more than 35 minutes with 25.7 GB resident. The session ended
+with the route in pass 58, so route-15 has no routed database either:
+nothing is written before the router's last pass, and the ECO, finishing and
+sign-off did not run on it.
+
+What follows from it
+--------------------
+
+- The keep-out works for the corner's cell pins; what is left are wires
+  from cells that the later repairs legalized inside the soft keep-out, and
+  the wires that turn round the corner point itself on the last track before
+  the obstruction. The next floorplan cuts the rows inside the keep-out,
+  as it does for the notch, so that no tap, repair or hold buffer can stand
+  there (the hard blockage failed on the taps, first start), and keeps a
+  small halo along the notch's edges near the corner.
+- A route stage that cannot end within a session gives nothing. The
+  router's last few markers can be left to the ECO's routing repair, which
+  destroys and reroutes the marker nets from the kept guides and stops the
+  flow if any marker remains; a lower iteration bound at the top
+  (``ROUTE_END_ITERATIONS``) then writes the routed database in time, and
+  the ECO, not the route stage, decides that the layout is clean.
+- The tree stage's late side (89.1 ps against 58.8 ps) needs more than 16
+  trials of the late-register mover; setup at the global route (-74.7 ps at
+  a clock gate's enable) is for the ECO's repair once a routed database
+  exists.
