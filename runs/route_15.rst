@@ -180,11 +180,12 @@ corner on the last track beside the obstruction, which it treats as wide
 metal. The short is between two return ports' selected buses at the
 corner point itself.
 
-After pass 44 the count rose again (5 after pass 57), and pass 58 ran on one
-thread for more than 35 minutes with 25.7 GB resident. The session ended
-with the route in pass 58, so route-15 has no routed database either:
-nothing is written before the router's last pass, and the ECO, finishing and
-sign-off did not run on it.
+After pass 44 the count rose again (5 after pass 57), and pass 58 was still
+running on one thread after 35 minutes, with 25.7 GB resident, when this
+record was written (3.5 hours into the route, with six of the 64 passes
+left). The route could not be waited for within the session, so route-15
+has no routed database: the router writes nothing before its last pass,
+and the ECO, finishing and sign-off did not run on it.
 
 What follows from it
 --------------------
