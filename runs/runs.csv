@@ -45,3 +45,6 @@ route-14,860ba6a,bnc_top,grt,-0.2362,-44.5341,-0.3005,23,,,,before repair: the c
 bank-14,47bb9af,bnc_bank,final,+0.0016,0,+0.0101,,0,,,fresh make from an empty build folder (synthesis to scan on 3bd48c6); detailed route 21385 to 0 markers in 9 passes on 8 threads; final DEF and netlist identical to route-4's; SIGNOFF PASS (28 checks)
 eco-3,ecc8439,bnc_bank,eco,+0.0341,0,+0.0131,,0,,,route-4's bank: every net's non-default rule taken off before the ECO's route; 24 hold buffers and 7 resized routed to 0 markers in 4 passes (second trial: 265 markers held for 60 passes); 14 minutes; setup +1.6 to +34.1 ps SS
 bank-15,a4c5bc4,bnc_bank,final,+0.0373,0,+0.0126,,0,,7027.2,ECO with timing repair on (24 hold buffers and 7 resized; routed 189-5-3-0 markers); SIGNOFF PASS (28 checks; setup +6.3 to +37.3 ps and hold +10.1 to +12.6 ps against route-4)
+route-15,4db6a96,bnc_top,cts,-0.0470,-8.3558,-0.0700,,,,,corner keep-out (soft 10.8 um); balanced on global-route wires: port registers -19.9 to +89.1 ps (late mover stopped at 16 trials), bank pins 5.1 ps apart, insertion 1024 ps; 333 hold buffers then RSZ-0064
+route-15,b645b2e,bnc_top,grt,-0.0747,-5.1206,+0.0037,0,,,,after repair (828 hold buffers); two detoured scan-output buffer chains laid straight; the router's congestion report lists 177 tiles over bank 1 on a net with no guide there while its table shows no overflow
+route-15,b645b2e,bnc_top,route,,,,,5,,,detailed route through make on 12 threads: 54627 17748 13977 1901 361 149 70 55 after passes 0-7; 3 after pass 19; 2 after 42; 5 after 57; pass 58 on one thread past the session's end; nothing written (route-13: 832 after pass 11 at the corner)

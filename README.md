@@ -21,7 +21,9 @@ keep-out of 10.8 um round the notch's inner corner, where route-13's
 detailed route had left 826 of its 879 markers, took the markers from
 route-13's 3,894 after pass 3 to 1,901, and to 3 after pass 19 and 2
 after pass 42 (spacing to the notch's obstruction at its left edge, and
-one short of two return buses at the corner point). Its global route's
+one short of two return buses at the corner point); it rose to 5 after
+pass 57, and pass 58 ran on one thread past the session's end, so nothing
+was written and the ECO, finishing and sign-off did not run on it. Its global route's
 repairs left setup -74.7 ps at SS (a clock gate's enable in the AXI
 master) with hold met at both corners. Its tree stage on global-route wires
 put the port registers from 19.9 ps ahead of the mean to 89.1 ps after it
@@ -68,7 +70,7 @@ column (`runs/runs.csv`, `runs/signoff.csv` and the records in `runs/`).
 
 ![bnc_bank after routing (run route-4)](runs/pictures/bnc_bank_route4.png)
 
-![bnc_top after its clock tree (run route-12, not routed)](runs/pictures/bnc_top_route12_cts.png)
+![bnc_top after its global route (run route-15, not routed; the empty square at the notch's corner is the placement keep-out)](runs/pictures/bnc_top_route15_grt.png)
 
 ## Targets
 
