@@ -128,6 +128,10 @@ cell ceiling for the top (1.5 times the locked 32,000) is met.
   the corner: metal spacing to the notch's obstruction on wires from two
   repair buffers that the repairs legalized inside the soft keep-out, and a
   short between two return buses at the corner point (`runs/route_15.rst`).
+  It rose to 5 after pass 57 and ran pass 58 on one thread past the
+  session's end, with nothing written. Next: rows cut inside the keep-out,
+  and the route's last markers left to the ECO's routing repair under a
+  lower iteration bound, so that the route stage writes its database.
 - Setup at the top: each return port's ready fans out to its 449 head
   multiplexers along the port (review case L4's mechanism). On route-13's
   global route it misses by 46.4 ps after repair, into a head register
@@ -136,9 +140,12 @@ cell ceiling for the top (1.5 times the locked 32,000) is met.
 - Port registers on routed wires: route-13's spread from 90 ps ahead of the
   mean to 155 ps after it on its global route, against 58.8 ps. Route-14
   balances on global-route wires, and its tree stage reads 20.0 ps ahead to
-  63.0 ps after, still 4.2 ps over on the late side before its global route.
+  63.0 ps after, still 4.2 ps over on the late side before its global route;
+  route-15's reads 19.9 ps ahead to 89.1 ps after, the late-register mover
+  having stopped at its limit of 16 trials.
 - Clock insertion: 989 ps at SS to the registers' mean in route-14's tree
-  stage on global-route wires, against the plan's 900 ps. Clock slew at SS
+  stage on global-route wires (1,024 ps in route-15's), against the plan's
+  900 ps. Clock slew at SS
   on the placement estimate of route-13's tree: 355 clock pins over the
   tree's 55 ps target, the worst 246.7 ps at a leaf buffer's input
   (`runs/cts_late.rst`); TT slew on routed wires has not been measured.
