@@ -293,9 +293,12 @@ Pins
    * - ``m_axi_*``, ``ahb_*``
      - outer bottom edge of the elbow
      - M5, M7
-   * - clocks, resets, TAP, scan
+   * - clocks, resets, TAP, ``scan_en``, chains 4 and up
      - left edge of the elbow
      - M4, M6
+   * - ``scan_in[0:3]``, ``scan_out[0:3]`` (banks 0 and 1)
+     - top edge, the 24 um left of the vertical strip, beside the request pins
+     - M5, M7
 
 The two ``fakeram7_128x64`` macros of the waiting store stand in the elbow
 at (151.2, 64.8) um, between the AXI pins on its bottom edge and the banks'

@@ -243,6 +243,8 @@ def check_top(check, settings, die, rows, cells, pins, macros, segments):
         (r"ret[01]_", "notch_left"),
         (r"ret[23]_", "notch_bottom"),
         (r"(m_axi|ahb)_", "bottom"),
+        # Banks 0 and 1 chain in and out on the top edge, next to the request pins (floorplan notes, "Pins").
+        (r"scan_(in|out)\[[0-3]\]", "top"),
         (r"(clk|hclk|tck|rst_n|hresetn|trst_n|tms|tdi|tdo|scan_en|scan_in|scan_out)\b", "left"),
     ]
     for name, layer, x, y in pins:
@@ -260,7 +262,8 @@ def check_top(check, settings, die, rows, cells, pins, macros, segments):
         if short in expected:
             check.expect(orientation == expected[short], f"{name} is {orientation}, plan {expected[short]}")
         elif master.startswith("fakeram"):
-            check.expect(orientation in ("N", "FS"), f"{name} is {orientation}; its pins must face the logic on its left")
+            # The waiting store is mirrored, so that its pins face the notch's corner on its right.
+            check.expect(orientation == "FN", f"{name} is {orientation}; its pins must face the notch's corner on its right")
     channel = float(settings["MAX_CHANNEL"])
     banks = sorted((macro for macro in macros if macro[1] == "bnc_bank"), key=lambda macro: macro[0])
     for first in banks:
