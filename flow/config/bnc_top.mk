@@ -150,8 +150,11 @@ export ECO_BUFFER_PERCENT := 1
 # Markers that detailed routing leaves are rerouted here, from the kept guides.
 export ECO_DRC_REPAIR := 1
 
-# Detailed routing runs to completion. The top routes alone, after the bank, on twelve threads.
-export ROUTE_END_ITERATIONS := 64
+# The top routes alone, after the bank, on twelve threads. Route-15 was at 3 markers after pass 19 and
+# then spent hours on its last passes on one thread without writing anything; the route stage stops
+# after 24 passes and writes its database, the ECO reroutes the nets at any marker left, and the ECO
+# stops the flow if a marker remains after its own route.
+export ROUTE_END_ITERATIONS := 24
 ROUTE_THREADS := 12
 
 # FINISHING

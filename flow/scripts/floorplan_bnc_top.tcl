@@ -54,15 +54,44 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 # Route-13's detailed route left 826 of its 879 markers after pass 10 in a 16 um square there, most of
 # them within 6 um of the corner point (M2 and M3 shorts and end-of-line keep-outs among the pins of
 # the crossbar's AND-OR gates and registers, 150 to 200 pins in each 16 um2 bin), where both strips'
-# buses turn beside the notch's obstruction. The part inside the notch is blocked already. The
-# blockage is soft: the rows' tap cells stand in it, which a hard one fails in the placement check
-# (run route-15's first start, DPL-0033 on 61 taps), and global placement keeps out of it either way.
+# buses turn beside the notch's obstruction. The part inside the notch is blocked already. A hard
+# blockage over the rows failed the placement check on their tap cells (run route-15's first start,
+# DPL-0033 on 61 taps); the blockage is soft, and the rows are cut below.
 set keepout $::env(CORNER_KEEPOUT)
 if {$keepout > 0} {
   set blockage [odb::dbBlockage_create $block [expr {round(($half_width - $keepout) * $dbu)}] \
     [expr {round(($half_height - $keepout) * $dbu)}] [expr {round(($half_width + $keepout) * $dbu)}] \
     [expr {round(($half_height + $keepout) * $dbu)}]]
   $blockage setSoft
+  # The rows are cut out of it as well. Route-15's repairs legalized a repair buffer and a hold buffer
+  # inside the soft keep-out, and its last markers were spacing between their wires and the notch's
+  # obstruction; with no rows there no cell, tap or buffer can stand in it.
+  set cut_x0 [expr {round(($half_width - $keepout) * $dbu)}]
+  set cut_x1 [expr {round(($half_width + $keepout) * $dbu)}]
+  set cut_y0 [expr {round(($half_height - $keepout) * $dbu)}]
+  set cut_y1 [expr {round(($half_height + $keepout) * $dbu)}]
+  set site_width [$site getWidth]
+  set cut 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $cut_y0 || [$box yMin] >= $cut_y1 || [$box xMax] <= $cut_x0 || [$box xMin] >= $cut_x1} continue
+    lassign [$row getOrigin] x0 y0
+    set x_end [$box xMax]
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    set left [expr {($cut_x0 - $x0) / $site_width}]
+    if {$left > 0} {
+      odb::dbRow_create $block $name $site $x0 $y0 $orient HORIZONTAL $left $site_width
+    }
+    set right_x [expr {$x0 + (($cut_x1 - $x0 + $site_width - 1) / $site_width) * $site_width}]
+    set right [expr {($x_end - $right_x) / $site_width}]
+    if {$right > 0} {
+      odb::dbRow_create $block ${name}_east $site $right_x $y0 $orient HORIZONTAL $right $site_width
+    }
+    incr cut
+  }
+  puts "corner keep-out: $cut rows cut"
 }
 
 # BANKS
