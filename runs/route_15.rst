@@ -207,3 +207,22 @@ What follows from it
   trials of the late-register mover; setup at the global route (-74.7 ps at
   a clock gate's enable) is for the ECO's repair once a routed database
   exists.
+
+Placement of the next floorplan (run place-16)
+----------------------------------------------
+
+The first step above landed in commit adb42bb (merged as 37859a5): the
+floorplan cuts the rows inside the keep-out (``corner keep-out: 80 rows
+cut``), and the top's route stage stops after 24 passes with its database
+written. Floorplan, grid and placement ran through make on route-15's
+synthesis and bank (build folder of their own, 18 minutes)::
+
+    corner keep-out: 80 rows cut
+    [INFO PSM-0040] All shapes on net VDD are connected.
+    [INFO PSM-0040] All shapes on net VSS are connected.
+    worst setup slack -77.7 ps against a target of -59 ps: missed
+    place: exit 0 after 292 s
+
+The placement check passed, and no cell stands in the 4 um bins inside the
+keep-out (the corner script's map shows them empty; route-15's placement
+had 1% to 9% there). The tree stage and the routes have not run on it.

@@ -48,3 +48,4 @@ bank-15,a4c5bc4,bnc_bank,final,+0.0373,0,+0.0126,,0,,7027.2,ECO with timing repa
 route-15,4db6a96,bnc_top,cts,-0.0470,-8.3558,-0.0700,,,,,corner keep-out (soft 10.8 um); balanced on global-route wires: port registers -19.9 to +89.1 ps (late mover stopped at 16 trials), bank pins 5.1 ps apart, insertion 1024 ps; 333 hold buffers then RSZ-0064
 route-15,b645b2e,bnc_top,grt,-0.0747,-5.1206,+0.0037,0,,,,after repair (828 hold buffers); two detoured scan-output buffer chains laid straight; the router's congestion report lists 177 tiles over bank 1 on a net with no guide there while its table shows no overflow
 route-15,b645b2e,bnc_top,route,,,,,5,,,detailed route through make on 12 threads: 54627 17748 13977 1901 361 149 70 55 after passes 0-7; 3 after pass 19; 2 after 42; 5 after 57; pass 58 on one thread past the session's end; nothing written (route-13: 832 after pass 11 at the corner)
+place-16,37859a5,bnc_top,place,-0.0777,,,,,,,rows cut inside the corner keep-out (80 rows); grid connected; no cell in the keep-out (route-15: 1% to 9% of its bins); not taken further in the session

@@ -23,7 +23,11 @@ route-13's 3,894 after pass 3 to 1,901, and to 3 after pass 19 and 2
 after pass 42 (spacing to the notch's obstruction at its left edge, and
 one short of two return buses at the corner point); it rose to 5 after
 pass 57, and pass 58 ran on one thread past the session's end, so nothing
-was written and the ECO, finishing and sign-off did not run on it. Its global route's
+was written and the ECO, finishing and sign-off did not run on it. This
+commit's flow also cuts the rows inside the keep-out, so that no repair
+buffer can stand there, and bounds the top's route stage to 24 passes with
+its last markers left to the ECO's routing repair; it has been run through
+placement only (run place-16, grid connected, no cell in the keep-out). Its global route's
 repairs left setup -74.7 ps at SS (a clock gate's enable in the AXI
 master) with hold met at both corners. Its tree stage on global-route wires
 put the port registers from 19.9 ps ahead of the mean to 89.1 ps after it
