@@ -180,7 +180,10 @@ export PORT_BALANCE_PS := 20
 # Port registers later than this behind the mean have their branch moved past one of the tree builder's
 # delay buffers at a time. It leaves 18.8 ps of the 58.8 ps limit for the routed wires.
 export PORT_LATE_PS := 40
-CTS_VARS += BLOCK_MASTERS BLOCK_BALANCE_PS CLOCK_DELAY_CELL CLOCK_TRIM_CELLS FREE_BALANCE_PS PORT_BALANCE_PS PORT_LATE_PS
+# Route-15's mover kept 14 of its 16 trials and stopped at that bound with the latest port register
+# 103.4 ps after the mean; the bound is raised so that it stops when no candidate is left.
+export PORT_LATE_TRIALS := 64
+CTS_VARS += BLOCK_MASTERS BLOCK_BALANCE_PS CLOCK_DELAY_CELL CLOCK_TRIM_CELLS FREE_BALANCE_PS PORT_BALANCE_PS PORT_LATE_PS PORT_LATE_TRIALS
 # In shift, scan_en has 3 ns; at the functional period its tree and the clock-gate logic miss 471 ps.
 export SCAN_ENABLE_SETUP_FREE := 1
 STAGE_VARS_LEVEL := SCAN_ENABLE_SETUP_FREE

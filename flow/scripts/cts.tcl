@@ -486,7 +486,8 @@ if {[env_list PORT_LATE_PS] ne ""} {
   set tried {}
   set mean [mean_clock_arrival clk slow]
   lassign [arrival_range $registers $mean] low first_latest
-  for {set trial 0} {$trial < 16} {incr trial} {
+  set trials [expr {[env_list PORT_LATE_TRIALS] ne "" ? $::env(PORT_LATE_TRIALS) : 16}]
+  for {set trial 0} {$trial < $trials} {incr trial} {
     set mean [mean_clock_arrival clk slow]
     set candidate NULL
     set latest -1e9
