@@ -274,7 +274,10 @@ clean-level:
 # Rebuilds both levels to GDS and collects the hand-off views, then runs sign-off on each and the
 # project's own checks. The bank is taken to its early views first; its detailed route and the top's
 # route then run side by side.
-# Every step runs; the target fails if any of them failed.
+# Every step runs; the target fails if any of them failed. Sign-off runs alone after the flow, on twelve
+# cores (the top's DRC alone is 569 windows of about a minute each), and writes its figures to
+# runs/signoff.csv.
+SIGNOFF_JOBS := 12
 signoff: macro-libs
 	$(MAKE) -f flow/flow.mk LEVEL=bnc_bank early
 	$(MAKE) -f flow/flow.mk LEVEL=bnc_bank block-views & bank=$$!; \
@@ -283,8 +286,8 @@ signoff: macro-libs
 	$(MAKE) -f flow/flow.mk LEVEL=bnc_top final
 	status=0; \
 	$(MAKE) -f flow/flow.mk views || status=1; \
-	signoff run signoff/bnc_bank.toml --out build/signoff/bnc_bank -j $(THREADS) || status=1; \
-	signoff run signoff/bnc_top.toml --out build/signoff/bnc_top -j $(THREADS) || status=1; \
+	signoff run signoff/bnc_bank.toml --out build/signoff/bnc_bank -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/bnc_top.toml --out build/signoff/bnc_top -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) -f Makefile own-checks || status=1; \
 	exit $$status
 
