@@ -147,6 +147,12 @@ export ECO_TIMING_REPAIR := 1
 export ECO_SETUP_MARGIN_PS := 0
 export ECO_HOLD_MARGIN_PS := 5
 export ECO_BUFFER_PERCENT := 1
+# Clock pins over 55 ps at the slow corner get a stronger or a second driver (route-16's global route:
+# 59 clock pins over sign-off's 60 ps at TT, the worst 252 ps; the slow corner reads 1.02 to 1.28
+# times TT there). On route-16's global-route database this left 2 of 24 such nets, took the latest
+# port register from 81.1 to 63.8 ps after the mean, and cost 38 ps of setup before repair.
+export ECO_CLOCK_SLEW_PS := 55
+export ECO_CLOCK_SLEW_MASTER := BUFx12f_ASAP7_75t_L
 # Markers that detailed routing leaves are rerouted here, from the kept guides.
 export ECO_DRC_REPAIR := 1
 

@@ -127,11 +127,23 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set slew [sta::max_slew_violation_count]
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d pins over the slew limit on extracted wires" $setup $hold $slew]
-if {$::env(ECO_TIMING_REPAIR) && ($setup < $setup_margin || $hold < $hold_margin || $slew)} {
+# Clock pins over the level's clock-slew bound at the slow corner (ECO_CLOCK_SLEW_PS, unset: none).
+set clock_slew_ps [env_list ECO_CLOCK_SLEW_PS]
+set clock_over 0
+if {$clock_slew_ps ne ""} {
+  source flow/scripts/clock_slew.tcl
+  set clock_over [dict size [clock_slew_over $clock_slew_ps]]
+  puts "eco: $clock_over clock nets with a clock pin over $clock_slew_ps ps at the slow corner on extracted wires"
+}
+if {$::env(ECO_TIMING_REPAIR) && ($setup < $setup_margin || $hold < $hold_margin || $slew || $clock_over)} {
   set start [clock seconds]
   set pins_before [net_pins $block]
   set cells_before [cell_states $block]
   global_route -start_incremental
+  # Clock nets first, so that the timing repairs see the clock arrivals that the new drivers give.
+  if {$clock_over} {
+    repair_clock_slew $clock_slew_ps $::env(ECO_CLOCK_SLEW_MASTER)
+  }
   if {$slew} {
     repair_design
   }
@@ -217,5 +229,8 @@ if {$::env(ECO_TIMING_REPAIR) && ($setup < $setup_margin || $hold < $hold_margin
   puts [format "eco: repaired and routed in %.1f minutes" [expr {([clock seconds] - $start) / 60.0}]]
 
   read_extracted [file join $stage_dir eco.odb]
+  if {$clock_slew_ps ne ""} {
+    puts "eco: [dict size [clock_slew_over $clock_slew_ps]] clock nets with a clock pin over $clock_slew_ps ps at the slow corner after the ECO"
+  }
 }
 report_corners [file join $stage_dir timing.txt]
