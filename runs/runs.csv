@@ -49,3 +49,6 @@ route-15,4db6a96,bnc_top,cts,-0.0470,-8.3558,-0.0700,,,,,corner keep-out (soft 1
 route-15,b645b2e,bnc_top,grt,-0.0747,-5.1206,+0.0037,0,,,,after repair (828 hold buffers); two detoured scan-output buffer chains laid straight; the router's congestion report lists 177 tiles over bank 1 on a net with no guide there while its table shows no overflow
 route-15,b645b2e,bnc_top,route,,,,,5,,,detailed route through make on 12 threads: 54627 17748 13977 1901 361 149 70 55 after passes 0-7; 3 after pass 19; 2 after 42; 5 after 57; pass 58 on one thread past the session's end; nothing written (route-13: 832 after pass 11 at the corner)
 place-16,37859a5,bnc_top,place,-0.0777,,,,,,,rows cut inside the corner keep-out (80 rows); grid connected; no cell in the keep-out (route-15: 1% to 9% of its bins); not taken further in the session
+bank-16,b5724e3,bnc_bank,final,+0.0341,0,+0.0131,,0,,7027.2,fresh make on a new machine from an empty build folder; detailed route 21385 to 0 markers in 9 passes and ECO 189-5-3-0 as in bank-15; final timing equal to bank-15's; SIGNOFF PASS (28 checks) with the same 22 figures (runs/signoff.csv unchanged)
+route-16,2a3f5cc,bnc_top,cts,-0.0948,-27.6449,-0.1201,,,,,rows cut in the corner keep-out; late mover's bound raised to 64 trials: 37 moves in 42 trials (stopped with no candidate left) took the latest port register from 121.1 to 73.2 ps after the mean; after early-register delays port registers -20.0 to +61.5 ps; 711 hold buffers then RSZ-0064; 102 minutes
+route-16,2a3f5cc,bnc_top,grt,-0.0731,-4.9271,-0.0098,0,,,,before repair setup -208.4 ps; after repair -73.1 ps SS (scan_out[7]) with hold +10.0 ps SS and -9.8 ps FF (24 hold buffers; RSZ-0064); one detoured chain laid straight; TT clock-pin slew on global-route wires: 59 pins over 60 ps (worst 252 ps at ret3_data[446] behind a port-balancing BUFx4)
