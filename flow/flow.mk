@@ -147,7 +147,7 @@ eco: route $(ECO_DEPENDS)
 	  --inputs $(STAGE_COMMON) $(FINAL_VIEWS) $(BUILD)/route/route.odb flow/scripts/eco.tcl flow/scripts/extract.tcl \
 	    flow/scripts/clock_slew.tcl \
 	  --vars $(STAGE_VARS) ECO_TIMING_REPAIR ECO_DRC_REPAIR ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_BUFFER_PERCENT SETUP_REPAIR \
-	    ECO_CLOCK_SLEW_PS ECO_CLOCK_SLEW_MASTER \
+	    ECO_CLOCK_SLEW_PS ECO_CLOCK_SLEW_MASTER ECO_ROUTE_ITERATIONS ECO_MARKERS_ALLOWED \
 	  -- sh -c '$(FINAL_VIEWS_ENV) STAGE_DIR=$(BUILD)/eco $(OPENROAD_ROUTE) flow/scripts/eco.tcl'
 
 # FINISHING

@@ -153,8 +153,15 @@ export ECO_BUFFER_PERCENT := 1
 # port register from 81.1 to 63.8 ps after the mean, and cost 38 ps of setup before repair.
 export ECO_CLOCK_SLEW_PS := 55
 export ECO_CLOCK_SLEW_MASTER := BUFx12f_ASAP7_75t_L
-# Markers that detailed routing leaves are rerouted here, from the kept guides.
-export ECO_DRC_REPAIR := 1
+# Markers that detailed routing leaves are rerouted here, from the kept guides, where the level sets
+# ECO_DRC_REPAIR. At the top it is off: on route-16 the route's last 10 markers, all within 40 um of
+# the notch's inner corner (spacing to the notch's obstruction along its left edge, and shorts at the
+# corner point), became 150, 16, 17 and 16 after the repair's first four passes of about 4 minutes.
+# The top's markers go on to sign-off, whose routing, LVS and DRC checks fail on them; the timing
+# route is bounded to 8 passes.
+export ECO_DRC_REPAIR := 0
+export ECO_ROUTE_ITERATIONS := 8
+export ECO_MARKERS_ALLOWED := 1
 
 # The top routes alone, after the bank, on twelve threads. Route-15 was at 3 markers after pass 19 and
 # then spent hours on its last passes on one thread without writing anything; the route stage stops

@@ -12,10 +12,20 @@ proc check_routing {report} {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     if {[$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} { incr open }
   }
-  if {$markers || $open} {
+  if {$open || ($markers && [env_list ECO_MARKERS_ALLOWED] ne "1")} {
     write_db [file join $::stage_dir failed.odb]
     error "eco: $markers markers and $open unrouted nets after detailed route, see $report"
   }
+  # A level may pass markers on to sign-off, whose routing, LVS and DRC checks then fail on them.
+  if {$markers} {
+    puts "eco: WARNING $markers markers left after detailed route and passed on (ECO_MARKERS_ALLOWED), see $report"
+  }
+}
+
+# Passes of each detailed route in this stage (ECO_ROUTE_ITERATIONS, 64 unless the level sets it).
+proc eco_iterations {} {
+  set iterations [env_list ECO_ROUTE_ITERATIONS]
+  return [expr {$iterations eq "" ? 64 : $iterations}]
 }
 
 # NON-DEFAULT RULES
@@ -63,7 +73,7 @@ if {$markers && $::env(ECO_DRC_REPAIR)} {
   }
   clear_nondefault_rules $block
   detailed_route -output_drc [file join $stage_dir drc.rpt] -output_maze [file join $stage_dir maze.log] \
-    -droute_end_iter 64 -verbose 1
+    -droute_end_iter [eco_iterations] -verbose 1
   check_routing [file join $stage_dir drc.rpt]
 }
 
@@ -210,7 +220,7 @@ if {$::env(ECO_TIMING_REPAIR) && ($setup < $setup_margin || $hold < $hold_margin
   set route_log [file join $stage_dir route_timing.log]
   set report [file join $stage_dir drc_timing.rpt]
   set route [list detailed_route -output_drc $report -output_maze [file join $stage_dir maze_timing.log] \
-    -droute_end_iter 64 -verbose 1]
+    -droute_end_iter [eco_iterations] -verbose 1]
   for {set attempt 1} {[catch {tee -file $route_log $route} message]} {incr attempt} {
     set handle [open $route_log]
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
