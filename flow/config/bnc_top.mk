@@ -140,19 +140,25 @@ GRT_VARS := GRT_STRAIGHTEN_CHAINS ROUTING_ADJUSTMENTS SETUP_MARGIN_PS HOLD_MARGI
   GRT_SLEW_MARGIN
 
 # ECO
-# Timing repair on the routed database, against the routed bank's views, with a change bounded to 1%
+# Timing repair on the routed database, against the routed bank's views, with a change bounded to 3%
 # of the instances. The hold margin allows for the small difference between the stage's extraction
 # and sign-off's.
 export ECO_TIMING_REPAIR := 1
 export ECO_SETUP_MARGIN_PS := 0
 export ECO_HOLD_MARGIN_PS := 5
-export ECO_BUFFER_PERCENT := 1
+# Route-16's extracted wires left 724 nets over the slew limit and 471 hold endpoints, whose repairs
+# needed more than 1% (RSZ-0060 after 890 hold buffers).
+export ECO_BUFFER_PERCENT := 3
 # Clock pins over 55 ps at the slow corner get a stronger or a second driver (route-16's global route:
 # 59 clock pins over sign-off's 60 ps at TT, the worst 252 ps; the slow corner reads 1.02 to 1.28
 # times TT there). On route-16's global-route database this left 2 of 24 such nets, took the latest
 # port register from 81.1 to 63.8 ps after the mean, and cost 38 ps of setup before repair.
 export ECO_CLOCK_SLEW_PS := 55
 export ECO_CLOCK_SLEW_MASTER := BUFx12f_ASAP7_75t_L
+# The port-balancing stage's delay buffers are left as they are: in route-16's first ECO their
+# registers came out up to 100 ps earlier with the stronger drivers, and the hold repair ran out of
+# buffers on the AXI address outputs (m_axi_araddr[39] -102.5 ps, RSZ-0060).
+export ECO_CLOCK_SLEW_SKIP := clkdelay_port_*
 # Markers that detailed routing leaves are rerouted here, from the kept guides, where the level sets
 # ECO_DRC_REPAIR. At the top it is off: on route-16 the route's last 10 markers, all within 40 um of
 # the notch's inner corner (spacing to the notch's obstruction along its left edge, and shorts at the

@@ -7,7 +7,8 @@
 # every such pin. Each net with a clock pin over the bound gets a stronger driver where its own is
 # weaker than CLOCK_SLEW_MASTER, and where it has more than one sink, a copy of its driver, fed from
 # the same net, for the half of its sinks farther from the driver, placed at their centre. The copy
-# adds no stage, so the registers' clock arrival changes only by the shorter wires.
+# adds no stage, so the registers' clock arrival changes only by the shorter wires. Drivers whose
+# names match a pattern in skip are left as they are.
 
 proc clock_slew_over {limit} {
   set nets [dict create]
@@ -77,7 +78,7 @@ proc split_sinks {sinks driver_xy} {
   return [list $g0 $g1 $c1]
 }
 
-proc repair_clock_slew {limit strong_master} {
+proc repair_clock_slew {limit strong_master {skip {}}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set strong [$db findMaster $strong_master]
@@ -92,6 +93,14 @@ proc repair_clock_slew {limit strong_master} {
     if {$driver eq "NULL"} { lappend kept $net_name; continue }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
+    set skipped 0
+    foreach pattern $skip {
+      if {[string match $pattern [$inst getName]]} { set skipped 1 }
+    }
+    if {$skipped} {
+      lappend kept "$net_name ([$inst getName], skipped)"
+      continue
+    }
     if {![regexp {^(BUFx[0-9]+f?)_ASAP7} $master -> kind] || ![dict exists $strength $kind]} {
       lappend kept "$net_name ($master)"
       continue

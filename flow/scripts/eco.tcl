@@ -152,7 +152,7 @@ if {$::env(ECO_TIMING_REPAIR) && ($setup < $setup_margin || $hold < $hold_margin
   global_route -start_incremental
   # Clock nets first, so that the timing repairs see the clock arrivals that the new drivers give.
   if {$clock_over} {
-    repair_clock_slew $clock_slew_ps $::env(ECO_CLOCK_SLEW_MASTER)
+    repair_clock_slew $clock_slew_ps $::env(ECO_CLOCK_SLEW_MASTER) [env_list ECO_CLOCK_SLEW_SKIP]
   }
   if {$slew} {
     repair_design
