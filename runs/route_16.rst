@@ -129,3 +129,88 @@ arrived late through the 252 ps slew, now earlier; the ECO's timing
 repairs run after the step. The session's own setup figure (-131.2 ps)
 differs from the global-route stage's (-73.1 ps) because it times on a
 fresh global route's estimate.
+
+Detailed route
+--------------
+
+Through make on 12 threads, 24 passes, 86 minutes (peak 31 GB)::
+
+    passes   0      1      2      3     4    5    6    7    8    9   10  11
+    markers  57713  19570  16537  2879  822  348  226  171  137  106  49  45
+    passes   12  13  14  15  16  17  18  19  20  21  22  23
+    markers  43  43  28  28  20  20  20  12  12  12  12  10
+
+Route-15 had reached 3 markers after pass 19 with the rows still standing
+in the keep-out. All 10 of route-16's lie at the notch's inner corner (the
+notch's left edge is at x = 286.848 um, the corner point at y = 264.1 um):
+four metal-spacing markers between a net and the notch's obstruction along
+its left edge (M2 and M4, at y = 270.5, 277.9, 288.4 and 304.1 um, each
+13 nm wide), and six shorts on M3 to M6 within 0.5 um of the corner point,
+four of them on the return buses ``u_ret_xbar.g_port[0].selected[373]``,
+``[414]`` and ``[422]``. With no cell in the keep-out, the corner's markers
+now come from wires alone: the return buses of both notch edges turn round
+the corner point, and wires along the notch's edge take tracks within
+spacing of its obstruction. Timing on the route stage's own estimate: setup
+-139.3 ps at SS, hold +10.0 ps at SS and -9.8 ps at FF.
+
+ECO
+---
+
+Three starts, each on the same routed database:
+
+=========  =========  ====================================================
+start      commit     what happened
+=========  =========  ====================================================
+first      90f8eda    routing repair of the 13 nets at the 10 markers:
+                      150, 16, 17, 16 markers after its first four passes
+                      of about 4 minutes, with 64 allowed; stopped by hand
+second     3a3e752    routing repair off, markers passed on to sign-off
+                      (``ECO_MARKERS_ALLOWED``). On extracted wires: setup
+                      -199.4 ps, hold -37.0 ps, 2,229 pins over the slew
+                      limit, 20 clock nets over 55 ps at SS. The clock
+                      step made 8 drivers BUFx12f and 19 copies;
+                      repair_design then mended 724 nets with 772 buffers,
+                      setup repair reached -82.2 ps, and hold repair
+                      stopped with ``[ERROR RSZ-0060] Max buffer count
+                      reached`` after 890 buffers, its worst
+                      ``m_axi_araddr[39]`` at -102.5 ps before repair: the
+                      AXI address registers behind ``clkdelay_port_444``
+                      had come out earlier with the stronger driver
+third      7ba9ed4    the port-balancing delay buffers left to themselves,
+                      3% of the instances allowed: 4 drivers made BUFx12f,
+                      15 copies; setup repair -229.0 to -82.2 ps (``u_miss.
+                      u_axi.g_beat_slice[1].u_skid_icg`` ENA), hold
+                      repair to +5.0 ps with 1,142 buffers; 1,997 cells
+                      new, 2,097 resized, 7,349 nets to route again. The
+                      incremental global route's end then ran on one
+                      thread in FastRoute's maze routing (a debugger's
+                      stack: ``endIncremental``, ``updateDirtyRoutes``,
+                      ``mazeRouteMSMD``) for over 35 minutes
+=========  =========  ====================================================
+
+The setup left after the repairs (-82.2 ps) is the AXI master's beat-slice
+clock gate's enable, the same endpoint as route-15's global route (-74.7
+ps): a clock gate's enable is timed to the gate's own clock pin, which the
+tree reaches well before the registers, and sizing cannot take it.
+
+Route-16a: the routed database without the ECO's timing repair
+----------------------------------------------------------------
+
+So that the top is signed off on a routed database in this session while
+the third ECO's global route runs, the same routed database went through
+the ECO stage with timing repair off (branch ``route16a``, commit c5ea79e:
+``ECO_TIMING_REPAIR`` = 0 in the top's settings, in a worktree of its own
+with its own build folder), then finishing and sign-off. Its ECO stage
+only wrote the checkpoint and timed it on extracted wires (setup -199.4
+ps and hold -37.0 ps at SS, hold -33.0 ps at FF, 2,229 pins over the slew
+limit, 20 clock nets over 55 ps at SS); finishing took 4 minutes.
+
+Its first start took the setting from make's command line, which make
+passes on to the bank's sub-make: that reran the bank's ECO stage with
+timing repair off, in a build folder whose bank files were hard links to
+the main build folder's. It was stopped after a minute, but it had already
+rewritten the main folder's bank ECO netlist, SDC, SPEF, log and timing
+reports in place (the database, written anew, and the bank's finishing
+and views were untouched). The main folder's bank ECO stamp was removed,
+so that make builds that stage again. The second start set the value in
+the settings file, with a copied, not linked, bank folder.
