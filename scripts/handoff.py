@@ -74,7 +74,9 @@ def notch_intrusions(def_path):
                 section = words[0]
             elif words[0] == "END" and len(words) > 1 and words[1] == section:
                 section = None
-            elif section == "BLOCKAGES" and "PLACEMENT" in words:
+            elif section == "BLOCKAGES" and "PLACEMENT" in words and "SOFT" not in words:
+                # The notch is the one hard placement blockage; the soft ones keep the channels
+                # between the banks and the notch's inner corner free of cells.
                 notch = tuple(int(value) for value in re.findall(r"-?\d+", line)[:4])
             elif section in ("NETS", "SPECIALNETS") and notch:
                 match = re.search(r"(?:ROUTED|NEW|FIXED|COVER)\s+(M\d)\s+(\d+)?", line)
