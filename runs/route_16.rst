@@ -185,8 +185,18 @@ third      7ba9ed4    the port-balancing delay buffers left to themselves,
                       incremental global route's end then ran on one
                       thread in FastRoute's maze routing (a debugger's
                       stack: ``endIncremental``, ``updateDirtyRoutes``,
-                      ``mazeRouteMSMD``) for over 35 minutes
+                      ``mazeRouteMSMD``) for 64 minutes, and was stopped
+                      so that sign-off could run on route-16a in the
+                      session; nothing was written after the checkpoint
 =========  =========  ====================================================
+
+The repairs of the third start bracket the incremental global route as
+OpenROAD's own flow does, but the route's end reroutes every dirty net
+with the global router's default congestion iterations, on one thread;
+the global-route stage runs with 5 (``GRT_CONGESTION_ITERATIONS``), which
+the ECO stage does not set. That, and fewer changes (the 7,349 nets come
+mostly from 2,097 resized cells whose wires the stage destroys), are the
+next things to try.
 
 The setup left after the repairs (-82.2 ps) is the AXI master's beat-slice
 clock gate's enable, the same endpoint as route-15's global route (-74.7
