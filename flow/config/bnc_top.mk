@@ -168,6 +168,9 @@ export ECO_CLOCK_SLEW_SKIP := clkdelay_port_*
 export ECO_DRC_REPAIR := 0
 export ECO_ROUTE_ITERATIONS := 8
 export ECO_MARKERS_ALLOWED := 1
+# The ECO's incremental global route ends with the global-route stage's congestion iterations (route-16's
+# third ECO start, without a bound, spent 64 minutes on one thread there). Not yet run.
+export ECO_CONGESTION_ITERATIONS := 5
 
 # The top routes alone, after the bank, on twelve threads. Route-15 was at 3 markers after pass 19 and
 # then spent hours on its last passes on one thread without writing anything; the route stage stops
