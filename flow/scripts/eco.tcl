@@ -211,8 +211,9 @@ if {$::env(ECO_TIMING_REPAIR) && ($setup < $setup_margin || $hold < $hold_margin
   }
   puts "eco: $new cells new, $resized resized, $moved moved, $removed removed; $rerouted nets to route again"
   file delete -force [file join $stage_dir congestion.rpt]
-  # A level's ECO_CONGESTION_ITERATIONS bounds the reroute of the dirty nets, as its global-route
-  # stage; without them the route's end ran 64 minutes on one thread at the top (route-16's ECO).
+  # A level's ECO_CONGESTION_ITERATIONS bounds the reroute of the dirty nets, as GRT_CONGESTION_ITERATIONS
+  # does in its global-route stage; unbounded, the route's end ran 64 minutes on one thread at the top
+  # (route-16's ECO).
   set iterations [env_list ECO_CONGESTION_ITERATIONS]
   global_route -end_incremental -allow_congestion -congestion_report_file [file join $stage_dir congestion.rpt] \
     {*}[expr {$iterations ne "" ? [list -congestion_iterations $iterations] : {}}]
