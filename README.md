@@ -8,73 +8,44 @@ master, and has AHB-Lite registers, a TAP and memory BIST. It is hardened in
 ASAP7 at 850 MHz as four copies of one bank partition (`bnc_bank`) and an
 L-shaped top (`bnc_top`).
 
-**Status: `bnc_bank` is signed off (SIGNOFF PASS, 28 checks, on run
-bank-15, commit 2d5aeb9's flow: route-4's layout with the ECO stage's
-timing repair, setup +37.3 ps and hold +12.6 ps, `runs/eco_trial.rst`;
-before it on route-4, commit d60de6c, and on run bank-14, a fresh make
-from an empty build folder that rebuilt route-4's layout,
-`runs/bank_rebuild.rst`); `bnc_top` is not.** The top's last
-sign-off is route-3's, and no later top has a finished routed database.
-Route-15 (commits d4cac59 to b645b2e, `runs/route_15.rst`) is the first top
-since route-3 whose detailed route comes close to the end: a soft placement
-keep-out of 10.8 um round the notch's inner corner, where route-13's
-detailed route had left 826 of its 879 markers, took the markers from
-route-13's 3,894 after pass 3 to 1,901, and to 3 after pass 19 and 2
-after pass 42 (spacing to the notch's obstruction at its left edge, and
-one short of two return buses at the corner point); it rose to 5 after
-pass 57, and pass 58 ran on one thread past the session's end, so nothing
-was written and the ECO, finishing and sign-off did not run on it. This
-commit's flow also cuts the rows inside the keep-out, so that no repair
-buffer can stand there, and bounds the top's route stage to 24 passes with
-its last markers left to the ECO's routing repair; it has been run through
-placement only (run place-16, grid connected, no cell in the keep-out). Its global route's
-repairs left setup -74.7 ps at SS (a clock gate's enable in the AXI
-master) with hold met at both corners. Its tree stage on global-route wires
-put the port registers from 19.9 ps ahead of the mean to 89.1 ps after it
-(limit 58.8 ps), with 1,024 ps of insertion. Route-13 and route-14
-(`runs/route_13.rst`, `runs/route_14.rst`) found the corner's cause and
-moved the tree stage's balancing onto global-route wires; the top's grid
-has M8 straps between the bump rows (`runs/ir_grid.rst`). RTL froze at commit 5e4087d (see `doc/plan.rst`, "RTL freeze and
+**Status: `bnc_bank` is signed off; `bnc_top` is routed but not signed
+off.** Figures below come from runs on commit b5724e3 and after, rebuilt
+by make on a new machine from an empty build folder (`runs/route_16.rst`),
+unless a row names another run.
+
+- `bnc_bank`: SIGNOFF PASS, 28 checks, run bank-16 (commit b5724e3's flow,
+  `signoff run --record`): the same layout and the same 22 figures as
+  bank-15 (setup +37.3 ps, hold +12.6 ps), so the flow rebuilds the
+  signed-off bank.
+- `bnc_top`: run route-16 is the first top since route-3 to come through
+  detailed routing: 24 passes left 10 markers, all at the notch's inner
+  corner (spacing to the notch's obstruction along its left edge, and
+  shorts between return buses at the corner point). Its ECO, with the
+  timing repairs, did not finish (three starts, the last stopped after 64
+  minutes in the end of its incremental global route; `runs/route_16.rst`,
+  "ECO"). Run route-16a took the same routed database through the ECO
+  stage without timing repair (branch `route16a`, commit c5ea79e) to GDS,
+  and is the top that the sign-off and the project's checks below were run
+  on: setup -199.4 ps at SS and hold -33.0 ps at FF on the ECO stage's
+  extracted wires, 2,229 pins over the slew limit.
+- The top's sign-off on route-16a: see "Sign-off of the top" below.
+
+RTL froze at commit 5e4087d (see `doc/plan.rst`, "RTL freeze and
 outlines"). Three changes have followed, each with its report as reason:
 the clock-gate override's crossing (review case L3, commit 985d3a9), the
 return port's clock-gate enables (L4, commit e47c120) and the request ports'
 bank flags for the wake paths (L5, commit 54680fd). The bank has no RTL
-change after route-4, so its sign-off stands for the bank of this commit.
+change after route-4.
 
-The signed-off bank (run bank-15) was built by this commit's flow up to two
-later changes in the global route and ECO scripts: the chain straightening,
-which only the top switches on, and the deletion of an old congestion report
-before each global route. The bank's tree and global-route stages were last
-run for route-4 (commit 54a952d); their scripts changed since only in
-branches that the bank does not take, and the bank's rebuild from an empty
-build folder (run bank-14, commit 47bb9af) gave route-4's final DEF and
-netlist byte for byte. The views stage writes every view with `scan_en`
-free, so that the views carry the chains' `scan_out` arcs; with them
-sign-off's `constrained` check on the top passed (26 of 27 items on
-route-3; the 27th was a pending row, since removed). The flow's clearing of
-every level's settings once left the bank's routing thread count empty, so
-that its detailed route ran on one thread (fixed in commit b383e21).
+The views stage writes every view with `scan_en` free, so that the views
+carry the chains' `scan_out` arcs, and writes each corner's view in a
+session of its own. The SRAM power that sign-off adds to each macro is the
+specification's figure alone (the kit's views carry placeholder energies,
+set to zero in generated views).
 
-The bank's full `signoff run` passes every check since the SRAM power
-that sign-off adds to each macro is the specification's figure alone (the
-kit's views carry placeholder energies, now set to zero in generated
-views). The top's full `signoff run` on route-3 was split into a run of
-every check but DRC and a DRC run of its own, because the DRC's 569 windows
-took about a minute each. Sign-off's top IR check was a tool item while it
-drew each bank's current at the middle of its supply pins; rerun with
-signoff 1.6d on route-3's finals it reads 2.19% on VDD above bank 0 against
-the top's 2.0% share, at the node that the project's combined IR check also
-finds worst, so it is now an ordinary miss (`signoff/pending`,
-`bnc_top:ir`). The combined check, which adds the banks' own drop, on
-route-3's finals gave at most 2.755% at 1.25 times
-full load against the specification's 3%, and on route-11's tree-stage
-database, whose taller die moves bank 0 against the fixed bump grid, 3.721%
-(not a final database). Figures below come from the runs named in the last
-column (`runs/runs.csv`, `runs/signoff.csv` and the records in `runs/`).
+![bnc_top after finishing, with its four banks (run route-16a; upper metal and cells, M1 and M2 hidden)](runs/pictures/bnc_top_route16a.png)
 
-![bnc_bank after routing (run route-4)](runs/pictures/bnc_bank_route4.png)
-
-![bnc_top after its global route (run route-15, not routed; the empty square at the notch's corner is the placement keep-out)](runs/pictures/bnc_top_route15_grt.png)
+![bnc_bank after routing (run bank-16, the layout of route-4 and bank-15)](runs/pictures/bnc_bank_route4.png)
 
 ## Targets
 
@@ -87,28 +58,28 @@ column (`runs/runs.csv`, `runs/signoff.csv` and the records in `runs/`).
 | port skew (bank) | at most 5% of the period | met: 33.6 ps | route-4, `signoff run` (d60de6c) |
 | gate-level bench (bank) | passes from random starts and all ones | 24 of 24 | route-4, `signoff run` (d60de6c) |
 | bank die area | at most 19,789 um2 (goal) | 19,788.6 um2 | route-4, `signoff run` (d60de6c) |
-| sign-off (bank) | SIGNOFF PASS | SIGNOFF PASS, 28 checks | bank-15, `signoff run --record` (2d5aeb9's flow, ECO with timing repair); route-4 (d60de6c); bank-14 (47bb9af, same layout rebuilt by make) |
-| setup and hold (top) | no negative slack | open: -254.5 ps setup at SS (return-port ready into port 3's clock gates, L4, fixed in the RTL since), -107.7 ps hold at FF (scan-in paths), 17 output paths on ret3_data -85.6 ps | route-3, `signoff run` (branch `r3-signoff`) |
+| sign-off (bank) | SIGNOFF PASS | SIGNOFF PASS, 28 checks | bank-16, `signoff run --record` (b5724e3, rebuilt on a new machine; same figures as bank-15, 2d5aeb9's flow) |
+| setup and hold (top) | no negative slack | open: on the ECO stage's extracted wires without timing repair, setup -199.4 ps at SS, hold -37.0 ps at SS and -33.0 ps at FF; with the repair (not routed): setup -82.2 ps at SS on the AXI beat slices' clock-gate enable | route-16a (c5ea79e); route-16's third ECO start (7ba9ed4) |
 | slew, capacitance and clock checks (top) | Liberty limits, clock slew 60 ps, port skew 5% | open: 3,291 pins over the slew limit at SS, 1 over capacitance; port skew 131.3 ps; clock slew 153.3 ps at TT on 162 pins | route-3, `signoff run` |
 | LVS and DRC (top) | clean | open: 536 shorts; 1,862 DRC markers in 15 rules at the elbow (sampled windows) | route-3, `signoff run` |
-| routing (top) | no markers | open: 15,214 router markers in 35 rules, 2,360 shorts in the trace (two detailed-route iterations); a later trial: 397 markers after 17 passes, the last 822 all at the notch's corner; route-13 through make: 832 markers after pass 11, stopped (826 of 879 at the corner after pass 10); route-15 with the corner keep-out: 2 markers after pass 42 (route-13: 832 after pass 11) | route-3, `signoff run`; route-11 trial (`runs/route_10.rst`); route-13 (`runs/route_13.rst`, a0a7491); route-15 (`runs/route_15.rst`, b645b2e) |
+| routing (top) | no markers | open: 10 router markers after 24 passes, all at the notch's inner corner (4 spacing to the notch's obstruction, 6 shorts at the corner point); route-3 had 15,214 | route-16 (2a3f5cc), `runs/route_16.rst` |
 | sign-off (top) | SIGNOFF PASS | FAIL: 21 checks pass; routing, LVS, DRC, slack, clocks and electrical fail; crossings (L3) and IR (tool) open | route-3, `signoff run` in two parts (branch `r3-signoff`) |
-| flat timing across the hierarchy | no negative slack in any mode | fails: func and mbist -237.6 ps setup (SS, return-port ready into port 3's clock gates, L4), hold -83.6 ps (SS) and -107.7 ps (FF) in every mode; shift setup met (+415.2 ps at SS); the banks' chain inputs are cut in func and mbist (`make check-scan-inputs`) | `make check-flat-timing`, route-3 (SDC after review case L6 and the chain-input cut) |
-| root clock-gate enables (review case R6) | met at SS and FF | met in every bank: setup +502.6 ps, hold +481.5 ps (SS); +793.8 ps, +262.5 ps (FF) | `make check-flat-timing`, route-3 |
-| SLVT share | at most 35% of cells | bank 8.0% (final), top 14.8% (synthesis), design 9.2% | `make check-vt`, route-3 |
-| idle standard-cell power | at most 15% of full load | 7.1% (estimate: RTL activity by register name on the final databases with SPEF, clock tree included) | `make check-power`, route-3 |
-| quarter-load power | at most 40% of full load | open: 40.5% (same estimate; 39.7% with the SRAM estimate) | `make check-power`, route-3 |
-| memory enables | none in idle, none on a cycle without an access | met: 0 of 2,400 idle cycles, 0 enables without a macro clock edge | `make check-power`, route-3 |
-| design power at full load | for information | 118.2 mW at TT: 81.4 mW standard cells, 36.7 mW SRAM (estimate) | `make check-power`, route-3 |
+| flat timing across the hierarchy | no negative slack in any mode | fails: func and mbist setup -213.3 ps at SS, hold -41.7 ps at SS and -33.0 ps at FF; shift setup met (+338.2 ps at SS), hold -46.0 ps at FF (the top without the ECO's timing repair) | `make check-flat-timing`, route-16a |
+| root clock-gate enables (review case R6) | met at SS and FF | met in every bank: setup +497.8 ps, hold +484.4 ps (SS); +791.5 ps, +263.8 ps (FF) | `make check-flat-timing`, route-16a |
+| SLVT share | at most 35% of cells | bank 8.1%, top 8.9%, design 8.3% (final netlists) | `make check-vt`, route-16a |
+| idle standard-cell power | at most 15% of full load | 8.2% (estimate: bench activity by register name on the final databases with SPEF, clock tree included; 6.6% of the banks' pins and 9.1% of the top's set from the dump, the rest propagated) | `make check-power`, route-16a |
+| quarter-load power | at most 40% of full load | open: 41.2% (same estimate; 40.3% with the SRAM estimate) | `make check-power`, route-16a |
+| memory enables | none in idle, none on a cycle without an access | met: 0 of 2,400 idle cycles, 0 enables without a macro clock edge at any load | `make check-power`, route-16a |
+| design power at full load | for information | 121.4 mW at TT: 84.7 mW standard cells, 36.7 mW SRAM (estimate) | `make check-power`, route-16a |
 | bank power at full load | for information | 23.2 mW (SRAM figures are estimates) | route-4, `signoff run` (d60de6c) |
-| flops behind clock gates | at least 90% | 99.0% over the design (bank 99.8% final, top 96.6% synthesis) | `make check-gating`, route-3 |
+| flops behind clock gates | at least 90% | 98.9% over the design (bank 99.8%, top 96.4%, final netlists) | `make check-gating`, route-16a |
 | static IR drop, bank | 0.4% at full load (its share of 3% at 1.25x) | 0.225% (SRAM figures are estimates) | route-4, `signoff run` (d60de6c) |
 | static IR drop, top | 2.0% at full load (its share) | open: 2.025% on VDD, 1.984% on VSS (combined check); sign-off's ir check (1.6d) 2.19% on VDD; 2.751% on VDD on route-11's tree-stage database (not final); 1.262% on VDD, 1.261% on VSS with the grid change on route-13's tree-stage database (not final) | route-3, `make check-ir`; route-11 (`runs/route_10.rst`); `ir-grid-6` |
 | static IR drop, combined | 3% at 1.25 times full load | 2.755% worst (bank 2's pins, VSS); 3.721% on route-11's tree-stage database (bank 0's pins, VDD; not final); 1.859% with the grid change on route-13's (not final) | route-3, `make check-ir`; route-11; `ir-grid-6` |
 | static IR drop, top grid only | 2.5% at 1.25x full load | 1.84% worst (VSS, channel between banks 2 and 3) | `ir-grid-2` (see `doc/floorplan.rst`) |
 | partition utilization | 54% | bank outline set at 54%, 63% routed | route-3 |
 | channels between partitions | at most 12 um | 5.4 um | floorplan check |
-| scan shift through every chain | passes on the final netlist | bank: 2 chains of 3,828 pass; top: chains 8 to 10 (4,896, 4,896, 1,199 flops) pass | `make check-scan`, route-3 |
+| scan shift through every chain | passes on the final netlist | bank: 2 chains of 3,828 pass; top: chains 8 to 10 (4,904, 4,904, 1,199 flops) pass; the banks' chain inputs pass `make check-scan-inputs` | `make check-scan`, route-16a |
 | TAP and memory BIST on the final top netlist | pass | 29 of 29 checks pass | `make check-tap-mbist`, route-3 |
 | coverage, mutants | 90% lines and branches; mutant bars | pass at both levels (survivors listed in `doc/verification.rst`) | route-3 sign-off, CI |
 
@@ -118,58 +89,48 @@ sizes were corrected to the counts measured at RTL freeze, with the return
 path's 5,376 flops as the top's excess (`doc/plan.rst`, "Sizes"); sign-off's
 cell ceiling for the top (1.5 times the locked 32,000) is met.
 
+## Sign-off of the top
+
+`signoff run signoff/bnc_top.toml --record` on route-16a (branch
+`route16a`) was running at this commit; a first start was ended by the
+machine's out-of-memory killer beside the project's own checks, after 11
+checks had passed (lock, size, structure, design, equiv, bench, coverage,
+rtl, gatesim 24 of 24, placement, mutants, grid).
+
 ## Open
 
-- The top's sign-off on route-3 (`runs/route_3.rst`, "Top sign-off, second
-  run"): crossings is open on L3 (fixed in the RTL since), IR misses (2.19%
-  on VDD against 2.0% in sign-off's check rerun with signoff 1.6d),
-  and routing (15,214 markers), LVS (536 shorts), DRC (1,862 markers at the
-  elbow), electrical, slack and clocks fail, each with its figure in
-  `signoff/pending`.
-- No finished routed top after route-3. Route-15's placement keep-out at
-  the notch's corner took its detailed route to 3 markers after pass 19 and
-  2 after pass 42 (route-13: 832 after pass 11, stopped), all within 4 um of
-  the corner: metal spacing to the notch's obstruction on wires from two
-  repair buffers that the repairs legalized inside the soft keep-out, and a
-  short between two return buses at the corner point (`runs/route_15.rst`).
-  It rose to 5 after pass 57 and ran pass 58 on one thread past the
-  session's end, with nothing written. Next: rows cut inside the keep-out,
-  and the route's last markers left to the ECO's routing repair under a
-  lower iteration bound, so that the route stage writes its database.
-- Setup at the top: each return port's ready fans out to its 449 head
-  multiplexers along the port (review case L4's mechanism). On route-13's
-  global route it misses by 46.4 ps after repair, into a head register
-  clocked 187 ps ahead of the port's reference, so the clock spread below is
-  most of it.
-- Port registers on routed wires: route-13's spread from 90 ps ahead of the
-  mean to 155 ps after it on its global route, against 58.8 ps. Route-14
-  balances on global-route wires, and its tree stage reads 20.0 ps ahead to
-  63.0 ps after, still 4.2 ps over on the late side before its global route;
-  route-15's reads 19.9 ps ahead to 89.1 ps after, the late-register mover
-  having stopped at its limit of 16 trials.
-- Clock insertion: 989 ps at SS to the registers' mean in route-14's tree
-  stage on global-route wires (1,024 ps in route-15's), against the plan's
-  900 ps. Clock slew at SS
-  on the placement estimate of route-13's tree: 355 clock pins over the
-  tree's 55 ps target, the worst 246.7 ps at a leaf buffer's input
-  (`runs/cts_late.rst`); TT slew on routed wires has not been measured.
-- The top's IR share: 2.025% on route-3's finals, and 2.751% on VDD on
-  route-11's tree-stage database, where bank 0 moved against the fixed bump
-  grid with the taller die. M8 straps between the bump rows and a narrower
-  grid keep-out above and below the banks take route-13's tree-stage
-  database to 1.262% (run `ir-grid-6`); no layout has this grid yet.
-- Quarter-load power on the final databases: 40.5% of full load against 40%
-  (`runs/route_3.rst`, "Power at three loads on the final databases").
-- The ECO stage's timing repair is on at both levels. At the bank it routes
-  to zero markers since every net drops the clock tree's non-default rule
-  before the stage's route (`runs/eco_trial.rst`, third trial and run
-  bank-15); the cause of the second trial's 265 markers is inferred from
-  that, not proven. The top's ECO has not run on a routed top.
-- Flat timing on route-3 fails setup in func and mbist (-237.6 ps at SS,
-  L4) and hold in every mode; shift setup is met, and the banks' chain
-  inputs are cut where `scan_en` is held at 0.
-- `scan_out` is unknown after reset on route-3's final netlists; route-4's
-  bank carries the scan-out gate, the top's layout with it is not routed.
+- **The top is not signed off.** Route-16a is a routed top without the
+  ECO's timing repair; its sign-off is in "Sign-off of the top" below, and
+  each failing item has its row in `signoff/pending`.
+- Routing at the notch's inner corner: 10 markers after route-16's 24
+  passes (`runs/route_16.rst`, "Detailed route"). No cell stands in the
+  keep-out any more; the markers come from the wires that turn round the
+  corner point and from wires along the notch's left edge within spacing of
+  its obstruction. The ECO's routing repair made them 150, 16, 17 and 16 in
+  four passes, and is off at the top; the markers go on to sign-off.
+- The ECO's timing repair at the top: the repairs themselves run (setup
+  -229.0 to -82.2 ps, hold to +5.0 ps with 1,142 buffers), but the end of
+  the incremental global route ran 64 minutes on one thread and was
+  stopped. The stage now bounds it with the top's congestion iterations
+  (5), not yet run.
+- Setup at SS: the AXI master's beat-slice clock gate's enable
+  (`u_miss.u_axi.g_beat_slice[1].u_skid_icg`) misses by about 80 ps after
+  every repair (route-15's global route -74.7 ps, route-16's ECO -82.2 ps);
+  the gate's clock pin is reached well before its registers. An RTL or
+  placement change is needed.
+- Clocks: TT clock-pin slew over 60 ps on 59 pins at route-16's global
+  route (worst 252 ps behind a port-balancing delay buffer); the ECO's new
+  clock-slew step takes most nets but leaves the delay buffers' nets, whose
+  registers would come out early. Port registers: 128 more than 58.8 ps
+  after the mean on route-16's global-route wires. The clock trunk carries
+  about 390 ps of repair buffers between the clock pin and the tree's root;
+  insertion is about 960 ps against the plan's 900 ps.
+- Quarter-load power 41.2% of full load against 40% (route-16a); the banks'
+  root gates stay open at quarter load, and the clock trees scale least.
+- The bank's ECO folder in the main build folder was rewritten in part by
+  a mistaken run (`runs/route_16.rst`, "Route-16a"); its stamp was removed,
+  so the next make rebuilds it.
+- Release 1.0 has not been made: no clean `make signoff` has passed.
 
 ## Documents
 
