@@ -224,3 +224,30 @@ reports in place (the database, written anew, and the bank's finishing
 and views were untouched). The main folder's bank ECO stamp was removed,
 so that make builds that stage again. The second start set the value in
 the settings file, with a copied, not linked, bank folder.
+
+Project checks on route-16a
+---------------------------
+
+``make -k own-checks`` in the route-16a worktree, on its final databases
+and netlists and the bank's (excerpts)::
+
+    check-gating  design (4 x bnc_bank + bnc_top)  41722 flops  41272 gated  98.9%  ok
+    check-vt      design  SLVT 8.3% (bank 8.1%, top 8.9%)  ok
+    fourstate     FOURSTATE PASS: every control output known after reset
+    check-power   idle/full standard-cell power 8.2% ok
+                  quarter/full standard-cell power 41.2% FAIL (over 40%)
+                  with SRAM (estimate): full 121.431 mW, idle/full 7.7%, quarter/full 40.3%
+                  idle: cycles with any macro enabled 0 of 2400; enables without an access 0 at every load
+    check-scan    bank: 2 passed (3,828 flops each); top: 3 passed (chains 8 to 10)
+    check-scan-inputs  PASS (0 failures)
+    check-flat-timing  0 passed, 6 failed:
+                  func and mbist slow: setup -213.3 ps, hold -41.7 ps; fast: hold -33.0 ps
+                  shift slow: hold -41.7 ps; shift fast: hold -46.0 ps (setup met in shift)
+                  banks' root-gate enables: setup >= 497.8 ps, hold >= 484.4 ps at SS
+
+The flat-timing and hold misses belong to a top without the ECO's timing
+repair. The first start of sign-off ran beside these checks and was ended
+by the kernel's out-of-memory killer (``Out of memory: Killed process
+29792 (python3) ... anon-rss:18001976kB``) while the combined IR check
+(14 GB) and flat timing were running; sign-off was started again alone
+with a memory watchdog that stops the project's checks first.
