@@ -249,5 +249,6 @@ The flat-timing and hold misses belong to a top without the ECO's timing
 repair. The first start of sign-off ran beside these checks and was ended
 by the kernel's out-of-memory killer (``Out of memory: Killed process
 29792 (python3) ... anon-rss:18001976kB``) while the combined IR check
-(14 GB) and flat timing were running; sign-off was started again alone
-with a memory watchdog that stops the project's checks first.
+(14 GB) and flat timing were running; sign-off was started again beside
+the rest of the checks, with a memory watchdog that stops the project's
+larger checks first when less than 3 GB is left.
