@@ -73,14 +73,14 @@ set to zero in generated views).
 | design power at full load | for information | 121.4 mW at TT: 84.7 mW standard cells, 36.7 mW SRAM (estimate) | `make check-power`, route-16a |
 | bank power at full load | for information | 23.2 mW (SRAM figures are estimates) | route-4, `signoff run` (d60de6c) |
 | flops behind clock gates | at least 90% | 98.9% over the design (bank 99.8%, top 96.4%, final netlists) | `make check-gating`, route-16a |
-| static IR drop, bank | 0.4% at full load (its share of 3% at 1.25x) | 0.225% (SRAM figures are estimates) | route-4, `signoff run` (d60de6c) |
-| static IR drop, top | 2.0% at full load (its share) | open: 2.025% on VDD, 1.984% on VSS (combined check); sign-off's ir check (1.6d) 2.19% on VDD; 2.751% on VDD on route-11's tree-stage database (not final); 1.262% on VDD, 1.261% on VSS with the grid change on route-13's tree-stage database (not final) | route-3, `make check-ir`; route-11 (`runs/route_10.rst`); `ir-grid-6` |
-| static IR drop, combined | 3% at 1.25 times full load | 2.755% worst (bank 2's pins, VSS); 3.721% on route-11's tree-stage database (bank 0's pins, VDD; not final); 1.859% with the grid change on route-13's (not final) | route-3, `make check-ir`; route-11; `ir-grid-6` |
+| static IR drop, bank | 0.4% at full load (its share of 3% at 1.25x) | 0.227% in the combined check (SRAM figures are estimates); 0.225% in sign-off | `make check-ir`, route-16a; route-4, `signoff run` (d60de6c) |
+| static IR drop, top | 2.0% at full load (its share) | met: 1.262% on VDD, 1.261% on VSS (combined check; the M8 straps between the bump rows) | `make check-ir`, route-16a |
+| static IR drop, combined | 3% at 1.25 times full load | met: 1.860% worst (bank 0's pins, VDD) | `make check-ir`, route-16a |
 | static IR drop, top grid only | 2.5% at 1.25x full load | 1.84% worst (VSS, channel between banks 2 and 3) | `ir-grid-2` (see `doc/floorplan.rst`) |
 | partition utilization | 54% | bank outline set at 54%, 63% routed | route-3 |
 | channels between partitions | at most 12 um | 5.4 um | floorplan check |
 | scan shift through every chain | passes on the final netlist | bank: 2 chains of 3,828 pass; top: chains 8 to 10 (4,904, 4,904, 1,199 flops) pass; the banks' chain inputs pass `make check-scan-inputs` | `make check-scan`, route-16a |
-| TAP and memory BIST on the final top netlist | pass | 29 of 29 checks pass | `make check-tap-mbist`, route-3 |
+| TAP and memory BIST on the final top netlist | pass | open: 21 of 29 pass; the 8 BIST-run checks read X on the ready ports and MBIST_STATUS (route-3's finals: 29 of 29) | `make check-tap-mbist`, route-16a |
 | coverage, mutants | 90% lines and branches; mutant bars | pass at both levels (survivors listed in `doc/verification.rst`) | route-3 sign-off, CI |
 
 The bank synthesizes to 38,532 cells at `ENTRIES` = 12 against an estimate of
