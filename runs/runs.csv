@@ -54,3 +54,4 @@ route-16,2a3f5cc,bnc_top,cts,-0.0948,-27.6449,-0.1201,,,,,rows cut in the corner
 route-16,2a3f5cc,bnc_top,grt,-0.0731,-4.9271,-0.0098,0,,,,before repair setup -208.4 ps; after repair -73.1 ps SS (scan_out[7]) with hold +10.0 ps SS and -9.8 ps FF (24 hold buffers; RSZ-0064); one detoured chain laid straight; TT clock-pin slew on global-route wires: 59 pins over 60 ps (worst 252 ps at ret3_data[446] behind a port-balancing BUFx4)
 route-16,2a3f5cc,bnc_top,route,-0.1393,-87.2382,-0.0098,,10,,,24 passes on 12 threads in 86 minutes: 57713 19570 16537 2879 822 ... 12 (pass 19) ... 10 (pass 23); all 10 at the notch's inner corner (4 spacing to the notch obstruction on M2/M4, 6 shorts on M3-M6 at the corner point); no cell in the keep-out
 route-16,7ba9ed4,bnc_top,eco,-0.0822,,+0.0050,,,,,third ECO start (first: routing repair 10 to 150/16/17/16 markers, stopped; second: RSZ-0060 after 890 hold buffers): clock step 4 drivers upsized and 15 copies; repairs to setup -82.2 ps (AXI beat-slice clock-gate enable) and hold +5.0 ps on the repair's estimate; incremental global route's end ran 64 minutes on one thread; stopped; nothing written
+route-16a,c5ea79e,bnc_top,final,-0.1994,-157.2035,-0.0370,,10,70821,,route-16's routed database through the ECO without timing repair, then finishing (4 minutes); 2229 pins over the slew limit; flat timing func -213.3 ps setup SS; combined IR met (top 1.262%, combined 1.860%); gate-level bench 24/24, crossings clear, power 5/5 in sign-off; sign-off's DRC still running at the session's end
