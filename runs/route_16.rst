@@ -252,3 +252,44 @@ by the kernel's out-of-memory killer (``Out of memory: Killed process
 (14 GB) and flat timing were running; sign-off was started again beside
 the rest of the checks, with a memory watchdog that stops the project's
 larger checks first when less than 3 GB is left.
+
+Fourth ECO start
+----------------
+
+On commit b7d52ad's flow (the incremental route's end bounded to 5
+congestion iterations, ``ECO_CONGESTION_ITERATIONS``), in a third worktree
+with copied build files: the repairs gave the same figures as the third
+start, and the end of the incremental global route was still running on
+one thread more than 18 minutes later, so the bound does not by itself
+take the time down. It had not finished when this record was written.
+
+Sign-off of route-16a
+---------------------
+
+``signoff run signoff/bnc_top.toml -j 6 --record`` in the route-16a
+worktree. The first start was ended by the out-of-memory killer after 28
+minutes (see "Project checks on route-16a"). The second start's results
+as far as it had got when this record was written (about 60 minutes in)::
+
+    PASS  lock         2 of 2 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  bench        17 of 17 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  placement    4 of 4 items passed
+    FAIL  crossings    14 of 15 items passed
+            fail pending/*: nothing fails under the pending row bnc_top:crossings: remove the row
+    PASS  rtl          6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  power        5 of 5 items passed
+
+The crossings check's only failure was the stale pending row for review
+case L3, whose fix is in this layout; the row has been removed. The timing
+sessions (9, one mode and corner each) ran one after another, and the DRC's
+569 windows had started at about 60 minutes; routing, LVS, DRC, IR,
+slack, clocks and electrical had not been reported. No SIGNOFF verdict was
+reached in the session, and nothing was recorded in runs/signoff.csv.
