@@ -60,10 +60,10 @@ set to zero in generated views).
 | bank die area | at most 19,789 um2 (goal) | 19,788.6 um2 | route-4, `signoff run` (d60de6c) |
 | sign-off (bank) | SIGNOFF PASS | SIGNOFF PASS, 28 checks | bank-16, `signoff run --record` (b5724e3, rebuilt on a new machine; same figures as bank-15, 2d5aeb9's flow) |
 | setup and hold (top) | no negative slack | open: on the ECO stage's extracted wires without timing repair, setup -199.4 ps at SS, hold -37.0 ps at SS and -33.0 ps at FF; with the repair (not routed): setup -82.2 ps at SS on the AXI beat slices' clock-gate enable | route-16a (c5ea79e); route-16's third ECO start (7ba9ed4) |
-| slew, capacitance and clock checks (top) | Liberty limits, clock slew 60 ps, port skew 5% | open: 3,291 pins over the slew limit at SS, 1 over capacitance; port skew 131.3 ps; clock slew 153.3 ps at TT on 162 pins | route-3, `signoff run` |
-| LVS and DRC (top) | clean | open: 536 shorts; 1,862 DRC markers in 15 rules at the elbow (sampled windows) | route-3, `signoff run` |
+| slew, capacitance and clock checks (top) | Liberty limits, clock slew 60 ps, port skew 5% | open: 2,229 pins over the 320 ps slew limit on the ECO stage's extracted wires (route-16a, no ECO repair); TT clock-pin slew over 60 ps on 59 pins, worst 252 ps, and 128 port registers more than 58.8 ps after the mean, both on route-16's global-route wires (analysis sessions, not sign-off); route-3's sign-off: port skew 131.3 ps, clock slew 153.3 ps | route-16, route-16a; route-3, `signoff run` |
+| LVS and DRC (top) | clean | open: not reported on route-16a (sign-off still in its DRC windows at this commit); route-16's 10 router markers, 6 of them shorts, are in its GDS; route-3: 536 shorts, 1,862 DRC markers | route-16a; route-3, `signoff run` |
 | routing (top) | no markers | open: 10 router markers after 24 passes, all at the notch's inner corner (4 spacing to the notch's obstruction, 6 shorts at the corner point); route-3 had 15,214 | route-16 (2a3f5cc), `runs/route_16.rst` |
-| sign-off (top) | SIGNOFF PASS | FAIL: 21 checks pass; routing, LVS, DRC, slack, clocks and electrical fail; crossings (L3) and IR (tool) open | route-3, `signoff run` in two parts (branch `r3-signoff`) |
+| sign-off (top) | SIGNOFF PASS | no verdict on route-16a: 13 checks passed (gatesim 24 of 24, power, grid, crossings clear but for a stale pending row) before the session ended in its DRC; route-3: FAIL, 21 checks pass | route-16a (c5ea79e), `runs/route_16.rst`; route-3 (branch `r3-signoff`) |
 | flat timing across the hierarchy | no negative slack in any mode | fails: func and mbist setup -213.3 ps at SS, hold -41.7 ps at SS and -33.0 ps at FF; shift setup met (+338.2 ps at SS), hold -46.0 ps at FF (the top without the ECO's timing repair) | `make check-flat-timing`, route-16a |
 | root clock-gate enables (review case R6) | met at SS and FF | met in every bank: setup +497.8 ps, hold +484.4 ps (SS); +791.5 ps, +263.8 ps (FF) | `make check-flat-timing`, route-16a |
 | SLVT share | at most 35% of cells | bank 8.1%, top 8.9%, design 8.3% (final netlists) | `make check-vt`, route-16a |
@@ -91,11 +91,17 @@ cell ceiling for the top (1.5 times the locked 32,000) is met.
 
 ## Sign-off of the top
 
-`signoff run signoff/bnc_top.toml --record` on route-16a (branch
-`route16a`) was running at this commit; a first start was ended by the
-machine's out-of-memory killer beside the project's own checks, after 11
-checks had passed (lock, size, structure, design, equiv, bench, coverage,
-rtl, gatesim 24 of 24, placement, mutants, grid).
+`signoff run signoff/bnc_top.toml -j 6 --record` on route-16a (branch
+`route16a`, commit c5ea79e): the first start was ended by the machine's
+out-of-memory killer beside the project's own checks. The second had
+passed lock, size, structure, design, equiv, bench (17 of 17), coverage,
+placement, rtl, gatesim (24 of 24, the reset tests among them), mutants,
+grid and power when this commit was made, and was checking DRC windows.
+Crossings failed only on its stale pending row (review case L3, fixed in
+this layout), which has been removed. Routing, LVS, DRC, IR, slack, clocks
+and electrical had not been reported, so the top has no sign-off verdict
+on this layout (`runs/route_16.rst`, "Sign-off of route-16a"). Their known
+misses are in `signoff/pending`.
 
 ## Open
 
