@@ -260,7 +260,7 @@ On commit b7d52ad's flow (the incremental route's end bounded to 5
 congestion iterations, ``ECO_CONGESTION_ITERATIONS``), in a third worktree
 with copied build files: the repairs gave the same figures as the third
 start, and the end of the incremental global route was still running on
-one thread more than 18 minutes later, so the bound does not by itself
+one thread more than 20 minutes later, so the bound does not by itself
 take the time down. It had not finished when this record was written.
 
 Sign-off of route-16a

@@ -117,8 +117,10 @@ misses are in `signoff/pending`.
 - The ECO's timing repair at the top: the repairs themselves run (setup
   -229.0 to -82.2 ps, hold to +5.0 ps with 1,142 buffers), but the end of
   the incremental global route ran 64 minutes on one thread and was
-  stopped. The stage now bounds it with the top's congestion iterations
-  (5), not yet run.
+  stopped. A fourth start with it bounded to the top's 5 congestion
+  iterations was still in the route's end after more than 20 minutes;
+  fewer changes (7,349 nets lose their wires, most for 2,097 resized
+  cells) are the next thing to try.
 - Setup at SS: the AXI master's beat-slice clock gate's enable
   (`u_miss.u_axi.g_beat_slice[1].u_skid_icg`) misses by about 80 ps after
   every repair (route-15's global route -74.7 ps, route-16's ECO -82.2 ps);
