@@ -21,8 +21,9 @@ unless a row names another run.
   detailed routing: 24 passes left 10 markers, all at the notch's inner
   corner (spacing to the notch's obstruction along its left edge, and
   shorts between return buses at the corner point). Its ECO, with the
-  timing repairs, did not finish (three starts, the last stopped after 64
-  minutes in the end of its incremental global route; `runs/route_16.rst`,
+  timing repairs, did not finish (four starts; the third was stopped
+  after 64 minutes in the end of its incremental global route, and the
+  fourth was still there when the session ended; `runs/route_16.rst`,
   "ECO"). Run route-16a took the same routed database through the ECO
   stage without timing repair (branch `route16a`, commit c5ea79e) to GDS,
   and is the top that the sign-off and the project's checks below were run
