@@ -293,3 +293,8 @@ sessions (9, one mode and corner each) ran one after another, and the DRC's
 569 windows had started at about 60 minutes; routing, LVS, DRC, IR,
 slack, clocks and electrical had not been reported. No SIGNOFF verdict was
 reached in the session, and nothing was recorded in runs/signoff.csv.
+At about 75 minutes the DRC had cut 615 windows and finished 139 of them
+on 6 workers (about 9 a minute), so its DRC alone needs about 70 minutes
+at that count, after about 60 minutes of the other checks, which ran one
+after another. A top sign-off should start alone, with more workers, as
+soon as the final database exists.
