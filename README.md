@@ -134,6 +134,11 @@ misses are in `signoff/pending`.
   after the mean on route-16's global-route wires. The clock trunk carries
   about 390 ps of repair buffers between the clock pin and the tree's root;
   insertion is about 960 ps against the plan's 900 ps.
+- TAP and memory BIST simulation on route-16a's finals: 21 of 29; the 8
+  BIST-run checks read X on the ready ports and MBIST_STATUS, as they do
+  on the synthesized netlists, so the X comes from the RTL after route-3
+  (route-3's finals passed 29 of 29); not traced yet. Sign-off's
+  gate-level bench, from random and all-ones starts, passes its BIST test.
 - Quarter-load power 41.2% of full load against 40% (route-16a); the banks'
   root gates stay open at quarter load, and the clock trees scale least.
 - The bank's ECO folder in the main build folder was rewritten in part by
