@@ -289,3 +289,20 @@ fault of the plan that no review case had worked through.
      - flat timing in ``shift`` on run ``route-3``: setup +415.2 ps at SS,
        ``scan_en`` into the fabric counters +6,046.7 ps setup and at least
        +343.4 ps hold
+   * - L7
+     - The memory BIST engine's sequence registers (element, march pass and
+       address) had no reset, because the IDLE state clears them through
+       the next-state logic. In the synthesized top of the current RTL, bit
+       7 of that clear came out as ``address & ~address``, which is 0 in
+       silicon and stays X in a four-state gate-level run. The last-address
+       compare then read X at address 127, the engine's state went X, and
+       the request ports' ready outputs and MBIST_STATUS read X during every
+       BIST run, so 8 of the 29 TAP and BIST checks failed on the routed
+       netlists of run route-16a and on the synthesized netlists alike.
+     - minor
+     - Fixed in the RTL after route-16. The three registers are reset with
+       the engine's state. Forcing the flop to 0 or to 1 for one edge on
+       the unchanged netlist gave 29 of 29 both times, so the silicon
+       behaviour did not depend on it.
+     - ``make check-tap-mbist`` on the synthesized netlists: 21 of 29
+       without the change, 29 of 29 with it

@@ -135,6 +135,8 @@ module bnc_mbist (
     endcase
   end
 
+  // The sequence registers are reset as well, although IDLE clears them. Synthesis may fold that clear
+  // into a term such as address & ~address, which a four-state gate-level run keeps at X for good.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state        <= IDLE;
@@ -142,19 +144,22 @@ module bnc_mbist (
       bist_active  <= 1'b0;
       bist_clear   <= 1'b0;
       bist_valid   <= 1'b0;
+      element      <= 3'd0;
+      second       <= 1'b0;
+      address      <= 8'd0;
     end else begin
       state        <= state_next;
       bist_request <= state_next != IDLE;
       bist_active  <= (state_next != IDLE) & (state_next != WAIT_IDLE);
       bist_clear   <= state_next == CLEAR;
       bist_valid   <= state_next == MARCH;
+      element      <= element_next;
+      second       <= second_next;
+      address      <= address_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    element    <= element_next;
-    second     <= second_next;
-    address    <= address_next;
     bist_write <= write_next;
     bist_data  <= data_next;
   end
