@@ -168,8 +168,12 @@ export ECO_CLOCK_SLEW_SKIP := clkdelay_port_*
 export ECO_DRC_REPAIR := 0
 export ECO_ROUTE_ITERATIONS := 8
 export ECO_MARKERS_ALLOWED := 1
-# The ECO's incremental global route ends with the global-route stage's congestion iterations (route-16's
-# third ECO start, without a bound, spent 64 minutes on one thread there). Not yet run.
+# Setup is mended by threshold-voltage swaps first, which move no pin and keep every wire. The rest of
+# the repairs are then routed from a whole new global route with the global-route stage's adjustments
+# and congestion iterations: the incremental route's end ran on one thread for over an hour in route-16's
+# third ECO start and over 20 minutes in its fourth, bounded to 5 congestion iterations, without ending.
+export ECO_VT_SWAP_FIRST := 1
+export ECO_GLOBAL_ROUTE := full
 export ECO_CONGESTION_ITERATIONS := 5
 
 # The top routes alone, after the bank, on twelve threads. Route-15 was at 3 markers after pass 19 and

@@ -4,47 +4,7 @@ source flow/scripts/corners.tcl
 open_checkpoint [file join $build route route.odb]
 set block [ord::get_db_block]
 
-# A layout with markers or open nets must not reach finishing.
-proc check_routing {report} {
-  set markers [overflow_markers $report]
-  set open 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} { incr open }
-  }
-  if {$open || ($markers && [env_list ECO_MARKERS_ALLOWED] ne "1")} {
-    write_db [file join $::stage_dir failed.odb]
-    error "eco: $markers markers and $open unrouted nets after detailed route, see $report"
-  }
-  # A level may pass markers on to sign-off, whose routing, LVS and DRC checks then fail on them.
-  if {$markers} {
-    puts "eco: WARNING $markers markers left after detailed route and passed on (ECO_MARKERS_ALLOWED), see $report"
-  }
-}
-
-# Passes of each detailed route in this stage (ECO_ROUTE_ITERATIONS, 64 unless the level sets it).
-proc eco_iterations {} {
-  set iterations [env_list ECO_ROUTE_ITERATIONS]
-  return [expr {$iterations eq "" ? 64 : $iterations}]
-}
-
-# NON-DEFAULT RULES
-# The clock tree's nets keep the tree's non-default rule (double spacing) through the detailed route.
-# Started again on the routed database, the router held 265 markers for 60 passes (second trial in
-# the ECO record): M1 and M2 spacing between clock wires that it had routed, and that the stage left
-# in place, and the rails beside them. Their wires already meet the rule; before a route in this
-# stage every net drops it, so that the router checks the wires it keeps by the layers' own rules,
-# as sign-off's DRC does.
-proc clear_nondefault_rules {block} {
-  set cleared 0
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      $net setNonDefaultRule NULL
-      incr cleared
-    }
-  }
-  puts "eco: $cleared nets routed from here on by the layers' own rules"
-}
+source flow/scripts/eco_route.tcl
 
 # ROUTING REPAIR
 # The router's report names the nets at each marker. Their wires are destroyed and routed again
@@ -131,6 +91,42 @@ proc cell_states {block} {
   return $states
 }
 
+# PIN-COMPATIBLE MASTERS
+# The kit's L, R and SL flavours of a cell differ only in their implant layers, so a swap between them
+# leaves every pin where it was and the cell's wires stay valid. A master's routing shapes (pins and
+# obstructions on the routing layers, and its size) are its signature.
+proc master_signature {master} {
+  if {[info exists ::signatures([$master getName])]} { return $::signatures([$master getName]) }
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getRoutingLevel] == 0} continue
+        lappend shapes [list [$mterm getName] [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getRoutingLevel] == 0} continue
+    lappend shapes [list OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set ::signatures([$master getName]) [lsort $shapes]
+  return $::signatures([$master getName])
+}
+
+# A cell whose place and orientation stayed, and whose master changed only to a pin-compatible one,
+# keeps its nets' wires.
+proc same_pins {before after} {
+  if {$before eq $after} { return 1 }
+  if {[lrange $before 1 end] ne [lrange $after 1 end]} { return 0 }
+  set db [ord::get_db]
+  set old [$db findMaster [lindex $before 0]]
+  set new [$db findMaster [lindex $after 0]]
+  return [expr {$old ne "NULL" && $new ne "NULL" && [master_signature $old] eq [master_signature $new]}]
+}
+
 set setup_margin $::env(ECO_SETUP_MARGIN_PS)
 set hold_margin $::env(ECO_HOLD_MARGIN_PS)
 set setup [sta::worst_slack -max]
@@ -149,7 +145,17 @@ if {$::env(ECO_TIMING_REPAIR) && ($setup < $setup_margin || $hold < $hold_margin
   set start [clock seconds]
   set pins_before [net_pins $block]
   set cells_before [cell_states $block]
+  # The repairs need the global router loaded from the kept guides, even where the guides are made
+  # anew afterwards: a swap of master on a routed database otherwise stops the session (signal 11 in
+  # GlobalRouter::addDirtyNet, bank ECO trial of run route-17).
   global_route -start_incremental
+  # Setup is first mended by threshold-voltage swaps alone where the level asks for it (ECO_VT_SWAP_FIRST).
+  # Such a swap moves no pin, so its nets keep their wires, and the wider repairs below start from fewer
+  # endpoints.
+  if {[env_list ECO_VT_SWAP_FIRST] eq "1" && $::env(SETUP_REPAIR) && $setup < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp -skip_pin_swap
+    puts [format "eco: setup %.1f ps after threshold-voltage swaps" [sta::worst_slack -max]]
+  }
   # Clock nets first, so that the timing repairs see the clock arrivals that the new drivers give.
   if {$clock_over} {
     repair_clock_slew $clock_slew_ps $::env(ECO_CLOCK_SLEW_MASTER) [env_list ECO_CLOCK_SLEW_SKIP]
@@ -202,7 +208,7 @@ if {$::env(ECO_TIMING_REPAIR) && ($setup < $setup_margin || $hold < $hold_margin
     foreach pin $pins {
       if {$changed} break
       set cell [lindex $pin 0]
-      set changed [expr {[dict get $cells_after $cell] ne [dict get $cells_before $cell]}]
+      set changed [expr {![same_pins [dict get $cells_before $cell] [dict get $cells_after $cell]]}]
     }
     if {!$changed} continue
     set net [$block findNet $name]
@@ -211,36 +217,23 @@ if {$::env(ECO_TIMING_REPAIR) && ($setup < $setup_margin || $hold < $hold_margin
   }
   puts "eco: $new cells new, $resized resized, $moved moved, $removed removed; $rerouted nets to route again"
   file delete -force [file join $stage_dir congestion.rpt]
-  # A level's ECO_CONGESTION_ITERATIONS bounds the reroute of the dirty nets, as GRT_CONGESTION_ITERATIONS
-  # does in its global-route stage; unbounded, the route's end ran 64 minutes on one thread at the top
-  # (route-16's ECO).
-  set iterations [env_list ECO_CONGESTION_ITERATIONS]
-  global_route -end_incremental -allow_congestion -congestion_report_file [file join $stage_dir congestion.rpt] \
-    {*}[expr {$iterations ne "" ? [list -congestion_iterations $iterations] : {}}]
-
-  # DETAILED ROUTE
   clear_nondefault_rules $block
-  # The router can stop on a pin of a net that kept its wires, finding it without access point
-  # (DRT-1231). That net then loses its wires too, and the route starts again.
-  set route_log [file join $stage_dir route_timing.log]
-  set report [file join $stage_dir drc_timing.rpt]
-  set route [list detailed_route -output_drc $report -output_maze [file join $stage_dir maze_timing.log] \
-    -droute_end_iter [eco_iterations] -verbose 1]
-  for {set attempt 1} {[catch {tee -file $route_log $route} message]} {incr attempt} {
-    set handle [open $route_log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
-    close $handle
-    if {![llength $pins] || $attempt == 3} { error "eco: detailed route failed ($message), see $route_log" }
-    foreach {line pin} $pins {
-      set net [[$block findITerm $pin] getNet]
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-      puts "eco: [$net getName] routed again for want of an access point at $pin"
-    }
+  if {[env_list ECO_GLOBAL_ROUTE] eq "full"} {
+    # The incremental route's end reroutes the dirty nets and every net through an overflowed gcell,
+    # and at the top, with the global route's overflow left to the detailed router, it ran over an hour
+    # on one thread (route-16's ECO, 7,349 dirty nets). Here a session of its own gives every net new
+    # guides from a whole global route and routes the nets that lost their wires.
+    write_db [file join $stage_dir repaired.odb]
+    exec env ECO_ROUTE_SOURCE=[file join $stage_dir repaired.odb] \
+      openroad -threads [ord::thread_count] -no_init -no_splash -exit flow/scripts/eco_route.tcl >@ stdout 2>@ stderr
+  } else {
+    set iterations [env_list ECO_CONGESTION_ITERATIONS]
+    global_route -end_incremental -allow_congestion -congestion_report_file [file join $stage_dir congestion.rpt] \
+      {*}[expr {$iterations ne "" ? [list -congestion_iterations $iterations] : {}}]
+    route_changed_nets $block
+    global_connect
+    write_checkpoint eco
   }
-
-  check_routing $report
-  global_connect
-  write_checkpoint eco
   puts [format "eco: repaired and routed in %.1f minutes" [expr {([clock seconds] - $start) / 60.0}]]
 
   read_extracted [file join $stage_dir eco.odb]

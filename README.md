@@ -32,10 +32,12 @@ unless a row names another run.
 - The top's sign-off on route-16a: see "Sign-off of the top" below.
 
 RTL froze at commit 5e4087d (see `doc/plan.rst`, "RTL freeze and
-outlines"). Three changes have followed, each with its report as reason:
+outlines"). Four changes have followed, each with its report as reason:
 the clock-gate override's crossing (review case L3, commit 985d3a9), the
-return port's clock-gate enables (L4, commit e47c120) and the request ports'
-bank flags for the wake paths (L5, commit 54680fd). The bank has no RTL
+return port's clock-gate enables (L4, commit e47c120), the request ports'
+bank flags for the wake paths (L5, commit 54680fd) and the reset of the
+BIST engine's sequence registers, whose unknown address bit failed the
+four-state TAP and BIST run (L7, commit 4551679). The bank has no RTL
 change after route-4.
 
 The views stage writes every view with `scan_en` free, so that the views
