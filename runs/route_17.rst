@@ -17,10 +17,55 @@ Starts
 stage       commit     what ran
 ==========  =========  ====================================================
 bank        c1b3fec    synthesis to placement and its early views by make
-                       from an empty folder on a new machine
-bank route  see below  detailed route, ECO, finishing and views
-top         4551679    synthesis to the tree with the BIST engine's reset
+                       from an empty folder on a new machine; detailed
+                       route
+bank ECO    2175f11    ECO (incremental route), finishing, views, and
+                       ``signoff run --record``
+top         4551679    synthesis to global route with the BIST engine's
+                       reset
+top route   4551679    detailed route, 24 passes on 12 threads
 ==========  =========  ====================================================
+
+Bank (run bank-17)
+------------------
+
+The bank repeats bank-16: detailed route 21,385, 4,670, 3,766, 247, 68,
+11, 8, 8 and 0 markers after passes 0 to 8 (about 120 minutes on 8 threads,
+beside CI and the top's tree stage), ECO 189, 5, 3 and 0 markers with 24
+new and 7 resized cells, setup +34.1 ps and hold +13.1 ps in the ECO's own
+report. ``signoff run signoff/bnc_bank.toml -j 4 --record``::
+
+    SIGNOFF PASS bnc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... setup_slack_ns=0.037294 hold_slack_ns=0.012571 ... power_mw=23.161 ...
+
+The 22 figures equal bank-16's, so ``runs/signoff.csv`` did not change.
+
+Top placement, tree and global route
+------------------------------------
+
+The BIST change moves the placement, so the tree and global route differ
+from route-16's with the same settings:
+
+==========================================  ============  ============
+figure                                      route-16      route-17
+==========================================  ============  ============
+setup after placement (estimate)            -77.7 ps      -115.2 ps
+late mover: moves in trials                 37 in 42      24 in 26
+port registers after the tree (estimate)    -20.0..+61.5  -20.0..+52.9
+tree stage: setup SS                        -94.8 ps      -50.7 ps
+tree stage: hold SS / FF                    -62.0/-120.1  +10.7/-1.4
+tree stage: hold buffers                    711           4,416
+global route overflow                       177           0
+global route: setup SS after repair         -73.1 ps      -53.6 ps
+global route: hold SS / FF after repair     +10.0/-9.8    +9.4/-18.3
+==========================================  ============  ============
+
+The tree stage's hold repair ran to the end this time (4,416 buffers, then
+RSZ-0064 at -1.4 ps at FF), where route-16's stopped at 711 with -120.1 ps
+left. With the global route's 5 congestion iterations nothing overflowed.
+Its worst setup path after repair is ``ret3_ready`` into the port register
+``ret3_data[375]``, whose clock arrives 95 ps before the registers' mean on
+the global route's wires.
 
 TAP and BIST four-state X (review case L7)
 ------------------------------------------
@@ -50,3 +95,46 @@ signoff/bnc_top.toml --only lock,design,bench,coverage,mutants``) passed
 all five, bench 17 of 17. CI passed 8 of 8 on commit 4551679 in 20.1
 minutes, beside the bank's detailed route and the top's tree stage (9.7
 minutes on an idle machine in the previous session).
+
+ECO routing from a whole global route
+-------------------------------------
+
+Route-16's ECO never finished at the top: the end of its incremental global
+route ran on one thread for over an hour (third start) and over 20 minutes
+with 5 congestion iterations (fourth start). The incremental route reroutes
+the dirty nets and every net through an overflowed gcell, and route-16's
+global route had left 177 overflow entries to the detailed router. The
+whole global route of route-17's top took under a minute, so the ECO stage
+now works as follows (``flow/scripts/eco.tcl``, ``flow/scripts/eco_route.tcl``):
+
+- The global router is loaded from the kept guides before any repair. A
+  first trial without that stopped with signal 11 in
+  ``GlobalRouter::addDirtyNet`` at the first swap of master.
+- Where the level sets ``ECO_VT_SWAP_FIRST``, setup is first repaired by
+  threshold-voltage swaps alone (``repair_timing -sequence vt_swap``). The
+  kit's L, R and SL cells differ only in their implant layers, so such a
+  swap moves no pin.
+- A resized cell keeps its nets' wires where its new master has the same
+  size, pins and obstructions on the routing layers as the old one.
+- Where the level sets ``ECO_GLOBAL_ROUTE`` to ``full`` (the top), the
+  repaired database is written and a session of its own gives every net new
+  guides from a whole global route with the global-route stage's
+  adjustments and iterations. Its detailed route keeps the wires of every
+  net that still has them and routes the rest.
+
+Trial on a copy of the routed bank, with both settings on (4 threads):
+
+=====================================  ===========  ===========
+bank ECO on extracted wires            before       after
+=====================================  ===========  ===========
+setup WNS at SS                        +1.6 ps      +34.8 ps
+hold WNS at FF                         +10.1 ps     +13.1 ps
+after threshold-voltage swaps (SS)     --           +35.8 ps
+cells new / resized                    --           24 / 7
+nets routed again                      --           48
+whole global route                     --           0.2 minutes
+detailed route markers                 --           258, then 0
+stage time                             --           37.2 minutes
+=====================================  ===========  ===========
+
+The bank itself keeps the incremental route, which ends in seconds there.

@@ -55,3 +55,7 @@ route-16,2a3f5cc,bnc_top,grt,-0.0731,-4.9271,-0.0098,0,,,,before repair setup -2
 route-16,2a3f5cc,bnc_top,route,-0.1393,-87.2382,-0.0098,,10,,,24 passes on 12 threads in 86 minutes: 57713 19570 16537 2879 822 ... 12 (pass 19) ... 10 (pass 23); all 10 at the notch's inner corner (4 spacing to the notch obstruction on M2/M4, 6 shorts on M3-M6 at the corner point); no cell in the keep-out
 route-16,7ba9ed4,bnc_top,eco,-0.0822,,+0.0050,,,,,third ECO start (first: routing repair 10 to 150/16/17/16 markers, stopped; second: RSZ-0060 after 890 hold buffers): clock step 4 drivers upsized and 15 copies; repairs to setup -82.2 ps (AXI beat-slice clock-gate enable) and hold +5.0 ps on the repair's estimate; incremental global route's end ran 64 minutes on one thread; stopped; nothing written
 route-16a,c5ea79e,bnc_top,final,-0.1994,-157.2035,-0.0370,,10,70821,,route-16's routed database through the ECO without timing repair, then finishing (4 minutes); 2229 pins over the slew limit; flat timing func -213.3 ps setup SS; combined IR met (top 1.262%, combined 1.860%); gate-level bench 24/24, crossings clear, power 5/5 in sign-off; sign-off's DRC still running at the session's end
+bank-17,2175f11,bnc_bank,final,+0.0341,0,+0.0131,,0,,7027.2,fresh make on a new machine from an empty build folder; detailed route 21385 to 0 markers in 9 passes and ECO 189-5-3-0 as in bank-16 (same figures); SIGNOFF PASS (28 checks) with the same 22 figures (runs/signoff.csv unchanged)
+route-17,4551679,bnc_top,place,-0.1152,,,,,,,BIST engine's sequence registers reset (review case L7); same floorplan and settings as route-16
+route-17,4551679,bnc_top,cts,-0.0507,-8.8724,-0.0014,,,,,late mover 24 moves in 26 trials took the latest port register from 146.2 to 64.9 ps after the mean; after early-register delays -20.0 to +52.9 ps; 4416 hold buffers (RSZ-0064); 112 minutes
+route-17,4551679,bnc_top,grt,-0.0536,-6.3475,-0.0183,0,,,,no overflow after 5 congestion iterations (route-16: 177); before repair setup -106.9 ps and hold -58.1 ps SS/-55.9 ps FF; worst path ret3_ready into ret3_data[375]; 47 minutes
