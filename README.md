@@ -13,10 +13,11 @@ off.** Figures below come from runs on commit b5724e3 and after, rebuilt
 by make on a new machine from an empty build folder (`runs/route_16.rst`),
 unless a row names another run.
 
-- `bnc_bank`: SIGNOFF PASS, 28 checks, run bank-16 (commit b5724e3's flow,
-  `signoff run --record`): the same layout and the same 22 figures as
-  bank-15 (setup +37.3 ps, hold +12.6 ps), so the flow rebuilds the
-  signed-off bank.
+- `bnc_bank`: SIGNOFF PASS, 28 checks, run bank-17 (commit 2175f11's
+  flow, rebuilt by make on another new machine, `signoff run --record`):
+  the same layout and the same 22 figures as bank-15 and bank-16 (setup
+  +37.3 ps, hold +12.6 ps), so the flow rebuilds the signed-off bank
+  (`runs/route_17.rst`).
 - `bnc_top`: run route-16 is the first top since route-3 to come through
   detailed routing: 24 passes left 10 markers, all at the notch's inner
   corner (spacing to the notch's obstruction along its left edge, and
@@ -136,11 +137,13 @@ misses are in `signoff/pending`.
   after the mean on route-16's global-route wires. The clock trunk carries
   about 390 ps of repair buffers between the clock pin and the tree's root;
   insertion is about 960 ps against the plan's 900 ps.
-- TAP and memory BIST simulation on route-16a's finals: 21 of 29; the 8
-  BIST-run checks read X on the ready ports and MBIST_STATUS, as they do
-  on the synthesized netlists, so the X comes from the RTL after route-3
-  (route-3's finals passed 29 of 29); not traced yet. Sign-off's
-  gate-level bench, from random and all-ones starts, passes its BIST test.
+- TAP and memory BIST: the 8 BIST-run checks that read X on route-16a's
+  finals came from an unreset BIST address bit that synthesis folded into
+  `address & ~address` (review case L7); with the registers reset, the
+  synthesized netlists pass 29 of 29. The BIST engine's first-failure
+  fields are still set only by its CLEAR state, which every BIST run
+  passes through, so they stay X in a four-state run until the first
+  CLEAR.
 - Quarter-load power 41.2% of full load against 40% (route-16a); the banks'
   root gates stay open at quarter load, and the clock trees scale least.
 - The bank's ECO folder in the main build folder was rewritten in part by
