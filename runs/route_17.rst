@@ -138,3 +138,37 @@ stage time                             --           37.2 minutes
 =====================================  ===========  ===========
 
 The bank itself keeps the incremental route, which ends in seconds there.
+
+Detailed route
+--------------
+
+Through make on 12 threads, 24 passes, 116 minutes (beside CI in its
+later passes)::
+
+    passes   0      1      2      3     4    5    6    7    8    9   10  11
+    markers  56000  18819  15862  2474  826  392  236  205  145  136  50  25
+    passes   12  13  14  15  16  17  18  19  20  21  22  23
+    markers  24  23  23  23  7   7   7   4   4   3   3   3
+
+All 3 markers are M2 metal spacing between a net (``net22318`` twice,
+``net28814``) and the notch's obstruction along its left edge, 13 nm wide at
+x = 286.835 to 286.848 um and y = 277.1, 278.2 and 296.9 um, where each row
+ends in an edge tap cell against the notch. There is no short; route-16 had
+10 markers, 6 of them shorts at the corner point. With no overflow left by
+the global route, the corner point itself is clean.
+
+ECO, first start
+----------------
+
+Commit 2175f11's settings (threshold-voltage swaps first, whole global
+route). On extracted wires: setup -113.5 ps at SS, hold -52.0 ps at SS and
+-43.8 ps at FF, 2,230 pins over the slew limit and 26 clock nets with a
+clock pin over 55 ps. The swaps took setup to -80.1 ps (647 cells), and the
+clock-slew step made 5 drivers BUFx12f and 20 copies. repair_design then
+stopped::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place18366/Y' and net 'net18366' at grid (245955, 369075): found route to 1 pins, expected 2
+
+The stage ran 194 s. The top now keeps route-16's order of repairs (clock
+slew, repair_design, setup, hold) without the swaps first, and keeps the
+whole global route.

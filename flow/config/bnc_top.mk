@@ -168,11 +168,13 @@ export ECO_CLOCK_SLEW_SKIP := clkdelay_port_*
 export ECO_DRC_REPAIR := 0
 export ECO_ROUTE_ITERATIONS := 8
 export ECO_MARKERS_ALLOWED := 1
-# Setup is mended by threshold-voltage swaps first, which move no pin and keep every wire. The rest of
-# the repairs are then routed from a whole new global route with the global-route stage's adjustments
-# and congestion iterations: the incremental route's end ran on one thread for over an hour in route-16's
+# The repairs are routed from a whole new global route with the global-route stage's adjustments and
+# congestion iterations: the incremental route's end ran on one thread for over an hour in route-16's
 # third ECO start and over 20 minutes in its fourth, bounded to 5 congestion iterations, without ending.
-export ECO_VT_SWAP_FIRST := 1
+# Setup by threshold-voltage swaps first (ECO_VT_SWAP_FIRST) took route-17's top from -113.5 to -80.1 ps,
+# but the clock-slew step's repair_design then stopped with RSZ-0074 (a net's global route reaching one
+# of its two pins), so the top keeps route-16's order of repairs.
+export ECO_VT_SWAP_FIRST := 0
 export ECO_GLOBAL_ROUTE := full
 export ECO_CONGESTION_ITERATIONS := 5
 
