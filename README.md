@@ -10,26 +10,25 @@ L-shaped top (`bnc_top`).
 
 **Status: `bnc_bank` is signed off; `bnc_top` is routed but not signed
 off.** Figures below come from runs on commit b5724e3 and after, rebuilt
-by make on a new machine from an empty build folder (`runs/route_16.rst`),
-unless a row names another run.
+by make on new machines from an empty build folder (`runs/route_16.rst`,
+`runs/route_17.rst`), unless a row names another run.
 
 - `bnc_bank`: SIGNOFF PASS, 28 checks, run bank-17 (commit 2175f11's
   flow, rebuilt by make on another new machine, `signoff run --record`):
   the same layout and the same 22 figures as bank-15 and bank-16 (setup
   +37.3 ps, hold +12.6 ps), so the flow rebuilds the signed-off bank
   (`runs/route_17.rst`).
-- `bnc_top`: run route-16 is the first top since route-3 to come through
-  detailed routing: 24 passes left 10 markers, all at the notch's inner
-  corner (spacing to the notch's obstruction along its left edge, and
-  shorts between return buses at the corner point). Its ECO, with the
-  timing repairs, did not finish (four starts; the third was stopped
-  after 64 minutes in the end of its incremental global route, and the
-  fourth was still there when the session ended; `runs/route_16.rst`,
-  "ECO"). Run route-16a took the same routed database through the ECO
-  stage without timing repair (branch `route16a`, commit c5ea79e) to GDS,
-  and is the top that the sign-off and the project's checks below were run
-  on: setup -199.4 ps at SS and hold -33.0 ps at FF on the ECO stage's
-  extracted wires, 2,229 pins over the slew limit.
+- `bnc_top`: run route-17 (commit 4551679, with the BIST engine's reset,
+  review case L7) came through global route with no overflow and through
+  24 detailed-route passes with 3 markers, all M2 spacing to the notch's
+  obstruction beside the rows' edge tap cells, and no short (route-16: 10
+  markers, 6 of them shorts). Its ECO stage now routes its repairs from a
+  whole new global route in a session of its own, since the incremental
+  route's end never finished at the top (route-16's four starts). The
+  top's last sign-off figures are still route-16a's (a routed top without
+  the ECO's timing repair, branch `route16a`, commit c5ea79e): setup
+  -199.4 ps at SS and hold -33.0 ps at FF on the ECO stage's extracted
+  wires, 2,229 pins over the slew limit.
 - The top's sign-off on route-16a: see "Sign-off of the top" below.
 
 RTL froze at commit 5e4087d (see `doc/plan.rst`, "RTL freeze and
