@@ -172,3 +172,42 @@ stopped::
 The stage ran 194 s. The top now keeps route-16's order of repairs (clock
 slew, repair_design, setup, hold) without the swaps first, and keeps the
 whole global route.
+
+ECO, second start
+-----------------
+
+Route-16's order of repairs (commit 40c2485's settings), on the same routed
+database and the same extracted wires as the first start. Before the
+repairs, the worst setup path runs from bank 0's view into the miss table's
+``lookup_node[14]`` (-113.5 ps at SS), followed by ``ret3_ready`` into the
+port registers ``ret3_data[*]``. Among the 2,230 pins over the slew limit
+are the request data registers' D pins (``req_data[0]``, 3,156 ps), which
+the request pins drive over a long wire; issue 9 saw the same on route-4.
+
+=========================================  =====================
+repair                                      result
+=========================================  =====================
+clock slew (26 nets over 55 ps at SS)       5 drivers BUFx12f, 20 copies;
+                                            6 port-balancing nets left
+repair_design                               733 buffers on 671 nets
+setup at SS                                 -113.5 to -79.9 ps
+                                            (``ret3_data[174]``), 362
+                                            endpoints left
+hold at FF                                  -52.0 to +5.0 ps, 689 buffers
+cells new / resized                         1,464 / 304
+nets routed again                           2,967 (route-16: 7,349)
+whole global route                          0.6 minutes
+=========================================  =====================
+
+The whole global route ended in under a minute, where route-16's
+incremental route had not ended after an hour, but it left 137 overflow
+entries, all within about 20 um of the notch's inner corner (x 269 to 277
+um, y 266 to 282 um), where the new buffers were legalized beside the
+corner keep-out. The first detailed route stopped on a pin without access
+point (DRT-1231, ``u_ret_xbar.g_port[1].g_slice[6].cross_slice_q[54]/SI``);
+that net lost its wires and the route started again, as the stage allows.
+Its first pass left 31,220 markers after 16 minutes, against the main
+route's 56,000 after its first pass, so the new guides did not keep the
+reroute local: about ten markers for each rerouted net. At about 100
+minutes for the eight passes that the top allows, the stage could not end
+in the session, and its result is not in this record.
