@@ -108,22 +108,32 @@ misses are in `signoff/pending`.
 
 ## Open
 
-- **The top is not signed off.** Route-16a is a routed top without the
-  ECO's timing repair; its sign-off is in "Sign-off of the top" below, and
-  each failing item has its row in `signoff/pending`.
-- Routing at the notch's inner corner: 10 markers after route-16's 24
-  passes (`runs/route_16.rst`, "Detailed route"). No cell stands in the
-  keep-out any more; the markers come from the wires that turn round the
-  corner point and from wires along the notch's left edge within spacing of
-  its obstruction. The ECO's routing repair made them 150, 16, 17 and 16 in
-  four passes, and is off at the top; the markers go on to sign-off.
-- The ECO's timing repair at the top: the repairs themselves run (setup
-  -229.0 to -82.2 ps, hold to +5.0 ps with 1,142 buffers), but the end of
-  the incremental global route ran 64 minutes on one thread and was
-  stopped. A fourth start with it bounded to the top's 5 congestion
-  iterations was still in the route's end after more than 20 minutes;
-  fewer changes (7,349 nets lose their wires, most for 2,097 resized
-  cells) are the next thing to try.
+- **The top is not signed off.** Route-16a is the last routed top that
+  reached sign-off (without the ECO's timing repair); its results are in
+  "Sign-off of the top" below, and each failing item has its row in
+  `signoff/pending`. Route-17 reached detailed route and its ECO's repairs
+  in this commit's session; its ECO route did not end in the session.
+- Routing at the notch: 3 markers after route-17's 24 passes, all M2
+  spacing between a wire and the notch's obstruction along its left edge,
+  where each row ends in an edge tap cell against the notch; no short
+  (route-16: 10 markers, 6 shorts at the corner point, with 177 overflow
+  entries left by its global route; route-17's global route left none).
+- The ECO's timing repair at the top (`runs/route_17.rst`, "ECO"): the
+  repairs run (route-17: setup -113.5 to -79.9 ps at SS, hold -52.0 to
+  +5.0 ps with 689 buffers, 733 slew buffers, 2,967 nets to route again),
+  and the whole global route that replaces the incremental route's end
+  takes under a minute. It leaves 137 overflow entries where the new
+  buffers stand beside the corner keep-out, and the detailed route's first
+  pass left 31,220 markers, so the eight allowed passes take well over an
+  hour and their result is not known. Next: keep the repair buffers out of
+  the corner's 20 um (placement blockage for legalization in the ECO), and
+  give the unchanged nets their old guides.
+- Threshold-voltage swaps ahead of the other repairs (`ECO_VT_SWAP_FIRST`)
+  took route-17's top from -113.5 to -80.1 ps on their own, but
+  repair_design then stopped with RSZ-0074; the setting is off at the top.
+- Electrical: 2,230 pins over the slew limit on route-17's extracted wires
+  before the ECO, among them the request data registers' D pins (3,156 ps
+  from the request pins over a long wire).
 - Setup at SS: the AXI master's beat-slice clock gate's enable
   (`u_miss.u_axi.g_beat_slice[1].u_skid_icg`) misses by about 80 ps after
   every repair (route-15's global route -74.7 ps, route-16's ECO -82.2 ps);
@@ -145,9 +155,6 @@ misses are in `signoff/pending`.
   CLEAR.
 - Quarter-load power 41.2% of full load against 40% (route-16a); the banks'
   root gates stay open at quarter load, and the clock trees scale least.
-- The bank's ECO folder in the main build folder was rewritten in part by
-  a mistaken run (`runs/route_16.rst`, "Route-16a"); its stamp was removed,
-  so the next make rebuilds it.
 - Release 1.0 has not been made: no clean `make signoff` has passed.
 
 ## Documents
