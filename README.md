@@ -61,29 +61,30 @@ set to zero in generated views).
 | port skew (bank) | at most 5% of the period | met: 33.6 ps | route-4, `signoff run` (d60de6c) |
 | gate-level bench (bank) | passes from random starts and all ones | 24 of 24 | route-4, `signoff run` (d60de6c) |
 | bank die area | at most 19,789 um2 (goal) | 19,788.6 um2 | route-4, `signoff run` (d60de6c) |
-| sign-off (bank) | SIGNOFF PASS | SIGNOFF PASS, 28 checks | bank-16, `signoff run --record` (b5724e3, rebuilt on a new machine; same figures as bank-15, 2d5aeb9's flow) |
-| setup and hold (top) | no negative slack | open: on the ECO stage's extracted wires without timing repair, setup -199.4 ps at SS, hold -37.0 ps at SS and -33.0 ps at FF; with the repair (not routed): setup -82.2 ps at SS on the AXI beat slices' clock-gate enable | route-16a (c5ea79e); route-16's third ECO start (7ba9ed4) |
+| sign-off (bank) | SIGNOFF PASS | SIGNOFF PASS, 28 checks | bank-17, `signoff run --record` (2175f11, rebuilt on another new machine; same figures as bank-15 and bank-16) |
+| setup and hold (top) | no negative slack | open: route-17 on the ECO stage's extracted wires before repair: setup -113.5 ps at SS, hold -52.0 ps at SS and -43.8 ps at FF; its repairs reach setup -79.9 ps and hold +5.0 ps on the repair's estimate (ECO route not ended); route-16a (no repair): setup -199.4 ps, hold -33.0 ps at FF | route-17 (40c2485); route-16a (c5ea79e) |
 | slew, capacitance and clock checks (top) | Liberty limits, clock slew 60 ps, port skew 5% | open: 2,229 pins over the 320 ps slew limit on the ECO stage's extracted wires (route-16a, no ECO repair); TT clock-pin slew over 60 ps on 59 pins, worst 252 ps, and 128 port registers more than 58.8 ps after the mean, both on route-16's global-route wires (analysis sessions, not sign-off); route-3's sign-off: port skew 131.3 ps, clock slew 153.3 ps | route-16, route-16a; route-3, `signoff run` |
 | LVS and DRC (top) | clean | open: not reported on route-16a (sign-off still in its DRC windows at this commit); route-16's 10 router markers, 6 of them shorts, are in its GDS; route-3: 536 shorts, 1,862 DRC markers | route-16a; route-3, `signoff run` |
-| routing (top) | no markers | open: 10 router markers after 24 passes, all at the notch's inner corner (4 spacing to the notch's obstruction, 6 shorts at the corner point); route-3 had 15,214 | route-16 (2a3f5cc), `runs/route_16.rst` |
+| routing (top) | no markers | open: 3 markers after 24 passes, all M2 spacing to the notch's obstruction along its left edge, no short (route-16: 10, 6 of them shorts; route-3: 15,214) | route-17 (4551679), `runs/route_17.rst` |
 | sign-off (top) | SIGNOFF PASS | no verdict on route-16a: 13 checks passed (gatesim 24 of 24, power, grid, crossings clear but for a stale pending row) before the session ended in its DRC; route-3: FAIL, 21 checks pass | route-16a (c5ea79e), `runs/route_16.rst`; route-3 (branch `r3-signoff`) |
 | flat timing across the hierarchy | no negative slack in any mode | fails: func and mbist setup -213.3 ps at SS, hold -41.7 ps at SS and -33.0 ps at FF; shift setup met (+338.2 ps at SS), hold -46.0 ps at FF (the top without the ECO's timing repair) | `make check-flat-timing`, route-16a |
 | root clock-gate enables (review case R6) | met at SS and FF | met in every bank: setup +497.8 ps, hold +484.4 ps (SS); +791.5 ps, +263.8 ps (FF) | `make check-flat-timing`, route-16a |
-| SLVT share | at most 35% of cells | bank 8.1%, top 8.9%, design 8.3% (final netlists) | `make check-vt`, route-16a |
+| SLVT share | at most 35% of cells | bank 8.1%, top 9.7%, design 8.5% (bank-17 final, route-17 routed before the ECO's repair) | `make check-vt`, route-17 |
 | idle standard-cell power | at most 15% of full load | 8.2% (estimate: bench activity by register name on the final databases with SPEF, clock tree included; 6.6% of the banks' pins and 9.1% of the top's set from the dump, the rest propagated) | `make check-power`, route-16a |
 | quarter-load power | at most 40% of full load | open: 41.2% (same estimate; 40.3% with the SRAM estimate) | `make check-power`, route-16a |
 | memory enables | none in idle, none on a cycle without an access | met: 0 of 2,400 idle cycles, 0 enables without a macro clock edge at any load | `make check-power`, route-16a |
 | design power at full load | for information | 121.4 mW at TT: 84.7 mW standard cells, 36.7 mW SRAM (estimate) | `make check-power`, route-16a |
 | bank power at full load | for information | 23.2 mW (SRAM figures are estimates) | route-4, `signoff run` (d60de6c) |
-| flops behind clock gates | at least 90% | 98.9% over the design (bank 99.8%, top 96.4%, final netlists) | `make check-gating`, route-16a |
+| flops behind clock gates | at least 90% | 98.9% over the design (bank 99.8%, top 96.4%; bank-17 final, route-17 routed) | `make check-gating`, route-17 |
 | static IR drop, bank | 0.4% at full load (its share of 3% at 1.25x) | 0.227% in the combined check (SRAM figures are estimates); 0.225% in sign-off | `make check-ir`, route-16a; route-4, `signoff run` (d60de6c) |
 | static IR drop, top | 2.0% at full load (its share) | met: 1.262% on VDD, 1.261% on VSS (combined check; the M8 straps between the bump rows) | `make check-ir`, route-16a |
 | static IR drop, combined | 3% at 1.25 times full load | met: 1.860% worst (bank 0's pins, VDD) | `make check-ir`, route-16a |
 | static IR drop, top grid only | 2.5% at 1.25x full load | 1.84% worst (VSS, channel between banks 2 and 3) | `ir-grid-2` (see `doc/floorplan.rst`) |
 | partition utilization | 54% | bank outline set at 54%, 63% routed | route-3 |
 | channels between partitions | at most 12 um | 5.4 um | floorplan check |
-| scan shift through every chain | passes on the final netlist | bank: 2 chains of 3,828 pass; top: chains 8 to 10 (4,904, 4,904, 1,199 flops) pass; the banks' chain inputs pass `make check-scan-inputs` | `make check-scan`, route-16a |
-| TAP and memory BIST on the final top netlist | pass | open: 21 of 29 pass; the 8 BIST-run checks read X on the ready ports and MBIST_STATUS (route-3's finals: 29 of 29) | `make check-tap-mbist`, route-16a |
+| scan shift through every chain | passes on the final netlist | bank: 2 chains of 3,828 pass (bank-17 final); top: chains 8 to 10 (4,904, 4,904, 1,199 flops) pass on route-17's routed netlist before the ECO's repair, as on route-16a's final; the banks' chain inputs pass `make check-scan-inputs` (route-16a) | `make check-scan`, route-17 and bank-17 |
+| TAP and memory BIST on the final top netlist | pass | 29 of 29 on route-17's routed top netlist before the ECO's repair, with bank-17's finals (route-16a's finals: 21 of 29, review case L7); no finished route-17 top yet | `make check-tap-mbist`, route-17 |
+| four-state run (Icarus): no control output unknown after reset | pass | FOURSTATE PASS on route-17's routed top netlist with bank-17's finals (route-16a's finals: pass) | `make check-fourstate`, route-17 |
 | coverage, mutants | 90% lines and branches; mutant bars | pass at both levels (survivors listed in `doc/verification.rst`) | route-3 sign-off, CI |
 
 The bank synthesizes to 38,532 cells at `ENTRIES` = 12 against an estimate of
