@@ -211,3 +211,22 @@ route's 56,000 after its first pass, so the new guides did not keep the
 reroute local: about ten markers for each rerouted net. At about 100
 minutes for the eight passes that the top allows, the stage could not end
 in the session, and its result is not in this record.
+
+Project checks on route-17's routed netlist
+-------------------------------------------
+
+The ECO stage writes the routed netlist before its repairs
+(``build/bnc_top/eco/eco.v``); a copy of it, with bank-17's final netlists,
+went through the lighter project checks while the ECO route ran
+(``make check-tap-mbist check-fourstate check-scan check-gating check-vt``
+with the netlists given on the command line)::
+
+    tap-mbist: 29 passed, 0 failed
+    FOURSTATE PASS: every control output known after reset
+    scan: 2 passed, 0 failed      (bank: chains 0 and 1, 3,828 flops each)
+    scan: 3 passed, 0 failed      (top: chains 8 to 10)
+    design (4 x bnc_bank + bnc_top)  41722 flops  41272 gated  98.9%  ok
+    design (4 x bnc_bank + bnc_top)  SLVT 8.5% (bank 8.1%, top 9.7%)  ok
+
+Flat timing, power and the combined IR check need the finished top's
+database and parasitics, and were not run.
