@@ -46,7 +46,7 @@ session of its own. The SRAM power that sign-off adds to each macro is the
 specification's figure alone (the kit's views carry placeholder energies,
 set to zero in generated views).
 
-![bnc_top after finishing, with its four banks (run route-16a; upper metal and cells, M1 and M2 hidden)](runs/pictures/bnc_top_route16a.png)
+![bnc_top after detailed routing, with its four banks (run route-17, before the ECO's repairs; upper metal and cells, M1 and M2 hidden)](runs/pictures/bnc_top_route17.png)
 
 ![bnc_bank after routing (run bank-16, the layout of route-4 and bank-15)](runs/pictures/bnc_bank_route4.png)
 
