@@ -208,9 +208,40 @@ point (DRT-1231, ``u_ret_xbar.g_port[1].g_slice[6].cross_slice_q[54]/SI``);
 that net lost its wires and the route started again, as the stage allows.
 Its first pass left 31,220 markers after 16 minutes, against the main
 route's 56,000 after its first pass, so the new guides did not keep the
-reroute local: about ten markers for each rerouted net. At about 100
-minutes for the eight passes that the top allows, the stage could not end
-in the session, and its result is not in this record.
+reroute local: about ten markers for each rerouted net. The eight passes that
+the top allows went 31,220, 3,973, 1,526, 1,368, 1,218, 1,188, 1,172 and
+1,112, and the stage ended after 65.8 minutes of repair and route with the
+markers passed on (``ECO_MARKERS_ALLOWED``)::
+
+    eco: WARNING 1112 markers left after detailed route and passed on (ECO_MARKERS_ALLOWED)
+    eco: repaired and routed in 65.8 minutes
+    eco: 9 clock nets with a clock pin over 55 ps at the slow corner after the ECO
+
+=========================================  ============  ============
+ECO stage, extracted wires                 before        after
+=========================================  ============  ============
+setup WNS at SS                            -113.5 ps     -278.3 ps
+hold WNS at SS / FF                        -52.0/-43.8   -144.8/-125.9
+setup WNS at FF                            +121.7 ps     -39.6 ps
+clock nets with a pin over 55 ps (SS)      26            9
+markers                                    3             1,112
+=========================================  ============  ============
+
+The 1,112 markers are 672 shorts, 251 end-of-line keep-outs, 101 metal
+spacing and the rest cut rules, on M3 (389), M5 (290), M4, M2 and above,
+and 363 of them lie within 40 um of the notch's corner. The worst setup
+path after the ECO runs from ``ret2_ready`` through repair buffers whose
+rerouted nets now take 321 ps (``place23076``, 32 loads), so the rerouted
+nets came out much longer than the repair assumed. The whole global route
+gave the dirty nets guides through the congested corner, and the detailed
+route, starting from the kept wires of every other net, could neither
+clear nor shorten them in eight passes. The ECO's result is worse than the
+routed database it started from, so the project's checks and sign-off
+were not run on its final database. The next ECO keeps the repair buffers
+out of the corner's 20 um and routes only the changed nets from their old
+guides (the incremental route, bounded in time), or runs the repairs at
+the global-route stage with extraction-like margins so that the ECO has
+little left to do.
 
 Project checks on route-17's routed netlist
 -------------------------------------------
