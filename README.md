@@ -112,8 +112,9 @@ misses are in `signoff/pending`.
 - **The top is not signed off.** Route-16a is the last routed top that
   reached sign-off (without the ECO's timing repair); its results are in
   "Sign-off of the top" below, and each failing item has its row in
-  `signoff/pending`. Route-17 reached detailed route and its ECO's repairs
-  in this commit's session; its ECO route did not end in the session.
+  `signoff/pending`. Route-17 is the best routed top (3 markers, no
+  short), but its ECO made timing and routing worse, so it was not taken
+  to sign-off.
 - Routing at the notch: 3 markers after route-17's 24 passes, all M2
   spacing between a wire and the notch's obstruction along its left edge,
   where each row ends in an edge tap cell against the notch; no short
@@ -123,12 +124,16 @@ misses are in `signoff/pending`.
   repairs run (route-17: setup -113.5 to -79.9 ps at SS, hold -52.0 to
   +5.0 ps with 689 buffers, 733 slew buffers, 2,967 nets to route again),
   and the whole global route that replaces the incremental route's end
-  takes under a minute. It leaves 137 overflow entries where the new
-  buffers stand beside the corner keep-out, and the detailed route's first
-  pass left 31,220 markers, so the eight allowed passes take well over an
-  hour and their result is not known. Next: keep the repair buffers out of
-  the corner's 20 um (placement blockage for legalization in the ECO), and
-  give the unchanged nets their old guides.
+  takes under a minute, where route-16's incremental route had not ended
+  after an hour. But it left 137 overflow entries where the new buffers
+  stand beside the corner keep-out, and the detailed route ended its eight
+  passes with 1,112 markers (672 shorts, 363 within 40 um of the corner)
+  and setup -278.3 ps, hold -125.9 ps at FF on extracted wires: worse than
+  the routed database it started from. The whole-route ECO is therefore no
+  fix at the top. Next: keep the repair buffers out of the corner's 20 um,
+  route only the changed nets from their kept guides, or repair at the
+  global-route stage with extraction-like margins so that little is left
+  for the ECO.
 - Threshold-voltage swaps ahead of the other repairs (`ECO_VT_SWAP_FIRST`)
   took route-17's top from -113.5 to -80.1 ps on their own, but
   repair_design then stopped with RSZ-0074; the setting is off at the top.
