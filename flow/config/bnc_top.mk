@@ -143,7 +143,10 @@ GRT_VARS := GRT_STRAIGHTEN_CHAINS ROUTING_ADJUSTMENTS SETUP_MARGIN_PS HOLD_MARGI
 # Timing repair on the routed database, against the routed bank's views, with a change bounded to 3%
 # of the instances. The hold margin allows for the small difference between the stage's extraction
 # and sign-off's.
-export ECO_TIMING_REPAIR := 1
+# Off at the top for now: on route-17 the repairs and their reroute from a whole global route took setup
+# from -113.5 to -278.3 ps at SS and the markers from 3 to 1,112 (runs/route_17.rst, "ECO"), so the
+# routed database is passed on as it is.
+export ECO_TIMING_REPAIR := 0
 export ECO_SETUP_MARGIN_PS := 0
 export ECO_HOLD_MARGIN_PS := 5
 # Route-16's extracted wires left 724 nets over the slew limit and 471 hold endpoints, whose repairs
