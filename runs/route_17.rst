@@ -261,3 +261,12 @@ with the netlists given on the command line)::
 
 Flat timing, power and the combined IR check need the finished top's
 database and parasitics, and were not run.
+
+Route-17a: the routed database without the ECO's timing repair
+----------------------------------------------------------------
+
+With the ECO's timing repair off at the top again (commit 1867440), make
+took route-17's routed database through the ECO stage, which only extracts
+and times it, and through finishing: setup -113.5 ps at SS, hold -52.0 ps
+at SS and -43.8 ps at FF, 2,230 pins over the slew limit, 3 markers. This
+is the top that make now builds.

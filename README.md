@@ -22,13 +22,14 @@ by make on new machines from an empty build folder (`runs/route_16.rst`,
   review case L7) came through global route with no overflow and through
   24 detailed-route passes with 3 markers, all M2 spacing to the notch's
   obstruction beside the rows' edge tap cells, and no short (route-16: 10
-  markers, 6 of them shorts). Its ECO stage now routes its repairs from a
-  whole new global route in a session of its own, since the incremental
-  route's end never finished at the top (route-16's four starts). The
-  top's last sign-off figures are still route-16a's (a routed top without
-  the ECO's timing repair, branch `route16a`, commit c5ea79e): setup
-  -199.4 ps at SS and hold -33.0 ps at FF on the ECO stage's extracted
-  wires, 2,229 pins over the slew limit.
+  markers, 6 of them shorts). On the ECO stage's extracted wires it reads
+  setup -113.5 ps at SS and hold -43.8 ps at FF, with 2,230 pins over the
+  slew limit. The ECO's timing repair, now routed from a whole global route
+  in a session of its own, ended in under 70 minutes where route-16's never
+  ended, but made the top worse (setup -278.3 ps, 1,112 markers), so it is
+  off again at the top (commit 1867440) and make passes the
+  routed database on as it is (route-17a). The top's last sign-off figures
+  are route-16a's (branch `route16a`, commit c5ea79e).
 - The top's sign-off on route-16a: see "Sign-off of the top" below.
 
 RTL froze at commit 5e4087d (see `doc/plan.rst`, "RTL freeze and
