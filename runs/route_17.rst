@@ -270,3 +270,13 @@ took route-17's routed database through the ECO stage, which only extracts
 and times it, and through finishing: setup -113.5 ps at SS, hold -52.0 ps
 at SS and -43.8 ps at FF, 2,230 pins over the slew limit, 3 markers. This
 is the top that make now builds.
+
+``make check-flat-timing`` on route-17a's final netlists and SPEF, with
+bank-17's::
+
+    flat timing func slow: FAIL (setup -174.8 ps; hold -78.9 ps)
+    flat timing func fast: FAIL (hold -50.8 ps)
+    flat timing shift slow: FAIL (hold -78.9 ps)
+    flat timing shift fast: FAIL (hold -63.5 ps)
+    flat timing mbist slow: FAIL (setup -174.8 ps; hold -78.9 ps)
+    flat timing mbist fast: FAIL (hold -50.8 ps)

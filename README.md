@@ -68,7 +68,7 @@ set to zero in generated views).
 | LVS and DRC (top) | clean | open: not reported on route-16a (sign-off still in its DRC windows at this commit); route-16's 10 router markers, 6 of them shorts, are in its GDS; route-3: 536 shorts, 1,862 DRC markers | route-16a; route-3, `signoff run` |
 | routing (top) | no markers | open: 3 markers after 24 passes, all M2 spacing to the notch's obstruction along its left edge, no short (route-16: 10, 6 of them shorts; route-3: 15,214) | route-17 (4551679), `runs/route_17.rst` |
 | sign-off (top) | SIGNOFF PASS | no verdict on route-16a: 13 checks passed (gatesim 24 of 24, power, grid, crossings clear but for a stale pending row) before the session ended in its DRC; route-3: FAIL, 21 checks pass | route-16a (c5ea79e), `runs/route_16.rst`; route-3 (branch `r3-signoff`) |
-| flat timing across the hierarchy | no negative slack in any mode | fails: func and mbist setup -213.3 ps at SS, hold -41.7 ps at SS and -33.0 ps at FF; shift setup met (+338.2 ps at SS), hold -46.0 ps at FF (the top without the ECO's timing repair) | `make check-flat-timing`, route-16a |
+| flat timing across the hierarchy | no negative slack in any mode | fails: func and mbist setup -174.8 ps at SS, hold -78.9 ps at SS and -50.8 ps at FF; shift hold -78.9 ps at SS and -63.5 ps at FF (route-17a, no ECO repair; route-16a: setup -213.3 ps, hold -33.0 ps at FF) | `make check-flat-timing`, route-17a |
 | root clock-gate enables (review case R6) | met at SS and FF | met in every bank: setup +497.8 ps, hold +484.4 ps (SS); +791.5 ps, +263.8 ps (FF) | `make check-flat-timing`, route-16a |
 | SLVT share | at most 35% of cells | bank 8.1%, top 9.7%, design 8.5% (bank-17 final, route-17 routed before the ECO's repair) | `make check-vt`, route-17 |
 | idle standard-cell power | at most 15% of full load | 8.2% (estimate: bench activity by register name on the final databases with SPEF, clock tree included; 6.6% of the banks' pins and 9.1% of the top's set from the dump, the rest propagated) | `make check-power`, route-16a |
