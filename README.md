@@ -115,7 +115,9 @@ misses are in `signoff/pending`.
   "Sign-off of the top" below, and each failing item has its row in
   `signoff/pending`. Route-17 is the best routed top (3 markers, no
   short), but its ECO made timing and routing worse, so it was not taken
-  to sign-off.
+  to sign-off. A sign-off run of the timing and routing checks on
+  route-17a (`signoff run --only slack,clocks,electrical,routing`) was
+  started at the end of the session and had not reported at this commit.
 - Routing at the notch: 3 markers after route-17's 24 passes, all M2
   spacing between a wire and the notch's obstruction along its left edge,
   where each row ends in an edge tap cell against the notch; no short
