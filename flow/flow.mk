@@ -122,33 +122,39 @@ cts: scan
 	  -- sh -c 'SCAN_CHAINS_IN=$(BUILD)/scan/chains.json SCAN_CHAINS_OUT=$(BUILD)/cts/chains.json \
 	    STAGE_DIR=$(BUILD)/cts $(OPENROAD) flow/scripts/cts.tcl'
 
+# The blocks' routed views, which a top's ECO and finishing read, and its global route and detailed
+# route where the level sets GRT_FINAL_VIEWS.
+FINAL_VIEWS := $(FINAL_BLOCK_SLOW_LIB_FILES) $(FINAL_BLOCK_FAST_LIB_FILES)
+FINAL_VIEWS_ENV := $(if $(FINAL_VIEWS),BLOCK_SLOW_LIB_FILES="$(FINAL_BLOCK_SLOW_LIB_FILES)" BLOCK_FAST_LIB_FILES="$(FINAL_BLOCK_FAST_LIB_FILES)")
+GRT_VIEWS := $(if $(GRT_FINAL_VIEWS),$(FINAL_VIEWS))
+GRT_VIEWS_ENV := $(if $(GRT_FINAL_VIEWS),$(FINAL_VIEWS_ENV) )
+GRT_DEPENDS := $(if $(GRT_FINAL_VIEWS),$(ECO_DEPENDS))
+
 # GLOBAL ROUTE
 # Stops on any overflow, leaving failed.odb and the congestion report for reading.
-grt: cts
+grt: cts $(GRT_DEPENDS)
 	$(STAMP) --stage $@ --dir $(BUILD)/grt \
-	  --inputs $(STAGE_COMMON) $(BUILD)/cts/cts.odb flow/scripts/grt.tcl \
+	  --inputs $(STAGE_COMMON) $(GRT_VIEWS) $(BUILD)/cts/cts.odb flow/scripts/grt.tcl \
 	  --vars $(STAGE_VARS) $(GRT_VARS) \
-	  -- sh -c 'STAGE_DIR=$(BUILD)/grt $(OPENROAD) flow/scripts/grt.tcl'
+	  -- sh -c '$(GRT_VIEWS_ENV)STAGE_DIR=$(BUILD)/grt $(OPENROAD) flow/scripts/grt.tcl'
 
 # DETAILED ROUTE
 route: grt
 	$(STAMP) --stage $@ --dir $(BUILD)/route \
-	  --inputs $(STAGE_COMMON) $(BUILD)/grt/grt.odb flow/scripts/route.tcl \
+	  --inputs $(STAGE_COMMON) $(GRT_VIEWS) $(BUILD)/grt/grt.odb flow/scripts/route.tcl \
 	  --vars $(STAGE_VARS) ROUTE_END_ITERATIONS \
-	  -- sh -c 'STAGE_DIR=$(BUILD)/route $(OPENROAD_ROUTE) flow/scripts/route.tcl'
+	  -- sh -c '$(GRT_VIEWS_ENV)STAGE_DIR=$(BUILD)/route $(OPENROAD_ROUTE) flow/scripts/route.tcl'
 
 # ECO
 # Mends what detailed routing left on the routed database, then the timing on extracted wires; passes
 # it on unchanged when clean. A top's ECO and finishing read the blocks' routed views.
-FINAL_VIEWS := $(FINAL_BLOCK_SLOW_LIB_FILES) $(FINAL_BLOCK_FAST_LIB_FILES)
-FINAL_VIEWS_ENV := $(if $(FINAL_VIEWS),BLOCK_SLOW_LIB_FILES="$(FINAL_BLOCK_SLOW_LIB_FILES)" BLOCK_FAST_LIB_FILES="$(FINAL_BLOCK_FAST_LIB_FILES)")
 eco: route $(ECO_DEPENDS)
 	$(STAMP) --stage $@ --dir $(BUILD)/eco \
 	  --inputs $(STAGE_COMMON) $(FINAL_VIEWS) $(BUILD)/route/route.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/extract.tcl \
 	    flow/scripts/clock_slew.tcl \
 	  --vars $(STAGE_VARS) ECO_TIMING_REPAIR ECO_DRC_REPAIR ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_BUFFER_PERCENT SETUP_REPAIR \
 	    ECO_CLOCK_SLEW_PS ECO_CLOCK_SLEW_MASTER ECO_CLOCK_SLEW_SKIP ECO_ROUTE_ITERATIONS ECO_MARKERS_ALLOWED ECO_CONGESTION_ITERATIONS \
-	    ECO_VT_SWAP_FIRST ECO_GLOBAL_ROUTE ROUTING_ADJUSTMENTS \
+	    ECO_VT_SWAP_FIRST ECO_SETUP_SEQUENCE ECO_GLOBAL_ROUTE ROUTING_ADJUSTMENTS \
 	  -- sh -c '$(FINAL_VIEWS_ENV) STAGE_DIR=$(BUILD)/eco $(OPENROAD_ROUTE) flow/scripts/eco.tcl'
 
 # FINISHING
@@ -276,7 +282,7 @@ clean-level:
 # SIGN-OFF
 # Rebuilds both levels to GDS and collects the hand-off views, then runs sign-off on each and the
 # project's own checks. The bank is taken to its early views first; its detailed route and the top's
-# route then run side by side.
+# placement and tree then run side by side. The top's global route reads the routed bank's views.
 # Every step runs; the target fails if any of them failed. Sign-off runs alone after the flow, on twelve
 # cores (the top's DRC alone is 569 windows of about a minute each), and writes its figures to
 # runs/signoff.csv.
@@ -284,7 +290,7 @@ SIGNOFF_JOBS := 12
 signoff: macro-libs
 	$(MAKE) -f flow/flow.mk LEVEL=bnc_bank early
 	$(MAKE) -f flow/flow.mk LEVEL=bnc_bank block-views & bank=$$!; \
-	$(MAKE) -f flow/flow.mk LEVEL=bnc_top route; top=$$?; \
+	$(MAKE) -f flow/flow.mk LEVEL=bnc_top cts; top=$$?; \
 	wait $$bank && [ $$top -eq 0 ]
 	$(MAKE) -f flow/flow.mk LEVEL=bnc_top final
 	status=0; \

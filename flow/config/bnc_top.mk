@@ -128,25 +128,39 @@ export GRT_CLOCK_NDR := 0
 export GRT_OVERFLOW_ALLOWED := 1
 # Timing repair after global route, on the global route's parasitics.
 export GRT_REPAIR := 1
-# repair_design there reroutes each repaired net in the global router: in route-5's trial it checked
-# about 1,000 nets a minute with 800 changes in the first 35 minutes. The top's design repairs end
-# with the clock tree, on the library's limits at block pins, and only timing is repaired here.
-export GRT_REPAIR_DESIGN := 0
+# repair_design there reroutes each repaired net in the global router: in route-5's trial, with 1,905
+# overflow markers, it checked about 1,000 nets a minute with 800 changes in the first 35 minutes, so
+# the design repairs ended with the clock tree. Route-17's global route left no overflow, but 1,089
+# pins over the slew limit on its wires after repair (2,230 on extracted wires after detailed route),
+# 521 of the 674 nets driven by an SDFHx1 over about 100 um near the notch's corner, which placement
+# estimates read as 55 pins over the limit. The repair runs here again, with the stronger scan flops
+# of the same function free to it.
+export GRT_REPAIR_DESIGN := 1
 export GRT_SLEW_MARGIN := 25
+export GRT_USE_CELLS := $(foreach vt,$(VT_LIST),SDFHx2_ASAP7_75t_$(vt) SDFHx3_ASAP7_75t_$(vt) SDFHx4_ASAP7_75t_$(vt))
+# The global route and detailed route read the routed bank's views: route-17 repaired hold to +9.4 ps
+# at SS against the early views, whose hold requirement at scene_box[93] is 20 ps below the routed
+# view's at SS (17 ps at FF), and its ECO read -52.0 ps there on the routed views.
+export GRT_FINAL_VIEWS := 1
 # Chains of repair buffers left on a scan output's old way after restitching are laid straight before
 # the global route (route-15: 177 overflow markers on scan_out[8] over bank 1).
 export GRT_STRAIGHTEN_CHAINS := 1
 GRT_VARS := GRT_STRAIGHTEN_CHAINS ROUTING_ADJUSTMENTS SETUP_MARGIN_PS HOLD_MARGIN_PS SETUP_REPAIR GRT_CONGESTION_ITERATIONS GRT_OVERFLOW_ALLOWED GRT_REPAIR GRT_REPAIR_DESIGN GRT_CLOCK_NDR \
-  GRT_SLEW_MARGIN
+  GRT_SLEW_MARGIN GRT_USE_CELLS GRT_FINAL_VIEWS
 
 # ECO
 # Timing repair on the routed database, against the routed bank's views, with a change bounded to 3%
 # of the instances. The hold margin allows for the small difference between the stage's extraction
 # and sign-off's.
-# Off at the top for now: on route-17 the repairs and their reroute from a whole global route took setup
-# from -113.5 to -278.3 ps at SS and the markers from 3 to 1,112 (runs/route_17.rst, "ECO"), so the
-# routed database is passed on as it is.
-export ECO_TIMING_REPAIR := 0
+# On route-17 the repairs and their reroute from a whole global route took setup from -113.5 to
+# -278.3 ps at SS and the markers from 3 to 1,112 (runs/route_17.rst, "ECO"). From route-18 on, the
+# global route repairs slew against the routed bank's views, and the ECO mends setup by
+# threshold-voltage swaps alone, which keep every wire, and hold with buffers routed from the
+# incremental route's end: on route-17's routed top the swaps took setup from -115.1 to -82.1 ps, 199
+# hold buffers took hold from -53.2 to +5.1 ps, and the incremental route ended at once, its global
+# route having left no overflow.
+export ECO_TIMING_REPAIR := 1
+export ECO_SETUP_SEQUENCE := vt_swap
 export ECO_SETUP_MARGIN_PS := 0
 export ECO_HOLD_MARGIN_PS := 5
 # Route-16's extracted wires left 724 nets over the slew limit and 471 hold endpoints, whose repairs
@@ -171,14 +185,14 @@ export ECO_CLOCK_SLEW_SKIP := clkdelay_port_*
 export ECO_DRC_REPAIR := 0
 export ECO_ROUTE_ITERATIONS := 8
 export ECO_MARKERS_ALLOWED := 1
-# The repairs are routed from a whole new global route with the global-route stage's adjustments and
-# congestion iterations: the incremental route's end ran on one thread for over an hour in route-16's
-# third ECO start and over 20 minutes in its fourth, bounded to 5 congestion iterations, without ending.
-# Setup by threshold-voltage swaps first (ECO_VT_SWAP_FIRST) took route-17's top from -113.5 to -80.1 ps,
-# but the clock-slew step's repair_design then stopped with RSZ-0074 (a net's global route reaching one
-# of its two pins), so the top keeps route-16's order of repairs.
+# The repairs are routed from the incremental route's end. It ran on one thread for over an hour in
+# route-16's third ECO start, whose global route had left 177 overflow entries; route-17's whole
+# global route instead (ECO_GLOBAL_ROUTE=full) gave every net new guides and left 137 overflow entries
+# at the notch's corner. Threshold-voltage swaps ahead of the clock-slew and slew repairs
+# (ECO_VT_SWAP_FIRST) stopped repair_design with RSZ-0074 (a net's global route reaching one of its two
+# pins) in route-17's first ECO start; the swaps now come after them, as the setup repair.
 export ECO_VT_SWAP_FIRST := 0
-export ECO_GLOBAL_ROUTE := full
+export ECO_GLOBAL_ROUTE :=
 export ECO_CONGESTION_ITERATIONS := 5
 
 # The top routes alone, after the bank, on twelve threads. Route-15 was at 3 markers after pass 19 and

@@ -163,8 +163,12 @@ if {$::env(ECO_TIMING_REPAIR) && ($setup < $setup_margin || $hold < $hold_margin
   if {$slew} {
     repair_design
   }
+  # A level may restrict the setup repair to some moves (ECO_SETUP_SEQUENCE), such as threshold-voltage
+  # swaps alone, which keep every wire.
   if {$::env(SETUP_REPAIR)} {
-    repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $::env(ECO_BUFFER_PERCENT) -skip_pin_swap
+    set sequence [env_list ECO_SETUP_SEQUENCE]
+    repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $::env(ECO_BUFFER_PERCENT) -skip_pin_swap \
+      {*}[expr {$sequence ne "" ? [list -sequence $sequence -skip_last_gasp] : {}}]
   }
   # The buffer bound stops the repair with RSZ-0060, before anything is routed.
   if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent $::env(ECO_BUFFER_PERCENT)} message]} {

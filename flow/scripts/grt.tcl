@@ -172,6 +172,14 @@ if {$overflow} {
 set allow [expr {$::env(GRT_OVERFLOW_ALLOWED) ? "-allow_congestion" : ""}]
 estimate_parasitics -global_routing
 report_corners [file join $stage_dir routed.txt]
+# CELLS FOR THE REPAIRS
+# A level may free cells for this stage's repairs that the earlier stages keep out (GRT_USE_CELLS).
+# At the top, 521 of route-17's 674 nets over the slew limit on extracted wires were driven by an
+# SDFHx1's QN over about 100 um (2.5 times that in routed wire around the notch's corner); the
+# stronger scan flops of the same function are one or two sites wider.
+if {[env_list GRT_USE_CELLS] ne ""} {
+  unset_dont_use [get_lib_cells $::env(GRT_USE_CELLS)]
+}
 if {$::env(GRT_REPAIR)} {
   # The bank's routed nets read up to 11% over the slew limit at sign-off after a 10% margin here
   # (a 104-load net among them), so the margin for this repair is set per level.
