@@ -134,7 +134,7 @@ GRT_DEPENDS := $(if $(GRT_FINAL_VIEWS),$(ECO_DEPENDS))
 # Stops on any overflow, leaving failed.odb and the congestion report for reading.
 grt: cts $(GRT_DEPENDS)
 	$(STAMP) --stage $@ --dir $(BUILD)/grt \
-	  --inputs $(STAGE_COMMON) $(GRT_VIEWS) $(BUILD)/cts/cts.odb flow/scripts/grt.tcl \
+	  --inputs $(STAGE_COMMON) $(GRT_VIEWS) $(BUILD)/cts/cts.odb flow/scripts/grt.tcl flow/scripts/rebuffer_chains.tcl \
 	  --vars $(STAGE_VARS) $(GRT_VARS) \
 	  -- sh -c '$(GRT_VIEWS_ENV)STAGE_DIR=$(BUILD)/grt $(OPENROAD) flow/scripts/grt.tcl'
 
@@ -151,6 +151,7 @@ route: grt
 eco: route $(ECO_DEPENDS)
 	$(STAMP) --stage $@ --dir $(BUILD)/eco \
 	  --inputs $(STAGE_COMMON) $(FINAL_VIEWS) $(BUILD)/route/route.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/extract.tcl \
+	    flow/scripts/rebuffer_chains.tcl \
 	    flow/scripts/clock_slew.tcl \
 	  --vars $(STAGE_VARS) ECO_TIMING_REPAIR ECO_DRC_REPAIR ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_BUFFER_PERCENT SETUP_REPAIR \
 	    ECO_CLOCK_SLEW_PS ECO_CLOCK_SLEW_MASTER ECO_CLOCK_SLEW_SKIP ECO_ROUTE_ITERATIONS ECO_MARKERS_ALLOWED ECO_CONGESTION_ITERATIONS \

@@ -142,11 +142,14 @@ export GRT_USE_CELLS := $(foreach vt,$(VT_LIST),SDFHx2_ASAP7_75t_$(vt) SDFHx3_AS
 # at SS against the early views, whose hold requirement at scene_box[93] is 20 ps below the routed
 # view's at SS (17 ps at FF), and its ECO read -52.0 ps there on the routed views.
 export GRT_FINAL_VIEWS := 1
+# Route-18's setup repair reached -51.0 ps on its own estimate and read -152.4 ps after the incremental
+# route's end; a second round repairs on the routes as laid.
+export GRT_REPAIR_ROUNDS := 2
 # Chains of repair buffers left on a scan output's old way after restitching are laid straight before
 # the global route (route-15: 177 overflow markers on scan_out[8] over bank 1).
 export GRT_STRAIGHTEN_CHAINS := 1
 GRT_VARS := GRT_STRAIGHTEN_CHAINS ROUTING_ADJUSTMENTS SETUP_MARGIN_PS HOLD_MARGIN_PS SETUP_REPAIR GRT_CONGESTION_ITERATIONS GRT_OVERFLOW_ALLOWED GRT_REPAIR GRT_REPAIR_DESIGN GRT_CLOCK_NDR \
-  GRT_SLEW_MARGIN GRT_USE_CELLS GRT_FINAL_VIEWS
+  GRT_SLEW_MARGIN GRT_USE_CELLS GRT_FINAL_VIEWS GRT_REPAIR_ROUNDS
 
 # ECO
 # Timing repair on the routed database, against the routed bank's views, with a change bounded to 3%

@@ -1,5 +1,6 @@
 source flow/scripts/load.tcl
 source flow/scripts/corners.tcl
+source flow/scripts/rebuffer_chains.tcl
 
 open_checkpoint [file join $build cts cts.odb]
 
@@ -201,6 +202,29 @@ if {$::env(GRT_REPAIR)} {
   if {$overflow && !$::env(GRT_OVERFLOW_ALLOWED)} {
     write_db [file join $stage_dir failed.odb]
     error "global route after repair: $overflow overflow markers, see $congestion"
+  }
+  # LATER ROUNDS
+  # The setup repair reads its changes' wires from the router's quick incremental routes, and the
+  # incremental route's end can lay them otherwise: route-18's repair reached -51.0 ps on its own
+  # estimate and read -152.4 ps after the end. Where the level sets GRT_REPAIR_ROUNDS above 1, each
+  # further round reads the routes as they are, removes chains of single-load rebuffers, and repairs
+  # setup and hold again.
+  set rounds [env_list GRT_REPAIR_ROUNDS]
+  for {set round 2} {$rounds ne "" && $round <= $rounds} {incr round} {
+    estimate_parasitics -global_routing
+    puts [format "global route: repair round %d from setup %.1f ps, hold %.1f ps" $round \
+      [sta::worst_slack -max] [sta::worst_slack -min]]
+    global_route -start_incremental
+    remove_rebuffer_chains [ord::get_db_block]
+    global_route -end_incremental {*}$allow -congestion_report_file [fresh_report $congestion]
+    estimate_parasitics -global_routing
+    if {$::env(SETUP_REPAIR)} {
+      repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_pin_swap
+    }
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0 -max_buffer_percent 30
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental {*}$allow -congestion_report_file [fresh_report $congestion]
   }
 }
 
