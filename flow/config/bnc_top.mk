@@ -165,8 +165,10 @@ GRT_VARS := GRT_STRAIGHTEN_CHAINS ROUTING_ADJUSTMENTS SETUP_MARGIN_PS HOLD_MARGI
 export ECO_TIMING_REPAIR := 1
 export ECO_SETUP_SEQUENCE := vt_swap
 # Single-load rebuffers in series that the global route's setup repair left (route-18: ten chains, one
-# of four BUFx6f on ret3_ready's way, about 70 ps) are removed first.
-export ECO_REMOVE_REBUFFER_CHAINS := 1
+# of four BUFx6f on ret3_ready's way, about 70 ps) are kept: removing them in the second repair round of
+# a global-route trial took setup from -152.4 to -250.4 ps, since the chain's first buffer also shields
+# its driver from the long wire's load.
+export ECO_REMOVE_REBUFFER_CHAINS := 0
 export ECO_SETUP_MARGIN_PS := 0
 export ECO_HOLD_MARGIN_PS := 5
 # Route-16's extracted wires left 724 nets over the slew limit and 471 hold endpoints, whose repairs
