@@ -129,3 +129,33 @@ loads) to a new ``rebuffer39480`` takes 191.8 ps at SS and 177.8 ps at FF,
 followed by four single-load BUFx6f rebuffers in series (about 70 ps);
 route-17's same wire reached an OR2x6 in 111.8 ps. So the setup repair chose
 its moves on estimates that the incremental route did not keep.
+
+The global route's one overflow entry after the repairs lies at the notch's
+corner (x 286.1 to 286.7 um, y 263.9 to 264.5 um, capacity 31, usage 32).
+
+Detailed route (stopped)
+------------------------
+
+Through make on 12 threads from commit efa5fdc's global route. Its first
+passes followed route-17's closely::
+
+    passes   0      1      2      3     4    5    6    7    8    9   10  11
+    markers  57880  19460  16812  2747  847  428  238  200  166  129  81  71
+    passes   12  13  14  15  16  17
+    markers  70  70  21  21  16  16
+
+It was stopped after pass 17 (about 80 minutes), because a trial of the
+global route with a second repair round (run route-19) had in the meantime
+reached setup -51.0 ps at SS with hold met at both corners, so route-18's
+routed database was no longer the one to finish.
+
+Removing rebuffer chains
+------------------------
+
+The second repair round removes chains of single-load rebuffers first. On
+route-18's global route that removal alone took setup from -152.4 to
+-250.4 ps at SS: the chain's first buffer shields its driver
+(``place26333``) from the long wire, and without it the driver carries the
+wire's load and its other branch. The round's own setup repair then reached
+-51.0 ps (route-19). The ECO keeps the chains
+(``ECO_REMOVE_REBUFFER_CHAINS`` = 0 at the top, commit f720a2c).

@@ -48,5 +48,5 @@ proc remove_rebuffer_chains {block} {
     if {[llength [get_cells $names]] != [llength $names]} { error "eco: rebuffer chain names not found" }
     remove_buffers {*}$names
   }
-  puts [format "eco: %d buffers in chains of rebuffers removed, setup %.1f ps" [llength $names] [sta::worst_slack -max]]
+  puts [format "rebuffer chains: %d buffers removed, setup %.1f ps" [llength $names] [sta::worst_slack -max]]
 }
