@@ -62,3 +62,6 @@ route-17,4551679,bnc_top,grt,-0.0536,-6.3475,-0.0183,0,,,,no overflow after 5 co
 route-17,4551679,bnc_top,route,-0.0536,-6.3475,-0.0183,,3,,,24 passes on 12 threads in 116 minutes: 56000 18819 15862 2474 826 392 236 205 145 136 50 25 ... 7 (pass 16) ... 3 (pass 21 to 23); all 3 M2 spacing between a net and the notch's obstruction along its left edge, beside the rows' edge tap cells; no short
 route-17,40c2485,bnc_top,eco,-0.2783,-120.7164,-0.1448,137,1112,,,on extracted wires before repair setup -113.5 ps and hold -52.0 ps SS/-43.8 ps FF with 2230 slew pins; repairs to setup -79.9 ps and hold +5.0 ps on the estimate (689 hold buffers; 733 slew buffers); 2967 nets rerouted from a whole global route (0.6 minutes; 137 overflow entries at the notch corner); detailed route 31220 3973 1526 1368 1218 1188 1172 1112 markers (672 shorts); after the ECO setup -278.3 ps and hold -144.8 ps SS/-125.9 ps FF; 65.8 minutes; first start on 2175f11 stopped with RSZ-0074 after threshold-voltage swaps
 route-17a,1867440,bnc_top,final,-0.1135,-33.4734,-0.0520,,3,,,route-17's routed database through the ECO stage without timing repair and finishing; hold -43.8 ps at FF; 2230 pins over the slew limit; TAP and BIST 29/29, four-state, scan, gating and Vt pass on its routed netlist
+route-18,efa5fdc,bnc_top,grt,-0.1524,-44.2564,-0.0066,1,,,,route-17's tree; routed bank's views; repair_design after global route (1045 slew violations: 681 resized and 1140 buffers on 679 nets) with SDFHx2-4 free; setup repair to -51.0 ps on its estimate but -152.4 ps after the incremental route's end (ret3_ready through a 191.8 ps wire and four rebuffers in series); 76 slew pins (route-17: 1089); 48 minutes
+route-18,efa5fdc,bnc_top,route,,,,,16,,,stopped after pass 17 of 24 (57880 19460 16812 2747 847 428 238 200 166 129 81 71 70 70 21 21 16 16) once route-19's global route had met hold and reached -51.0 ps
+route-19,6150718,bnc_top,grt,-0.0510,-1.2356,+0.0100,1,,,,second repair round on the routes as laid: 22 rebuffers in chains removed (-152.4 to -250.4 ps) then setup repair to -51.0 ps and hold to +10.0 ps with 1 buffer; setup FF +170.5 ps; 74 slew pins; worst the AXI beat-slice clock-gate enables from m_axi_rvalid; 56 minutes in a build folder of its own
