@@ -306,3 +306,20 @@ fault of the plan that no review case had worked through.
        behaviour did not depend on it.
      - ``make check-tap-mbist`` on the synthesized netlists: 21 of 29
        without the change, 29 of 29 with it
+   * - L8
+     - ``m_axi_rvalid`` reaches the enables of the AXI master's beat-slice
+       head and skid clock gates, through ``push``. The gates receive their
+       clock about 370 ps before the registers' mean arrival, and the AXI
+       input budget leaves 640 ps of the 1,176 ps period outside, so the
+       enable has about 70 ps for its logic at SS. Every layout since
+       route-15 misses there after all repairs: -74.7 ps (route-15's
+       global route), -82.2 ps (route-16's ECO), -51.0 ps (route-19's global
+       route, ``g_beat_slice[0].u_head_icg``).
+     - moderate
+     - Open: the RTL is unchanged at this layout. The fix follows L4: the
+       head gate opens whenever a beat is expected (``rready_q`` with reads
+       outstanding) or the skid holds one, the skid gate likewise on register
+       terms, and ``push`` only selects, at the head's and skid's D pins,
+       between the new beat and the held one, timed against the registers'
+       own clock.
+     - global-route and ECO timing reports of routes 15 to 19
