@@ -55,3 +55,51 @@ the registers' mean clock edge and the gates' clock pins are reached about
 370 ps before it, so the enable has about 70 ps for its logic at SS whatever
 the repair does. Then ``ret3_ready`` into the port registers
 (``ret3_data[366]`` -40.6 ps).
+
+Detailed route
+--------------
+
+Through make on 12 threads, 24 passes, 93 minutes (5,560 s)::
+
+    passes   0      1      2      3     4    5    6    7    8    9   10  11
+    markers  58389  19929  16588  2831  993  464  325  236  174  167  109 85
+    passes   12  13  14  15  16  17  18  19  20  21  22  23
+    markers  85  21  20  20  7   7   6   6   6   4   4   4
+
+All 4 markers are metal spacing between a wire and the notch's
+obstruction, at its left edge (x = 286.848 um): one on M2 (``net22474``, 13
+nm wide at y = 292.8 um, as route-17's three) and three on M4 (``net28623``
+at y = 264.8 um, ``net22318`` at y = 288.3 and 292.6 um, 61 to 71 nm long).
+There is no short. The route stage's own timing, on the global route's
+estimates, reads setup -51.0 ps at SS and hold +10.0 ps at FF.
+
+Route-19a: the routed top without the ECO's repairs
+---------------------------------------------------
+
+The ECO stage and finishing, by make with ``ECO_TIMING_REPAIR=0`` on the
+command line (the routed database passed on, as route-17a), took 2 and 5
+minutes. On the ECO stage's extracted wires:
+
+=========================================  ============  ============
+extracted wires, before any ECO repair      route-17a     route-19a
+=========================================  ============  ============
+setup WNS / TNS at SS                       -113.5 ps /   -103.2 ps /
+                                            -33,473 ps    -13,588 ps
+setup WNS at FF                             +121.7 ps     +160.8 ps
+hold WNS at SS / FF                         -52.0/-43.8   -28.7/-29.2
+hold TNS at FF                              -1,735.5 ps   -1,300.9 ps
+pins over the slew limit                    2,230         161
+capacitance violations                      4             0
+clock nets with a pin over 55 ps (SS)       26            26
+router markers                              3             4
+=========================================  ============  ============
+
+The worst setup path is route-17a's: bank 0's ``miss_ack`` (677.7 ps from
+its clock pin in the bank's view) into the miss table's ``lookup_node[14]``.
+Hold misses at the banks' input pins: the ``scene_box`` registers into bank
+3 (-28.7 ps at SS) and the request data registers into bank 0 (-29.2 ps at
+FF), which the global route had met by 10 ps with the same bank views, so
+the extracted clock and data wires differ there from the global route's
+estimates by about 40 ps. The slew list is now led by the two tie cells'
+nets (``TIELOx1`` driving 20 register D pins over 711 um, 2,751 ps), which
+repair_design leaves, since their nets are constant.
