@@ -161,8 +161,11 @@ GRT_VARS := GRT_STRAIGHTEN_CHAINS ROUTING_ADJUSTMENTS SETUP_MARGIN_PS HOLD_MARGI
 # threshold-voltage swaps alone, which keep every wire, and hold with buffers routed from the
 # incremental route's end: on route-17's routed top the swaps took setup from -115.1 to -82.1 ps, 199
 # hold buffers took hold from -53.2 to +5.1 ps, and the incremental route ended at once, its global
-# route having left no overflow.
-export ECO_TIMING_REPAIR := 1
+# route having left no overflow. On route-19's routed top these repairs made 754 cells and resized 345,
+# and the detailed route of their 1,489 nets needed 34 GB on 12 threads; its first start was ended by
+# the out-of-memory killer beside other runs, and the second had not finished when route-19a was
+# recorded, so the repair stays off at the top until its result is read (runs/route_19.rst).
+export ECO_TIMING_REPAIR := 0
 export ECO_SETUP_SEQUENCE := vt_swap
 # Single-load rebuffers in series that the global route's setup repair left (route-18: ten chains, one
 # of four BUFx6f on ret3_ready's way, about 70 ps) are kept: removing them in the second repair round of

@@ -10,26 +10,30 @@ L-shaped top (`bnc_top`).
 
 **Status: `bnc_bank` is signed off; `bnc_top` is routed but not signed
 off.** Figures below come from runs on commit b5724e3 and after, rebuilt
-by make on new machines from an empty build folder (`runs/route_16.rst`,
-`runs/route_17.rst`), unless a row names another run.
+by make on new machines from an empty build folder (`runs/route_16.rst` to
+`runs/route_19.rst`), unless a row names another run.
 
 - `bnc_bank`: SIGNOFF PASS, 28 checks, run bank-17 (commit 2175f11's
   flow, rebuilt by make on another new machine, `signoff run --record`):
   the same layout and the same 22 figures as bank-15 and bank-16 (setup
   +37.3 ps, hold +12.6 ps), so the flow rebuilds the signed-off bank
   (`runs/route_17.rst`).
-- `bnc_top`: run route-17 (commit 4551679, with the BIST engine's reset,
-  review case L7) came through global route with no overflow and through
-  24 detailed-route passes with 3 markers, all M2 spacing to the notch's
-  obstruction beside the rows' edge tap cells, and no short (route-16: 10
-  markers, 6 of them shorts). On the ECO stage's extracted wires it reads
-  setup -113.5 ps at SS and hold -43.8 ps at FF, with 2,230 pins over the
-  slew limit. The ECO's timing repair, now routed from a whole global route
-  in a session of its own, ended in under 70 minutes where route-16's never
-  ended, but made the top worse (setup -278.3 ps, 1,112 markers), so it is
-  off again at the top (commit 1867440) and make passes the
-  routed database on as it is (route-17a). The top's last sign-off figures
-  are route-16a's (branch `route16a`, commit c5ea79e).
+- `bnc_top`: run route-19 (commit 6150718's global route, 2395792's
+  detailed route) starts from route-17's tree. Its global route reads the
+  routed bank's views, repairs slew (repair_design with the stronger scan
+  flops free) and then setup and hold in two rounds, the second on the
+  routes as laid: setup -51.0 ps at SS, hold +10.1 ps at SS and +10.0 ps at
+  FF, 74 pins over the slew limit (route-17: -53.6 ps, -18.3 ps at FF,
+  1,089 pins). Its detailed route ended 24 passes with 4 markers, all
+  spacing to the notch's obstruction at its left edge, and no short.
+  Route-19a is that routed database through the ECO stage without timing
+  repair and finishing: on extracted wires setup -103.2 ps at SS, hold
+  -28.7 ps at SS and -29.2 ps at FF, 161 pins over the slew limit
+  (route-17a: -113.5 ps, -43.8 ps at FF, 2,230 pins). The top's last
+  sign-off figures are still route-16a's (branch `route16a`, commit
+  c5ea79e); a sign-off run on route-17a was stopped for memory beside
+  route-18's detailed route after 11 checks had passed (lock to
+  placement).
 - The top's sign-off on route-16a: see "Sign-off of the top" below.
 
 RTL froze at commit 5e4087d (see `doc/plan.rst`, "RTL freeze and
@@ -47,7 +51,7 @@ session of its own. The SRAM power that sign-off adds to each macro is the
 specification's figure alone (the kit's views carry placeholder energies,
 set to zero in generated views).
 
-![bnc_top after detailed routing, with its four banks (run route-17, before the ECO's repairs; upper metal and cells, M1 and M2 hidden)](runs/pictures/bnc_top_route17.png)
+![bnc_top after detailed routing, with its four banks (run route-19, before the ECO; upper metal and cells, M1 and M2 hidden)](runs/pictures/bnc_top_route19.png)
 
 ![bnc_bank after routing (run bank-16, the layout of route-4 and bank-15)](runs/pictures/bnc_bank_route4.png)
 
@@ -63,29 +67,29 @@ set to zero in generated views).
 | gate-level bench (bank) | passes from random starts and all ones | 24 of 24 | route-4, `signoff run` (d60de6c) |
 | bank die area | at most 19,789 um2 (goal) | 19,788.6 um2 | route-4, `signoff run` (d60de6c) |
 | sign-off (bank) | SIGNOFF PASS | SIGNOFF PASS, 28 checks | bank-17, `signoff run --record` (2175f11, rebuilt on another new machine; same figures as bank-15 and bank-16) |
-| setup and hold (top) | no negative slack | open: route-17 on the ECO stage's extracted wires before repair: setup -113.5 ps at SS, hold -52.0 ps at SS and -43.8 ps at FF; its repairs reach setup -79.9 ps and hold +5.0 ps on the repair's estimate (ECO route not ended); route-16a (no repair): setup -199.4 ps, hold -33.0 ps at FF | route-17 (40c2485); route-16a (c5ea79e) |
-| slew, capacitance and clock checks (top) | Liberty limits, clock slew 60 ps, port skew 5% | open: 2,229 pins over the 320 ps slew limit on the ECO stage's extracted wires (route-16a, no ECO repair); TT clock-pin slew over 60 ps on 59 pins, worst 252 ps, and 128 port registers more than 58.8 ps after the mean, both on route-16's global-route wires (analysis sessions, not sign-off); route-3's sign-off: port skew 131.3 ps, clock slew 153.3 ps | route-16, route-16a; route-3, `signoff run` |
+| setup and hold (top) | no negative slack | open: route-19a on the ECO stage's extracted wires (no ECO repair): setup -103.2 ps at SS, hold -28.7 ps at SS and -29.2 ps at FF; its global route: setup -51.0 ps at SS, hold met by 10 ps at SS and FF; route-17a: setup -113.5 ps, hold -43.8 ps at FF | route-19a (2395792), `runs/route_19.rst` |
+| slew, capacitance and clock checks (top) | Liberty limits, clock slew 60 ps, port skew 5% | open: 161 pins over the 320 ps slew limit on route-19a's extracted wires (route-17a: 2,230), led by two tie cells' nets (20 and 36 loads); no capacitance violation; 26 clock nets with a clock pin over 55 ps at SS; route-3's sign-off: port skew 131.3 ps, clock slew 153.3 ps | route-19a (2395792); route-3, `signoff run` |
 | LVS and DRC (top) | clean | open: not reported on route-16a (sign-off still in its DRC windows at this commit); route-16's 10 router markers, 6 of them shorts, are in its GDS; route-3: 536 shorts, 1,862 DRC markers | route-16a; route-3, `signoff run` |
-| routing (top) | no markers | open: 3 markers after 24 passes, all M2 spacing to the notch's obstruction along its left edge, no short (route-16: 10, 6 of them shorts; route-3: 15,214) | route-17 (4551679), `runs/route_17.rst` |
-| sign-off (top) | SIGNOFF PASS | no verdict on route-16a: 13 checks passed (gatesim 24 of 24, power, grid, crossings clear but for a stale pending row) before the session ended in its DRC; route-3: FAIL, 21 checks pass | route-16a (c5ea79e), `runs/route_16.rst`; route-3 (branch `r3-signoff`) |
-| flat timing across the hierarchy | no negative slack in any mode | fails: func and mbist setup -174.8 ps at SS, hold -78.9 ps at SS and -50.8 ps at FF; shift hold -78.9 ps at SS and -63.5 ps at FF (route-17a, no ECO repair; route-16a: setup -213.3 ps, hold -33.0 ps at FF) | `make check-flat-timing`, route-17a |
-| root clock-gate enables (review case R6) | met at SS and FF | met in every bank: setup +497.8 ps, hold +484.4 ps (SS); +791.5 ps, +263.8 ps (FF) | `make check-flat-timing`, route-16a |
-| SLVT share | at most 35% of cells | bank 8.1%, top 9.7%, design 8.5% (bank-17 final, route-17 routed before the ECO's repair) | `make check-vt`, route-17 |
+| routing (top) | no markers | open: 4 markers after 24 passes, all spacing between a wire and the notch's obstruction at its left edge (one on M2, three on M4), no short (route-17: 3; route-16: 10, 6 of them shorts; route-3: 15,214) | route-19 (2395792), `runs/route_19.rst` |
+| sign-off (top) | SIGNOFF PASS | no verdict on route-19a (not run to its end in this session); route-17a: 11 checks passed (lock to placement, gatesim 24 of 24) before the run was stopped for memory; route-16a: 13 checks passed before the session ended in its DRC; route-3: FAIL, 21 checks pass | route-17a (1867440); route-16a (c5ea79e), `runs/route_16.rst`; route-3 (branch `r3-signoff`) |
+| flat timing across the hierarchy | no negative slack in any mode | fails: func and mbist setup -132.6 ps at SS, hold -64.1 ps at SS and -43.4 ps at FF; shift hold -64.1 ps at SS and -57.1 ps at FF (route-19a, no ECO repair; route-17a: setup -174.8 ps, hold -50.8 ps at FF) | `make check-flat-timing`, route-19a |
+| root clock-gate enables (review case R6) | met at SS and FF | met in every bank: setup +497.9 ps, hold +484.4 ps (SS); +791.6 ps, +263.9 ps (FF) | `make check-flat-timing`, route-19a |
+| SLVT share | at most 35% of cells | bank 8.1%, top 9.6%, design 8.5% (bank-17 and route-19a finals) | `make check-vt`, route-19a |
 | idle standard-cell power | at most 15% of full load | 8.2% (estimate: bench activity by register name on the final databases with SPEF, clock tree included; 6.6% of the banks' pins and 9.1% of the top's set from the dump, the rest propagated) | `make check-power`, route-16a |
 | quarter-load power | at most 40% of full load | open: 41.2% (same estimate; 40.3% with the SRAM estimate) | `make check-power`, route-16a |
 | memory enables | none in idle, none on a cycle without an access | met: 0 of 2,400 idle cycles, 0 enables without a macro clock edge at any load | `make check-power`, route-16a |
 | design power at full load | for information | 121.4 mW at TT: 84.7 mW standard cells, 36.7 mW SRAM (estimate) | `make check-power`, route-16a |
 | bank power at full load | for information | 23.2 mW (SRAM figures are estimates) | route-4, `signoff run` (d60de6c) |
-| flops behind clock gates | at least 90% | 98.9% over the design (bank 99.8%, top 96.4%; bank-17 final, route-17 routed) | `make check-gating`, route-17 |
+| flops behind clock gates | at least 90% | 98.9% over the design (bank 99.8%, top 96.4%; bank-17 and route-19a finals) | `make check-gating`, route-19a |
 | static IR drop, bank | 0.4% at full load (its share of 3% at 1.25x) | 0.227% in the combined check (SRAM figures are estimates); 0.225% in sign-off | `make check-ir`, route-16a; route-4, `signoff run` (d60de6c) |
 | static IR drop, top | 2.0% at full load (its share) | met: 1.262% on VDD, 1.261% on VSS (combined check; the M8 straps between the bump rows) | `make check-ir`, route-16a |
 | static IR drop, combined | 3% at 1.25 times full load | met: 1.860% worst (bank 0's pins, VDD) | `make check-ir`, route-16a |
 | static IR drop, top grid only | 2.5% at 1.25x full load | 1.84% worst (VSS, channel between banks 2 and 3) | `ir-grid-2` (see `doc/floorplan.rst`) |
 | partition utilization | 54% | bank outline set at 54%, 63% routed | route-3 |
 | channels between partitions | at most 12 um | 5.4 um | floorplan check |
-| scan shift through every chain | passes on the final netlist | bank: 2 chains of 3,828 pass (bank-17 final); top: chains 8 to 10 (4,904, 4,904, 1,199 flops) pass on route-17's routed netlist before the ECO's repair, as on route-16a's final; the banks' chain inputs pass `make check-scan-inputs` (route-16a) | `make check-scan`, route-17 and bank-17 |
-| TAP and memory BIST on the final top netlist | pass | 29 of 29 on route-17's routed top netlist before the ECO's repair, with bank-17's finals (route-16a's finals: 21 of 29, review case L7); no finished route-17 top yet | `make check-tap-mbist`, route-17 |
-| four-state run (Icarus): no control output unknown after reset | pass | FOURSTATE PASS on route-17's routed top netlist with bank-17's finals (route-16a's finals: pass) | `make check-fourstate`, route-17 |
+| scan shift through every chain | passes on the final netlist | bank: 2 chains of 3,828 pass (bank-17 final); top: chains 8 to 10 (4,904, 4,904, 1,199 flops) pass on route-19a's final netlist; the banks' chain inputs pass `make check-scan-inputs` (route-16a) | `make check-scan`, route-19a and bank-17 |
+| TAP and memory BIST on the final top netlist | pass | 29 of 29 on route-19a's final top netlist with bank-17's finals (route-16a's finals: 21 of 29, review case L7) | `make check-tap-mbist`, route-19a |
+| four-state run (Icarus): no control output unknown after reset | pass | FOURSTATE PASS on route-19a's final top netlist with bank-17's finals | `make check-fourstate`, route-19a |
 | coverage, mutants | 90% lines and branches; mutant bars | pass at both levels (survivors listed in `doc/verification.rst`) | route-3 sign-off, CI |
 
 The bank synthesizes to 38,532 cells at `ENTRIES` = 12 against an estimate of
@@ -111,59 +115,49 @@ misses are in `signoff/pending`.
 ## Open
 
 - **The top is not signed off.** Route-16a is the last routed top that
-  reached sign-off (without the ECO's timing repair); its results are in
-  "Sign-off of the top" below, and each failing item has its row in
-  `signoff/pending`. Route-17 is the best routed top (3 markers, no
-  short), but its ECO made timing and routing worse, so it was not taken
-  to sign-off. A sign-off run of the timing and routing checks on
-  route-17a (`signoff run --only slack,clocks,electrical,routing`) was
-  started at the end of the session and had not reported at this commit.
-- Routing at the notch: 3 markers after route-17's 24 passes, all M2
-  spacing between a wire and the notch's obstruction along its left edge,
-  where each row ends in an edge tap cell against the notch; no short
-  (route-16: 10 markers, 6 shorts at the corner point, with 177 overflow
-  entries left by its global route; route-17's global route left none).
-- The ECO's timing repair at the top (`runs/route_17.rst`, "ECO"): the
-  repairs run (route-17: setup -113.5 to -79.9 ps at SS, hold -52.0 to
-  +5.0 ps with 689 buffers, 733 slew buffers, 2,967 nets to route again),
-  and the whole global route that replaces the incremental route's end
-  takes under a minute, where route-16's incremental route had not ended
-  after an hour. But it left 137 overflow entries where the new buffers
-  stand beside the corner keep-out, and the detailed route ended its eight
-  passes with 1,112 markers (672 shorts, 363 within 40 um of the corner)
-  and setup -278.3 ps, hold -125.9 ps at FF on extracted wires: worse than
-  the routed database it started from. The whole-route ECO is therefore no
-  fix at the top. Next: keep the repair buffers out of the corner's 20 um,
-  route only the changed nets from their kept guides, or repair at the
-  global-route stage with extraction-like margins so that little is left
-  for the ECO.
-- Threshold-voltage swaps ahead of the other repairs (`ECO_VT_SWAP_FIRST`)
-  took route-17's top from -113.5 to -80.1 ps on their own, but
-  repair_design then stopped with RSZ-0074; the setting is off at the top.
-- Electrical: 2,230 pins over the slew limit on route-17's extracted wires
-  before the ECO, among them the request data registers' D pins (3,156 ps
-  from the request pins over a long wire).
-- Setup at SS: the AXI master's beat-slice clock gate's enable
-  (`u_miss.u_axi.g_beat_slice[1].u_skid_icg`) misses by about 80 ps after
-  every repair (route-15's global route -74.7 ps, route-16's ECO -82.2 ps);
-  the gate's clock pin is reached well before its registers. An RTL or
-  placement change is needed.
-- Clocks: TT clock-pin slew over 60 ps on 59 pins at route-16's global
-  route (worst 252 ps behind a port-balancing delay buffer); the ECO's new
-  clock-slew step takes most nets but leaves the delay buffers' nets, whose
-  registers would come out early. Port registers: 128 more than 58.8 ps
-  after the mean on route-16's global-route wires. The clock trunk carries
-  about 390 ps of repair buffers between the clock pin and the tree's root;
-  insertion is about 960 ps against the plan's 900 ps.
-- TAP and memory BIST: the 8 BIST-run checks that read X on route-16a's
-  finals came from an unreset BIST address bit that synthesis folded into
-  `address & ~address` (review case L7); with the registers reset, the
-  synthesized netlists pass 29 of 29. The BIST engine's first-failure
-  fields are still set only by its CLEAR state, which every BIST run
-  passes through, so they stay X in a four-state run until the first
-  CLEAR.
-- Quarter-load power 41.2% of full load against 40% (route-16a); the banks'
-  root gates stay open at quarter load, and the clock trees scale least.
+  reached sign-off's later checks (without the ECO's timing repair); its
+  results are in "Sign-off of the top" below, and each failing item has
+  its row in `signoff/pending`. Route-19a is what this commit's records
+  describe: its global route met hold and reached setup -51.0 ps, but on
+  extracted wires it reads setup -103.2 ps and hold -29.2 ps, with 161
+  slew pins and 4 router markers.
+- Global route against extraction: route-19's global route met hold by
+  10 ps against the routed bank's views, and extraction reads -28.7 ps at
+  SS into bank 3's `scene_box` pins and -29.2 ps at FF into bank 0's
+  request pins; setup moves from -51.0 to -103.2 ps, led by bank 0's
+  `miss_ack` into the miss table (677.7 ps from the bank's clock pin in
+  its view). The global route's margins (10 ps) do not cover that gap.
+- The ECO's timing repair at the top: on route-19's routed database it
+  made 754 cells and resized 345 (setup by threshold-voltage swaps alone,
+  55 slew buffers, 679 hold buffers) and routes 1,489 nets from the
+  incremental route's end with the kept guides. A first start was ended
+  by the out-of-memory killer beside the project's checks (34 GB in the
+  detailed route); the second had not finished at this commit, so the
+  committed top passes the routed database on without repair
+  (`ECO_TIMING_REPAIR` 0, as route-17a).
+- Routing at the notch: 4 markers after route-19's 24 passes, all spacing
+  between a wire and the notch's obstruction along its left edge, where
+  each row ends in an edge tap cell against the notch (one on M2, three on
+  M4); no short. The rows or the obstruction need a gap there.
+- Electrical: route-19a's 161 pins over the slew limit are led by two tie
+  cells' nets (a `TIELOx1` with 20 register D pins over 711 um, 2,751 ps,
+  and a `TIEHIx1` with 36 loads), which repair_design leaves; the flow has
+  no tie-fanout repair yet. Clock pins over 55 ps at SS remain on 26 nets,
+  among them the port-balancing delay buffers' nets.
+- Setup at SS: the AXI master's beat-slice clock gates' enables from
+  `m_axi_rvalid` miss by about 50 ps after every repair (route-19's global
+  route -51.0 ps); review case L8 gives the RTL fix, which follows L4 and
+  is not made.
+- Clocks: port registers and clock slew were last measured by sign-off on
+  route-3 (port skew 131.3 ps, clock slew 153.3 ps at TT); the clock trunk
+  carries about 390 ps of repair buffers between the clock pin and the
+  tree's root.
+- TAP and memory BIST: the BIST engine's first-failure fields are set only
+  by its CLEAR state, which every BIST run passes through, so they stay X
+  in a four-state run until the first CLEAR.
+- Quarter-load power 41.2% of full load against 40% (route-16a; not
+  measured on route-19a); the banks' root gates stay open at quarter load,
+  and the clock trees scale least.
 - Release 1.0 has not been made: no clean `make signoff` has passed.
 
 ## Documents
