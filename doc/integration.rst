@@ -384,59 +384,55 @@ TAP and BIST simulation passes 29 of 29 checks on the final netlists of run
 Open items
 ----------
 
-``bnc_bank`` is signed off on run ``route-3``. ``bnc_top`` is not. The items
-below are open, each with its figure in ``signoff/pending`` (the notch
-intrusion is noted in the run record of ``route-3``).
+``bnc_bank`` is signed off (run ``bank-17``, the layout of ``route-4`` and
+``bank-15``). ``bnc_top`` is not. The items below are open, each with its
+figure in ``signoff/pending``. The figures are from run ``route-19a``, the
+newest routed top, whose hand-off views have not been written; the sections
+above still give route-3's figures where they name no other run.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure (run ``route-3``)
+     - figure (run ``route-19a`` unless named)
      - effect on integration
    * - top routing, LVS and DRC
-     - 15,214 router markers, 536 shorts in LVS (VDD to VSS among them),
-       1,862 DRC markers in sampled windows, mostly at the elbow round
-       (283, 232) um
-     - the top's GDS is not clean and cannot be taken into the chip as it stands
+     - 4 router markers, all spacing between a wire and the notch's
+       obstruction at its left edge (one on M2, three on M4), no short;
+       sign-off's LVS and DRC last ran on route-3
+     - the wires stand closer to the notch than its obstruction allows by
+       up to 13 nm on M2; the intersection unit's own shapes must keep the
+       spacing from the notch's edge
    * - top setup and hold
-     - setup -254.5 ps at SS (691 endpoints), output setup -85.6 ps on
-       ``ret3_data``, hold -107.7 ps at FF (1,077 endpoints)
-     - until it is closed, ``ret3_data`` leaves 384.4 ps of its 470 ps to the
-       outside
+     - on extracted wires, setup -103.2 ps at SS (bank 0's ``miss_ack``
+       into the miss table), hold -28.7 ps at SS and -29.2 ps at FF (the
+       top's registers into the banks' input pins)
+     - the ports' own budgets are not at issue; the misses are inside the
+       block
    * - port skew and clock slew
-     - port skew 131.3 ps at SS against 58.8 ps (754 of 2,865 port
-       registers over), clock slew 153.3 ps at TT on 162 clock pins
+     - 26 clock nets with a clock pin over 55 ps at SS; sign-off's last
+       clocks verdict is route-3's (port skew 131.3 ps against 58.8 ps)
      - port timing at the chip level must use each port register's own
        arrival, not the mean
    * - slew and capacitance
-     - 3,291 pins over the 320 ps slew limit at SS, one pin at 47.0 fF against
-       46.08 fF
-     - the worst slews (3.07 ns) are at the request port registers' D pins,
-       so the request ports' timing is not reliable
+     - 161 pins over the 320 ps slew limit at SS, led by two tie cells'
+       nets (2,751 ps at request data registers' D pins, which are
+       constant); no capacitance violation
+     - none at the ports: the constant pins carry no timing
    * - flat timing
-     - setup -237.6 ps at SS in ``func`` (return-port ready, review case
-       L4), hold -107.7 ps at FF in every mode; ``shift`` setup met
+     - setup -132.6 ps at SS in ``func`` and ``mbist``, hold -64.1 ps at SS
+       and -43.4 ps at FF; ``shift`` hold -57.1 ps at FF
      - timing across the banks' pins is not closed in any mode
    * - top IR share
-     - 2.025% on VDD against 2.0%
-     - the combined 3% holds (2.755%)
-   * - clock-gate override crossing (review case L3)
-     - a SCAN_CFG write that changes both bits can open every clock gate for
-       one cycle
-     - an update that changes only one of the two bits avoids the case,
-       because the AND then changes once
-   * - ``scan_out`` after reset
-     - unknown after reset in the four-state run
-     - ``scan_out`` can read unknown in functional mode on this layout
+     - 1.262% on VDD against 2.0% (route-16a, combined check)
+     - the combined 3% holds (1.860%)
    * - quarter-load power
-     - standard cells at 40.5% of full load against 40% (idle 7.1%)
-     - the supply figures above hold; the target is missed by the routed
-       clock tree
-   * - top wires in the notch
-     - M2 and M3 up to 0.407 um past the notch's lower edge
-     - the abstract covers them; the intersection unit keeps clear
-
-The fixes for L3, for the return-port clock-gate enables (review case L4),
-for ``scan_out`` and the wider bump straps are in the RTL and flow since run
-``route-4``, which has reached the top's global route only.
+     - standard cells at 41.2% of full load against 40% (route-16a; idle
+       8.2%)
+     - the supply figures above hold; the target is missed by the clock
+       trees below the banks' root gates
+   * - AXI read enables (review case L8)
+     - the beat-slice clock gates' enables from ``m_axi_rvalid`` miss by
+       about 50 ps at SS
+     - an RTL change is needed; until then the AXI read data input budget
+       of 640 ps is not met inside the block for ``m_axi_rvalid``
