@@ -103,3 +103,51 @@ the extracted clock and data wires differ there from the global route's
 estimates by about 40 ps. The slew list is now led by the two tie cells'
 nets (``TIELOx1`` driving 20 register D pins over 711 um, 2,751 ps), which
 repair_design leaves, since their nets are constant.
+
+ECO with repair, routed from the incremental route's end
+--------------------------------------------------------
+
+Commit 2395792's settings (``ECO_TIMING_REPAIR`` 1, setup by
+threshold-voltage swaps alone, the incremental route), by make on a copy of
+route-19's routed database in the separate build folder (``make eco -o
+route``). A first start was ended by the out-of-memory killer in its
+detailed route (34 GB), beside route-19a's finishing and the project's
+checks; the second ran alone:
+
+=========================================  =====================
+repair (extracted wires)                    result
+=========================================  =====================
+clock slew (26 nets over 55 ps at SS)       6 drivers BUFx12f, 20 copies;
+                                            6 port-balancing nets skipped
+repair_design (63 nets)                     55 buffers, 2 resized
+setup by threshold-voltage swaps            -103.2 to -63.2 ps on the
+                                            repair's estimate, 337 cells
+hold                                        -50.3 to +5.0 ps, 679 buffers
+                                            (EST-0027: new nets timed
+                                            with wire-load models)
+cells new / resized                         754 / 345
+nets routed again                           1,489
+=========================================  =====================
+
+The detailed route stopped once on a pin without access point (DRT-1231 at
+a fabric counter register), whose net lost its wires as the stage allows.
+Its eight passes then went 22,289, 11,483, 10,900, 10,064, 9,954, 9,933,
+9,921 and 9,921 markers (51.6 minutes for repair and route)::
+
+    eco: WARNING 9921 markers left after detailed route and passed on (ECO_MARKERS_ALLOWED)
+    slow: setup WNS -225.0 ps TNS -7074.7 ps, hold WNS -254.0 ps TNS -11460.0 ps
+    fast: setup WNS 53.2 ps TNS 0.0 ps, hold WNS -259.2 ps TNS -37401.7 ps
+
+The 9,921 markers are 4,884 shorts, 2,669 end-of-line keep-outs, 1,004
+metal spacing, 687 cut spacing, 514 end-of-line spacing and 163 cut
+shorts; 6,382 of them lie in the vertical strip (x 230 to 290 um), 3,382
+within 40 um of the notch's corner. So the third way of routing the top's
+ECO, from the incremental route's end with every other net's guides kept,
+fails like route-17's whole global route (1,112 markers) and route-16's
+incremental route that never ended: the strips have no room for about
+1,500 rerouted nets beside the wires already there, while the bank's ECO
+of a few dozen nets routes clean. The top keeps its routed database
+without repair (route-19a). What remains for timing has to be met before
+detailed routing: the global route's margins against extraction (about 50
+ps of setup and 40 ps of hold on route-19) or a detailed route that starts
+from the repaired netlist.

@@ -67,3 +67,4 @@ route-18,efa5fdc,bnc_top,route,,,,,16,,,stopped after pass 17 of 24 (57880 19460
 route-19,6150718,bnc_top,grt,-0.0510,-1.2356,+0.0100,1,,,,second repair round on the routes as laid: 22 rebuffers in chains removed (-152.4 to -250.4 ps) then setup repair to -51.0 ps and hold to +10.0 ps with 1 buffer; setup FF +170.5 ps; 74 slew pins; worst the AXI beat-slice clock-gate enables from m_axi_rvalid; 56 minutes in a build folder of its own
 route-19,2395792,bnc_top,route,-0.0510,-1.2409,+0.0100,,4,,,24 passes on 12 threads in 93 minutes: 58389 19929 16588 2831 993 464 325 236 174 167 109 85 85 21 20 20 7 7 6 6 6 4 4 4; all 4 spacing between a wire and the notch's obstruction at its left edge (M2 once and M4 three times); no short
 route-19a,2395792,bnc_top,final,-0.1032,-13.5875,-0.0292,,4,72265,90745,route-19's routed database through the ECO stage without timing repair (ECO_TIMING_REPAIR=0 on make's command line) and finishing; hold -28.7 ps SS; 161 slew pins (route-17a 2230) led by two tie nets; flat timing func setup -132.6 ps SS and hold -43.4 ps FF; TAP and BIST 29/29 four-state scan gating 98.9% and SLVT 8.5% pass on its finals
+route-19,2395792,bnc_top,eco,-0.2250,-7.0747,-0.2592,,9921,,,ECO with repair on a copy of route-19's routed database: clock slew 6 sized and 20 copies; 55 slew buffers; threshold-voltage swaps -103.2 to -63.2 ps (337 cells); 679 hold buffers to +5.0 ps; 1489 nets from the incremental route's end; detailed route 22289 11483 10900 10064 9954 9933 9921 9921 markers (4884 shorts; 6382 in the vertical strip); after it setup -225.0 ps and hold -254.0 ps SS/-259.2 ps FF; first start killed for memory (34 GB); not taken on
