@@ -162,9 +162,11 @@ GRT_VARS := GRT_STRAIGHTEN_CHAINS ROUTING_ADJUSTMENTS SETUP_MARGIN_PS HOLD_MARGI
 # incremental route's end: on route-17's routed top the swaps took setup from -115.1 to -82.1 ps, 199
 # hold buffers took hold from -53.2 to +5.1 ps, and the incremental route ended at once, its global
 # route having left no overflow. On route-19's routed top these repairs made 754 cells and resized 345,
-# and the detailed route of their 1,489 nets needed 34 GB on 12 threads; its first start was ended by
-# the out-of-memory killer beside other runs, and the second had not finished when route-19a was
-# recorded, so the repair stays off at the top until its result is read (runs/route_19.rst).
+# and the detailed route of their 1,489 nets from the incremental route's end left 9,921 markers after
+# eight passes (4,884 shorts, most in the vertical strip), with setup -225.0 ps and hold -259.2 ps on
+# extracted wires (runs/route_19.rst). Like route-17's whole global route and route-16's incremental
+# route, which never ended, it makes the top worse, so the repair is off at the top and the routed
+# database is passed on as it is.
 export ECO_TIMING_REPAIR := 0
 export ECO_SETUP_SEQUENCE := vt_swap
 # Single-load rebuffers in series that the global route's setup repair left (route-18: ten chains, one

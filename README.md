@@ -127,14 +127,18 @@ misses are in `signoff/pending`.
   request pins; setup moves from -51.0 to -103.2 ps, led by bank 0's
   `miss_ack` into the miss table (677.7 ps from the bank's clock pin in
   its view). The global route's margins (10 ps) do not cover that gap.
-- The ECO's timing repair at the top: on route-19's routed database it
-  made 754 cells and resized 345 (setup by threshold-voltage swaps alone,
-  55 slew buffers, 679 hold buffers) and routes 1,489 nets from the
-  incremental route's end with the kept guides. A first start was ended
-  by the out-of-memory killer beside the project's checks (34 GB in the
-  detailed route); the second had not finished at this commit, so the
-  committed top passes the routed database on without repair
-  (`ECO_TIMING_REPAIR` 0, as route-17a).
+- The ECO's timing repair at the top fails in all three ways tried: from
+  route-16's incremental route (its end never finished), route-17's whole
+  global route (1,112 markers, setup -278.3 ps) and, on route-19, the
+  incremental route with every other net's guides kept (754 new cells,
+  1,489 nets rerouted, 9,921 markers after eight passes, 4,884 of them
+  shorts, setup -225.0 ps and hold -259.2 ps). Its repairs themselves work
+  (threshold-voltage swaps alone took setup from -103.2 to -63.2 ps, 679
+  hold buffers hold to +5.0 ps), but the strips have no room to reroute
+  about 1,500 nets beside the existing wires. The repair is off at the top
+  (`ECO_TIMING_REPAIR` 0); the timing left must be met before detailed
+  routing, by margins in the global route that cover its gap to
+  extraction (about 50 ps of setup and 40 ps of hold on route-19).
 - Routing at the notch: 4 markers after route-19's 24 passes, all spacing
   between a wire and the notch's obstruction along its left edge, where
   each row ends in an edge tap cell against the notch (one on M2, three on
