@@ -166,6 +166,18 @@ if {$overflow} {
   puts "global route: $overflow overflow markers left to the detailed router, see $congestion"
 }
 
+# Setup, then hold, then the changed cells legalized and their nets routed from the incremental route's
+# end.
+proc repair_setup_and_hold {allow congestion} {
+  if {$::env(SETUP_REPAIR)} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_pin_swap
+  }
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0 -max_buffer_percent 30
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental {*}$allow -congestion_report_file [fresh_report $congestion]
+}
+
 # TIMING REPAIR ON ROUTED WIRES
 # The incremental route after the repairs counts its overflow like the first one. Without
 # -allow_congestion it stops on any (route-12: GRT-0232 after 44 minutes of repairs, with nothing
@@ -191,13 +203,7 @@ if {$::env(GRT_REPAIR)} {
     global_route -end_incremental {*}$allow -congestion_report_file [fresh_report $congestion]
     estimate_parasitics -global_routing
   }
-  if {$::env(SETUP_REPAIR)} {
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_pin_swap
-  }
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0 -max_buffer_percent 30
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental {*}$allow -congestion_report_file [fresh_report $congestion]
+  repair_setup_and_hold $allow $congestion
   set overflow [overflow_markers $congestion]
   if {$overflow && !$::env(GRT_OVERFLOW_ALLOWED)} {
     write_db [file join $stage_dir failed.odb]
@@ -218,13 +224,7 @@ if {$::env(GRT_REPAIR)} {
     remove_rebuffer_chains [ord::get_db_block]
     global_route -end_incremental {*}$allow -congestion_report_file [fresh_report $congestion]
     estimate_parasitics -global_routing
-    if {$::env(SETUP_REPAIR)} {
-      repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_pin_swap
-    }
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0 -max_buffer_percent 30
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental {*}$allow -congestion_report_file [fresh_report $congestion]
+    repair_setup_and_hold $allow $congestion
   }
 }
 
