@@ -151,3 +151,28 @@ without repair (route-19a). What remains for timing has to be met before
 detailed routing: the global route's margins against extraction (about 50
 ps of setup and 40 ps of hold on route-19) or a detailed route that starts
 from the repaired netlist.
+
+Sign-off of route-19a (timing and electrical)
+---------------------------------------------
+
+``signoff run signoff/bnc_top.toml --only slack,clocks,electrical --out
+build/signoff/bnc_top_timing -j 12`` on route-19a's final database, alone on
+the machine. Slack and electrical reported after 35 minutes; clocks had not
+reported when this was written::
+
+    OPEN  electrical   10 of 19 items passed, 2103 s
+    OPEN  slack        50 of 63 items passed, 2103 s
+        fail setup/func/SS: -0.10319 ns, u_bank0/miss_ack to u_miss.u_table.lookup_node[14]$_DFF_P_/D; 655 of 24783 endpoints miss
+        fail output_setup/func/SS: -0.054623 ns, ret3_data[439]$_DFFE_PP_/QN to ret3_data[439]; 3 of 1881 endpoints miss
+        fail hold/func/SS: -0.028694 ns, scene_box[92]$_SDFFE_PN0P_/QN to u_bank3/scene_box[92]; 80 endpoints miss
+        fail hold/func/FF: -0.029178 ns, req_data[41]$_DFF_P_/QN to u_bank0/req_data[41]; 152 endpoints miss
+        fail hold/shift/FF: -0.033 ns, scan_in[1] to u_bank0/scan_in[1]; 154 endpoints miss
+        fail slew/func/SS: 151 pins over; worst req_data[1]$_DFF_P_/D 2.728 ns (at most 0.32)
+
+Every failing item is covered by its pending row (OPEN). Sign-off's setup
+and hold equal the ECO stage's extraction to 0.1 ps (-103.2 ps, -28.7 and
+-29.2 ps); its slew count at SS (151) is that stage's 161 less the ten pins
+counted there at the fast corner only. Two misses are new to the records:
+``ret3_data[439]``'s output register misses its output budget by 54.6 ps at
+SS, and ``scan_in[1]`` into bank 0 misses hold by 33.0 ps at FF in
+``shift``.

@@ -71,7 +71,7 @@ set to zero in generated views).
 | slew, capacitance and clock checks (top) | Liberty limits, clock slew 60 ps, port skew 5% | open: 161 pins over the 320 ps slew limit on route-19a's extracted wires (route-17a: 2,230), led by two tie cells' nets (20 and 36 loads); no capacitance violation; 26 clock nets with a clock pin over 55 ps at SS; route-3's sign-off: port skew 131.3 ps, clock slew 153.3 ps | route-19a (2395792); route-3, `signoff run` |
 | LVS and DRC (top) | clean | open: not reported on route-16a (sign-off still in its DRC windows at this commit); route-16's 10 router markers, 6 of them shorts, are in its GDS; route-3: 536 shorts, 1,862 DRC markers | route-16a; route-3, `signoff run` |
 | routing (top) | no markers | open: 4 markers after 24 passes, all spacing between a wire and the notch's obstruction at its left edge (one on M2, three on M4), no short (route-17: 3; route-16: 10, 6 of them shorts; route-3: 15,214) | route-19 (2395792), `runs/route_19.rst` |
-| sign-off (top) | SIGNOFF PASS | no verdict on route-19a (not run to its end in this session); route-17a: 11 checks passed (lock to placement, gatesim 24 of 24) before the run was stopped for memory; route-16a: 13 checks passed before the session ended in its DRC; route-3: FAIL, 21 checks pass | route-17a (1867440); route-16a (c5ea79e), `runs/route_16.rst`; route-3 (branch `r3-signoff`) |
+| sign-off (top) | SIGNOFF PASS | no full verdict on route-19a: `--only slack,clocks,electrical` gives slack OPEN (50 of 63 items; setup -103.2 ps at SS, hold -29.2 ps at FF, output setup -54.6 ps at `ret3_data[439]`) and electrical OPEN (10 of 19; 151 slew pins at SS), clocks not reported at this commit; route-17a: 11 checks passed (lock to placement, gatesim 24 of 24) before the run was stopped for memory; route-16a: 13 checks passed before the session ended in its DRC; route-3: FAIL, 21 checks pass | route-19a (2395792), `runs/route_19.rst`; route-17a (1867440); route-16a (c5ea79e), `runs/route_16.rst`; route-3 (branch `r3-signoff`) |
 | flat timing across the hierarchy | no negative slack in any mode | fails: func and mbist setup -132.6 ps at SS, hold -64.1 ps at SS and -43.4 ps at FF; shift hold -64.1 ps at SS and -57.1 ps at FF (route-19a, no ECO repair; route-17a: setup -174.8 ps, hold -50.8 ps at FF) | `make check-flat-timing`, route-19a |
 | root clock-gate enables (review case R6) | met at SS and FF | met in every bank: setup +497.9 ps, hold +484.4 ps (SS); +791.6 ps, +263.9 ps (FF) | `make check-flat-timing`, route-19a |
 | SLVT share | at most 35% of cells | bank 8.1%, top 9.6%, design 8.5% (bank-17 and route-19a finals) | `make check-vt`, route-19a |
