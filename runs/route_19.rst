@@ -171,8 +171,9 @@ reported when this was written::
 
 Every failing item is covered by its pending row (OPEN). Sign-off's setup
 and hold equal the ECO stage's extraction to 0.1 ps (-103.2 ps, -28.7 and
--29.2 ps); its slew count at SS (151) is that stage's 161 less the ten pins
-counted there at the fast corner only. Two misses are new to the records:
+-29.2 ps); its slew count is 151 pins at SS and 59 at FF, against the ECO
+stage's 161 over both corners loaded together (the difference was not
+traced). Two misses are new to the records:
 ``ret3_data[439]``'s output register misses its output budget by 54.6 ps at
 SS, and ``scan_in[1]`` into bank 0 misses hold by 33.0 ps at FF in
 ``shift``.
