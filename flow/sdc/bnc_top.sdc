@@ -30,9 +30,13 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-# The fakeram views are typical only, so their delays and checks take 10% at every corner.
+# The fakeram views are typical only, so their delays and checks take 10% at every corner: delays
+# by 0.90 early and 1.10 late, and both checks by 1.10 (OpenSTA scales a check only with -cell_check;
+# -late scales setup, -early hold, so setup and hold requirements both grow by 10%).
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram*]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
