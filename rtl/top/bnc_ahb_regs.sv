@@ -36,21 +36,33 @@ module bnc_ahb_regs #(
   localparam logic [9:0] SCENE_WORD  = 10'h004;
   localparam logic [4:0] COUNT_PAGE  = 5'b00010;
 
-  assign ahb_hreadyout = 1'b1;
-  assign ahb_hresp     = 1'b0;
+  assign ahb_hresp = 1'b0;
 
-  // WRITE ADDRESS PHASE
-  logic       transfer;
-  logic       write_valid;
-  logic [9:0] write_word;
-  logic       address_clk;
+  // WAIT STATE AFTER RESET
+  // hresetn reaches the registers through a two-stage synchronizer, so the logic is still in reset
+  // at the first two hclk edges after the pin is released. A transfer whose address phase ends at
+  // the first of them gets one wait state, and its write is applied, or its read data kept, once
+  // the logic is out of reset. The address-phase flops therefore have no reset: a master drives
+  // IDLE while hresetn is low (AMBA AHB), which clears them at the first edge of a reset, and a
+  // data phase that a reset cuts off reaches only registers that the reset holds.
+  logic transfer;
+  logic reset_wait;
 
   assign transfer = ahb_hsel & ahb_hready & ahb_htrans[1];
 
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
-      write_valid <= 1'b0;
-    end else if (ahb_hready) begin
+    reset_wait <= transfer & ~hresetn;
+  end
+
+  assign ahb_hreadyout = ~(reset_wait & ~hresetn);
+
+  // WRITE ADDRESS PHASE
+  logic       write_valid;
+  logic [9:0] write_word;
+  logic       address_clk;
+
+  always_ff @(posedge hclk) begin
+    if (ahb_hready) begin
       write_valid <= ahb_hsel & ahb_htrans[1] & ahb_hwrite;
     end
   end
@@ -279,11 +291,11 @@ module bnc_ahb_regs #(
     end
   end
 
-  // Cleared in the cycle after a read, so HRDATA is zero outside read data phases.
+  // Cleared in the cycle after a read, so HRDATA is zero outside read data phases, and held through
+  // the wait state after a reset. A read accepted while the logic is in reset returns the reset
+  // values. Like the address-phase flops, these have no reset of their own.
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
-      read_valid <= 1'b0;
-    end else begin
+    if (ahb_hready) begin
       read_valid <= read_transfer;
     end
   end
@@ -296,10 +308,10 @@ module bnc_ahb_regs #(
   );
 
   always_ff @(posedge read_clk) begin
-    if (!hresetn) begin
-      ahb_hrdata <= '0;
-    end else begin
+    if (read_transfer) begin
       ahb_hrdata <= read_next;
+    end else if (!(read_valid && !ahb_hready)) begin
+      ahb_hrdata <= '0;
     end
   end
 

@@ -17,6 +17,8 @@ module bnc_req_port
   output logic        skid_valid,          // a second request waits behind the head
   output logic [1:0]  skid_bank,
   output logic [4:0]  skid_entry,
+  output logic [4:0]  skid_parent,
+  output logic        skid_root,
   output logic [3:0]  bank_pending,        // banks named by a held request
   output logic        empty
 );
@@ -112,6 +114,8 @@ module bnc_req_port
   assign skid_valid = count_q == 2'd2;
   assign skid_bank  = read_pointer_q ? entry0_q[REQ_NODE_LSB +: 2] : entry1_q[REQ_NODE_LSB +: 2];
   assign skid_entry = read_pointer_q ? entry0_q[REQ_ENTRY_LSB +: 5] : entry1_q[REQ_ENTRY_LSB +: 5];
+  assign skid_parent = read_pointer_q ? entry0_q[REQ_PARENT_LSB +: 5] : entry1_q[REQ_PARENT_LSB +: 5];
+  assign skid_root   = read_pointer_q ? entry0_q[REQ_ROOT_BIT] : entry1_q[REQ_ROOT_BIT];
   assign empty      = count_q == 2'd0;
 
   // The synchronized reset also masks ready, so the edge that starts the reset takes no transfer.

@@ -13,6 +13,8 @@ module bnc_req_xbar
   input  logic [LANES-1:0]                       skid_valid,
   input  logic [LANES-1:0][1:0]                  skid_bank,
   input  logic [LANES-1:0][4:0]                  skid_entry,
+  input  logic [LANES-1:0][4:0]                  skid_parent,
+  input  logic [LANES-1:0]                       skid_root,
   input  logic [LANES-1:0][BANKS-1:0]            bank_pending,
   input  logic                                   cfg_wake,     // a configuration action is pending
   input  logic [BANKS-1:0]                       bank_active,  // the miss table holds a slot of the bank
@@ -42,20 +44,29 @@ module bnc_req_xbar
   logic [BANKS-1:0][LANES-1:0]                   first_lane;
 
   // LANE HEADS
-  // A head is blocked while its entry is in flight, or while an in-flight non-root request of its
-  // bank decodes against that entry. Only the four heads are checked, against their own bank.
+  // Against the forwarded requests of its bank, a head is blocked while its entry is in flight,
+  // while an in-flight non-root request decodes against its entry, and, if it is non-root itself,
+  // while its parent entry is in flight. A forwarded request that conflicts with a waiting one was
+  // accepted at an earlier edge or at the same edge, since a later one would have waited for it
+  // (ACCEPTANCE ORDER), so these holds keep acceptance order.
   logic [LANES-1:0][1:0] head_bank;
   logic [LANES-1:0][4:0] head_entry;
+  logic [LANES-1:0][4:0] head_parent;
+  logic [LANES-1:0]      head_root;
   logic [LANES-1:0]      head_inflight;
   logic [LANES-1:0]      head_referenced;
+  logic [LANES-1:0]      head_parent_inflight;
   logic [LANES-1:0]      head_blocked;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      head_bank[l]       = head_data[l][REQ_NODE_LSB +: 2];
-      head_entry[l]      = head_data[l][REQ_ENTRY_LSB +: 5];
-      head_inflight[l]   = 1'b0;
-      head_referenced[l] = 1'b0;
+      head_bank[l]            = head_data[l][REQ_NODE_LSB +: 2];
+      head_entry[l]           = head_data[l][REQ_ENTRY_LSB +: 5];
+      head_parent[l]          = head_data[l][REQ_PARENT_LSB +: 5];
+      head_root[l]            = head_data[l][REQ_ROOT_BIT];
+      head_inflight[l]        = 1'b0;
+      head_referenced[l]      = 1'b0;
+      head_parent_inflight[l] = 1'b0;
       for (int y = 0; y < ENTRIES; y++) begin
         if (head_entry[l] == 5'(y) && inflight[head_bank[l]][y]) begin
           head_inflight[l] = 1'b1;
@@ -64,15 +75,20 @@ module bnc_req_xbar
             && head_entry[l] == 5'(parent[head_bank[l]][y])) begin
           head_referenced[l] = 1'b1;
         end
+        if (!head_root[l] && head_parent[l] == 5'(y) && inflight[head_bank[l]][y]) begin
+          head_parent_inflight[l] = 1'b1;
+        end
       end
-      head_blocked[l] = head_inflight[l] | head_referenced[l];
+      head_blocked[l] = head_inflight[l] | head_referenced[l] | head_parent_inflight[l];
     end
   end
 
   // ACCEPTANCE ORDER
-  // Requests for one (bank, entry) leave in the order the ports accepted them. older_q holds, for
-  // each pair of register slots in different lanes (slot 0 head, 1 skid), whether the first was
-  // accepted at an earlier edge than the second. Slots accepted at one edge are unordered.
+  // Two requests of one bank conflict when they have the same entry, or when one is non-root and
+  // names the other's entry as parent. Of two conflicting requests, the later accepted waits until
+  // the earlier has been taken at its return port. older_q holds, for each pair of register slots in
+  // different lanes (slot 0 head, 1 skid), whether the first was accepted at an earlier edge than the
+  // second. Slots accepted at one edge are unordered and hold each other only once one is forwarded.
   logic [LANES-1:0]                     keep_head;
   logic [LANES-1:0][1:0]                from_old;
   logic [LANES-1:0][1:0]                from_input;
@@ -125,16 +141,26 @@ module bnc_req_xbar
   end
 
   logic [LANES-1:0] head_younger;
+  logic [LANES-1:0][1:0] slot_conflict;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       head_younger[l] = 1'b0;
       for (int m = 0; m < LANES; m++) begin
+        slot_conflict[m] = '0;
         if (m != l) begin
-          if (head_valid[m] && head_bank[m] == head_bank[l] && head_entry[m] == head_entry[l] && older_q[m][0][l][0]) begin
+          slot_conflict[m][0] = head_valid[m] && head_bank[m] == head_bank[l]
+                              && (head_entry[m] == head_entry[l]
+                                  || (!head_root[m] && head_parent[m] == head_entry[l])
+                                  || (!head_root[l] && head_entry[m] == head_parent[l]));
+          slot_conflict[m][1] = skid_valid[m] && skid_bank[m] == head_bank[l]
+                              && (skid_entry[m] == head_entry[l]
+                                  || (!skid_root[m] && skid_parent[m] == head_entry[l])
+                                  || (!head_root[l] && skid_entry[m] == head_parent[l]));
+          if (slot_conflict[m][0] && older_q[m][0][l][0]) begin
             head_younger[l] = 1'b1;
           end
-          if (skid_valid[m] && skid_bank[m] == head_bank[l] && skid_entry[m] == head_entry[l] && older_q[m][1][l][0]) begin
+          if (slot_conflict[m][1] && older_q[m][1][l][0]) begin
             head_younger[l] = 1'b1;
           end
         end
@@ -377,6 +403,9 @@ module bnc_req_xbar
             for (int y = 0; y < ENTRIES; y++) begin
               assert (!(inflight[b][y] && nonroot[b][y] && parent[b][y] == ENTRY_BITS'(e)))
                 else $error("bnc_req_xbar: bank %0d entry %0d forwarded while entry %0d decodes against it", b, e, y);
+              assert (!(inflight[b][y] && !grant_data[b][REQ_ROOT_BIT]
+                        && grant_data[b][REQ_PARENT_LSB +: 5] == 5'(y)))
+                else $error("bnc_req_xbar: bank %0d entry %0d forwarded while its parent entry %0d is in flight", b, e, y);
             end
           end
           if (ret_take[b] && ret_entry[b] == 5'(e)) begin

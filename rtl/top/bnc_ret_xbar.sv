@@ -14,7 +14,8 @@ module bnc_ret_xbar
   output logic [BANKS-1:0]               ret_take,
   output logic [LANES-1:0]               port_valid,
   input  logic [LANES-1:0]               port_ready,
-  output logic [LANES-1:0][RET_BITS-1:0] port_data
+  output logic [LANES-1:0][RET_BITS-1:0] port_data,
+  output logic [BANKS-1:0]               stall        // a word of the bank waits at a port that does not take
 );
 
   logic [LANES-1:0]               cross_valid_q;
@@ -25,6 +26,9 @@ module bnc_ret_xbar
   // per-port registers, held inside g_port
   logic [LANES-1:0][BANKS-1:0]    first_bank;
   logic [LANES-1:0][RET_BITS-1:0] head_data;
+  logic [LANES-1:0][1:0]          head_bank;
+  logic [LANES-1:0][1:0]          skid_bank;
+  logic [LANES-1:0][1:0]          cross_bank;
 
   // GRANT
   // The bank of each port is chosen one cycle ahead into owner_q, so the grant, the take and the
@@ -219,15 +223,52 @@ module bnc_ret_xbar
       end
 
       assign head_data_q[s*GATE_BITS +: GATE_BITS]  = head_slice_q;
+
+      // the bank of the words behind the presented one, for the stall events
+      if (s == RET_BANK_LSB / GATE_BITS) begin : g_bank_bits
+        assign skid_bank[p]  = skid_slice_q[RET_BANK_LSB % GATE_BITS +: 2];
+        assign cross_bank[p] = cross_slice_q[RET_BANK_LSB % GATE_BITS +: 2];
+      end
     end
 
     assign first_bank[p] = first_bank_q;
     assign head_data[p]  = head_data_q;
+    assign head_bank[p]  = head_data_q[RET_BANK_LSB +: 2];
+  end
+
+  // STALL EVENTS
+  // A bank stalls in each cycle in which one of its words is in a port's registers (the presented
+  // word and the two behind it) while that port presents a word and its ready is low. A word that
+  // waits in the bank's queue is not counted, whatever the crossbar serves. The event is
+  // registered, so the late ready pin reaches one AND-OR level and a flop.
+  logic [LANES-1:0][BANKS-1:0] held_banks;
+  logic [BANKS-1:0]            stall_next;
+  logic [BANKS-1:0]            stall_q;
+
+  always_comb begin
+    stall_next = '0;
+    for (int p = 0; p < LANES; p++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        held_banks[p][b] = (head_valid_q[p] & (head_bank[p] == 2'(b)))
+                         | (skid_valid_q[p] & (skid_bank[p] == 2'(b)))
+                         | (cross_valid_q[p] & (cross_bank[p] == 2'(b)));
+        stall_next[b] = stall_next[b] | (head_valid_q[p] & ~port_ready[p] & held_banks[p][b]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stall_q <= '0;
+    end else begin
+      stall_q <= stall_next;
+    end
   end
 
   // OUTPUTS
   assign port_valid = head_valid_q;
   assign port_data  = head_data;
+  assign stall      = stall_q;
 
   // CHECKS
   always_ff @(posedge clk) begin

@@ -123,6 +123,8 @@ module bnc_top
   logic [LANES-1:0]                 lane_skid_valid;
   logic [LANES-1:0][1:0]            lane_skid_bank;
   logic [LANES-1:0][4:0]            lane_skid_entry;
+  logic [LANES-1:0][4:0]            lane_skid_parent;
+  logic [LANES-1:0]                 lane_skid_root;
   logic [LANES-1:0][BANKS-1:0]      lane_bank_pending;
   logic [LANES-1:0]                 lane_empty;
   logic [LANES-1:0]                 port_valid;
@@ -193,7 +195,11 @@ module bnc_top
   logic [BANKS-1:0]                 ev_hit;
   logic [BANKS-1:0]                 ev_miss;
   logic [BANKS-1:0]                 ev_replay;
-  logic [BANKS-1:0]                 ev_stall;
+  logic [BANKS-1:0]                 ret_stall;     // counter 4, counted at the return registers
+  // The banks' own queue stalls are not counted: counter 4 is counted at the return registers.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [BANKS-1:0]                 queue_stall;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [BANKS-1:0]                 ev_parity;
   logic [BANKS-1:0]                 ev_merge;
   logic [BANKS-1:0]                 ev_axi_error;
@@ -235,6 +241,8 @@ module bnc_top
       .skid_valid   (lane_skid_valid[l]),
       .skid_bank    (lane_skid_bank[l]),
       .skid_entry   (lane_skid_entry[l]),
+      .skid_parent  (lane_skid_parent[l]),
+      .skid_root    (lane_skid_root[l]),
       .bank_pending (lane_bank_pending[l]),
       .empty        (lane_empty[l])
     );
@@ -253,6 +261,8 @@ module bnc_top
     .skid_valid   (lane_skid_valid),
     .skid_bank    (lane_skid_bank),
     .skid_entry   (lane_skid_entry),
+    .skid_parent  (lane_skid_parent),
+    .skid_root    (lane_skid_root),
     .bank_pending (lane_bank_pending),
     .cfg_wake     (cfg_wake),
     .bank_active  (bank_active),
@@ -319,7 +329,7 @@ module bnc_top
     .ev_hit         (ev_hit[0]),
     .ev_miss        (ev_miss[0]),
     .ev_replay      (ev_replay[0]),
-    .ev_stall       (ev_stall[0]),
+    .ev_stall       (queue_stall[0]),
     .ev_parity      (ev_parity[0]),
     .bist_active    (bist_active),
     .bist_clear     (bist_clear),
@@ -380,7 +390,7 @@ module bnc_top
     .ev_hit         (ev_hit[1]),
     .ev_miss        (ev_miss[1]),
     .ev_replay      (ev_replay[1]),
-    .ev_stall       (ev_stall[1]),
+    .ev_stall       (queue_stall[1]),
     .ev_parity      (ev_parity[1]),
     .bist_active    (bist_active),
     .bist_clear     (bist_clear),
@@ -441,7 +451,7 @@ module bnc_top
     .ev_hit         (ev_hit[2]),
     .ev_miss        (ev_miss[2]),
     .ev_replay      (ev_replay[2]),
-    .ev_stall       (ev_stall[2]),
+    .ev_stall       (queue_stall[2]),
     .ev_parity      (ev_parity[2]),
     .bist_active    (bist_active),
     .bist_clear     (bist_clear),
@@ -502,7 +512,7 @@ module bnc_top
     .ev_hit         (ev_hit[3]),
     .ev_miss        (ev_miss[3]),
     .ev_replay      (ev_replay[3]),
-    .ev_stall       (ev_stall[3]),
+    .ev_stall       (queue_stall[3]),
     .ev_parity      (ev_parity[3]),
     .bist_active    (bist_active),
     .bist_clear     (bist_clear),
@@ -540,7 +550,8 @@ module bnc_top
     .ret_take    (ret_take),
     .port_valid  (port_valid),
     .port_ready  (port_ready),
-    .port_data   (port_data)
+    .port_data   (port_data),
+    .stall       (ret_stall)
   );
 
   assign port_ready = {ret3_ready, ret2_ready, ret1_ready, ret0_ready};
@@ -645,7 +656,7 @@ module bnc_top
   // FABRIC REGISTERS AND COUNTERS
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      events[b] = {ev_parity[b], ev_axi_error[b], ev_stall[b], ev_replay[b], ev_merge[b], ev_miss[b], ev_hit[b]};
+      events[b] = {ev_parity[b], ev_axi_error[b], ret_stall[b], ev_replay[b], ev_merge[b], ev_miss[b], ev_hit[b]};
     end
   end
 
