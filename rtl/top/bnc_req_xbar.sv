@@ -44,29 +44,25 @@ module bnc_req_xbar
   logic [BANKS-1:0][LANES-1:0]                   first_lane;
 
   // LANE HEADS
-  // Against the forwarded requests of its bank, a head is blocked while its entry is in flight,
-  // while an in-flight non-root request decodes against its entry, and, if it is non-root itself,
-  // while its parent entry is in flight. A forwarded request that conflicts with a waiting one was
-  // accepted at an earlier edge or at the same edge, since a later one would have waited for it
-  // (ACCEPTANCE ORDER), so these holds keep acceptance order.
+  // A head is blocked while its entry is in flight, or while an in-flight non-root request of its
+  // bank decodes against that entry. A child whose parent entry is in flight is forwarded, and the
+  // bank holds it until the box has been written.
   logic [LANES-1:0][1:0] head_bank;
   logic [LANES-1:0][4:0] head_entry;
   logic [LANES-1:0][4:0] head_parent;
   logic [LANES-1:0]      head_root;
   logic [LANES-1:0]      head_inflight;
   logic [LANES-1:0]      head_referenced;
-  logic [LANES-1:0]      head_parent_inflight;
   logic [LANES-1:0]      head_blocked;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      head_bank[l]            = head_data[l][REQ_NODE_LSB +: 2];
-      head_entry[l]           = head_data[l][REQ_ENTRY_LSB +: 5];
-      head_parent[l]          = head_data[l][REQ_PARENT_LSB +: 5];
-      head_root[l]            = head_data[l][REQ_ROOT_BIT];
-      head_inflight[l]        = 1'b0;
-      head_referenced[l]      = 1'b0;
-      head_parent_inflight[l] = 1'b0;
+      head_bank[l]       = head_data[l][REQ_NODE_LSB +: 2];
+      head_entry[l]      = head_data[l][REQ_ENTRY_LSB +: 5];
+      head_parent[l]     = head_data[l][REQ_PARENT_LSB +: 5];
+      head_root[l]       = head_data[l][REQ_ROOT_BIT];
+      head_inflight[l]   = 1'b0;
+      head_referenced[l] = 1'b0;
       for (int y = 0; y < ENTRIES; y++) begin
         if (head_entry[l] == 5'(y) && inflight[head_bank[l]][y]) begin
           head_inflight[l] = 1'b1;
@@ -75,20 +71,18 @@ module bnc_req_xbar
             && head_entry[l] == 5'(parent[head_bank[l]][y])) begin
           head_referenced[l] = 1'b1;
         end
-        if (!head_root[l] && head_parent[l] == 5'(y) && inflight[head_bank[l]][y]) begin
-          head_parent_inflight[l] = 1'b1;
-        end
       end
-      head_blocked[l] = head_inflight[l] | head_referenced[l] | head_parent_inflight[l];
+      head_blocked[l] = head_inflight[l] | head_referenced[l];
     end
   end
 
   // ACCEPTANCE ORDER
   // Two requests of one bank conflict when they have the same entry, or when one is non-root and
-  // names the other's entry as parent. Of two conflicting requests, the later accepted waits until
-  // the earlier has been taken at its return port. older_q holds, for each pair of register slots in
-  // different lanes (slot 0 head, 1 skid), whether the first was accepted at an earlier edge than the
-  // second. Slots accepted at one edge are unordered and hold each other only once one is forwarded.
+  // names the other's entry as parent. A head waits while a conflicting request that was accepted at
+  // an earlier edge still waits in another lane's head or skid slot. older_q holds, for each pair of
+  // register slots in different lanes (slot 0 head, 1 skid), whether the first was accepted at an
+  // earlier edge than the second. Slots accepted at one edge are unordered, so two requests that
+  // name each other's entries never wait for each other here.
   logic [LANES-1:0]                     keep_head;
   logic [LANES-1:0][1:0]                from_old;
   logic [LANES-1:0][1:0]                from_input;
@@ -403,9 +397,6 @@ module bnc_req_xbar
             for (int y = 0; y < ENTRIES; y++) begin
               assert (!(inflight[b][y] && nonroot[b][y] && parent[b][y] == ENTRY_BITS'(e)))
                 else $error("bnc_req_xbar: bank %0d entry %0d forwarded while entry %0d decodes against it", b, e, y);
-              assert (!(inflight[b][y] && !grant_data[b][REQ_ROOT_BIT]
-                        && grant_data[b][REQ_PARENT_LSB +: 5] == 5'(y)))
-                else $error("bnc_req_xbar: bank %0d entry %0d forwarded while its parent entry %0d is in flight", b, e, y);
             end
           end
           if (ret_take[b] && ret_entry[b] == 5'(e)) begin
