@@ -66,8 +66,11 @@ dropped with every other request in flight. After
 ``rst_n`` rises, ``reqN_ready`` stays low until every bank has cleared its
 valid bits and the configuration has been copied again from the fabric
 registers, which takes about 12 ``clk`` cycles plus four ``hclk`` cycles.
-``ahb_hreadyout`` is high during ``hresetn``, but writes are ignored and reads
-return zero until the reset has passed the synchronizer.
+``ahb_hreadyout`` is high while ``hresetn`` is low, and the master must drive
+IDLE then, as AMBA AHB requires. The AHB registers stay in reset until the
+second ``hclk`` edge after ``hresetn`` rises. A transfer whose address phase
+ends at the first of these edges gets one wait state and is then carried
+out: a write is applied, and a read returns the registers' reset values.
 
 What a reset of one domain alone does:
 
@@ -151,25 +154,43 @@ child ``i`` is node ``base + 4*i``. Entries belong to the traversal. The
 cache holds at most one request for a given (bank, entry) at a time, over all
 four lanes.
 
-Ordering rules at the request ports:
+Ordering rules at the request ports. A request is unfinished from the edge
+at which its port accepts it until its result is taken at its return port.
+Two requests of one bank conflict when they have the same ``entry``, or when
+one of them has ``root`` clear and names the other's ``entry`` as its
+``parent``.
 
-* A request whose (bank, entry) already has a request in flight stays in its
-  port register, and ``reqN_ready`` of that port falls once the register and
-  its skid entry are full. It is forwarded once the earlier request's return
-  has left the bank.
-* A request whose ``entry`` is the ``parent`` of another unfinished request
-  of the same bank is held in the same way, so an entry's box is never
-  overwritten while a child still has to read it. A request whose ``parent``
-  equals its own ``entry`` is allowed and decodes against the entry's old
-  box.
-* A request whose ``parent`` entry has a request in flight waits inside the
-  bank until that request has written its box, then decodes against the new
-  box.
-* Requests for one (bank, entry) are never reordered. Requests for different
-  entries may return in any order.
-* Each port is served by one round-robin arbiter per bank. When two ports
-  name one bank in one cycle, both are forwarded in turn; which goes first
-  is free.
+* A request stays in its port register while a conflicting request that was
+  accepted at an earlier edge still waits in a port register, head or skid
+  entry, of another lane. ``reqN_ready`` of its port falls once the register
+  and its skid entry are full.
+* A request also stays in its port register while a request for its (bank,
+  ``entry``) is in flight, or while an in-flight request of its bank with
+  ``root`` clear names its ``entry`` as ``parent``. It is forwarded once that
+  request has been taken at its return port. An entry's box is therefore
+  never overwritten while a child accepted before the writer still has to
+  read it.
+* A request with ``root`` clear whose ``parent`` entry has a request in
+  flight is forwarded, waits inside the bank until that request has written
+  its box, and then decodes against the new box.
+* Requests accepted at one edge are not ordered against each other. The
+  first forwarded goes first, and the rules above then hold the other, so two
+  requests that name each other's entries as parents both finish.
+
+A child therefore decodes against the box written by the last request for
+its ``parent`` entry that was accepted at an earlier edge and returned without
+``error``. This holds wherever a writer and a reader of one entry meet, for
+example when a child is accepted while one writer of its parent entry is in
+flight and a later writer still waits: the child waits for the later writer,
+which waits for the earlier one. For a writer and a child accepted at one
+edge, the child gets the box from before the writer or the writer's box,
+whichever is forwarded first. A request whose ``parent`` equals its own
+``entry`` decodes against the entry's old box.
+
+Requests for one (bank, entry) are never reordered. Requests for different
+entries may return in any order. Each bank has one round-robin arbiter over
+the four ports. When two ports name one bank in one cycle, both are forwarded
+in turn, and which goes first is free.
 
 Return ports
 ------------
@@ -355,8 +376,8 @@ beat.
 AHB-Lite registers
 ------------------
 
-The slave is on ``hclk``, with zero wait states. ``ahb_hreadyout`` is always
-high and ``ahb_hresp`` always OKAY. Only word transfers are supported; a
+The slave is on ``hclk``, with zero wait states except the one after
+``hresetn`` (see "Clocks and resets"). ``ahb_hresp`` is always OKAY. Only word transfers are supported; a
 narrower write writes the whole word.
 
 .. list-table::
@@ -446,8 +467,11 @@ narrower write writes the whole word.
      - event counter ``k`` of bank ``b`` (32 bits, wraps)
 
 Counters, for each bank: 0 hits, 1 misses, 2 merges (misses that joined an
-outstanding read), 3 replays, 4 stall cycles (a result held because its
-return port did not take it), 5 AXI errors (reads answered with an error),
+outstanding read), 3 replays, 4 stall cycles (``clk`` cycles in which a result of the bank is in a return
+port's registers, presented or one of the two behind the presented one,
+while that port presents a word with ``retN_ready`` low; one count a cycle
+however many results wait, and none for a result that waits in the bank for
+the return crossbar), 5 AXI errors (reads answered with an error),
 6 tag parity errors. Other offsets read 0 and ignore writes.
 
 Configuration transfer: a write to a ``SCENE_*`` register or to

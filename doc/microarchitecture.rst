@@ -4,7 +4,9 @@ Microarchitecture
 This note fixes the units, their files and the signals between them. The
 ports of the block are in ``doc/interface.rst`` and the plan, with its
 budgets, in ``doc/plan.rst``. All RTL is SystemVerilog, one module per file.
-Every flop outside the synchronizers and the TAP has a synchronous reset.
+Every control flop has a synchronous reset, except those of the
+synchronizers and the TAP, and the AHB slave's address-phase and read-data
+flops (see "Top fabric").
 ``rst_n`` inside the design is the synchronized core reset, active low.
 
 Files
@@ -373,10 +375,13 @@ registered not-full. ``bnc_req_xbar`` keeps ``inflight[b][e]``, ``lane[b][e]``
 and ``parent[b][e]`` for every bank and entry, set when it forwards a request
 and cleared when the result leaves its return port. Clearing at the port, not
 at ``ret_take``, keeps two results for one entry from showing on two ports out
-of order. Requests for one (bank, entry) waiting on several lanes leave in
-acceptance order, by an age matrix over the eight port-register slots. A port head is
-forwardable when its entry is not in flight and is not the parent of another
-in-flight non-root request of its bank. Each bank takes at most one request a
+of order. An age matrix over the eight port-register slots records which slot was
+accepted at an earlier edge. A port head is forwardable when its entry is not
+in flight, is not the parent of an in-flight non-root request of its bank,
+and no older slot of another lane holds a conflicting request of its bank:
+one with the same entry, a non-root one whose parent is the head's entry, or,
+for a non-root head, one whose entry is the head's parent. Slots accepted at
+one edge are unordered, so no two heads wait for each other. Each bank takes at most one request a
 cycle, round robin over the lanes. ``wake[b]`` is high while some port
 register holds a request for bank ``b`` and for one cycle after, taken from
 the port registers' own flops, and while a configuration action is pending or
@@ -392,8 +397,10 @@ word into the crossbar output register (edge 11) and, if that register is
 free, takes it from the bank. The grant, ``ret_take`` and the word select
 therefore start at registers, and no bank's take depends on another bank's
 outputs. The word then goes to a two-entry port register (edge 12) that
-drives ``retN_valid``/``retN_data``. A result that arrives in an empty queue
-waits one cycle for its owner; that cycle is not counted as a stall.
+drives ``retN_valid``/``retN_data``. Counter 4 of each bank is counted
+here: a registered event in every cycle in which a port presents a word with
+its ready low and one of its three registers holds a word of the bank. The
+bank's own ``ev_stall`` is left unconnected.
 
 The output queue holds three results. In a steady stream a bank holds two
 (the head being taken and the one behind it, which the top has already
@@ -403,6 +410,16 @@ from stalling the stream.
 ``bnc_core_ctrl`` holds the core copy of the configuration, gates request
 ready (reset, configuration pending, BIST, TEST_MODE) and drives
 ``cfg_inval``.
+
+``bnc_ahb_regs`` is reset by the synchronized fabric reset, which rises at
+the second ``hclk`` edge after ``hresetn``. Its address-phase flops
+(``write_valid``, the write word, ``read_valid``) and ``ahb_hrdata`` have no
+reset, so that a transfer whose address phase ends at the first edge is
+captured. A master drives IDLE during ``hresetn``, which clears them at the
+first edge of a reset. ``reset_wait`` marks such a transfer and holds
+``ahb_hreadyout`` low until the fabric reset has risen, so a write is
+applied once the registers are out of reset and read data, taken from the
+registers in reset, are held through the wait state.
 
 BIST timing
 -----------
