@@ -35,6 +35,7 @@ export CORNER_PIN_GAP := 15
 # Global placement puts no cell within this distance of the notch's inner corner (route-13's last markers lay within 6 um of
 # it); less than the pins' gap, so that the first ports' registers stay beside their pins.
 export CORNER_KEEPOUT := 10.8
+export NOTCH_ROW_GAP := 1.08
 export PIN_LAYERS_VERTICAL := M5 M7
 export PIN_LAYERS_HORIZONTAL := M4 M6
 export MIN_ROUTING_LAYER := M2
@@ -44,7 +45,7 @@ SCAN_DEPENDS := bank-early
 # Floorplan and placement restart on a change of the bank's abstract only. Its timing views enter the
 # hashes from the clock tree on, so that routing the bank again does not move the top's cells.
 FLOORPLAN_INPUTS := $(BLOCK_LEFS)
-FLOORPLAN_VARS := CORNER_PIN_GAP CORNER_KEEPOUT CORE_MARGIN CHANNEL V_STRIP_WIDTH H_STRIP_HEIGHT STORE_X STORE_Y STORE_GAP MACRO_ROW_HALO \
+FLOORPLAN_VARS := CORNER_PIN_GAP CORNER_KEEPOUT NOTCH_ROW_GAP CORE_MARGIN CHANNEL V_STRIP_WIDTH H_STRIP_HEIGHT STORE_X STORE_Y STORE_GAP MACRO_ROW_HALO \
   PIN_LAYERS_VERTICAL PIN_LAYERS_HORIZONTAL MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 # POWER GRID

@@ -31,7 +31,9 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # The intersection unit owns the notch: its rows are cut back to the arm, a hard blockage keeps the
 # placer out, and routing obstructions keep the top's wires out. The row whose top edge meets the
 # notch is cut back too. No strap can reach its top rail on the notch edge, so past the elbow that
-# rail was fed from one end only.
+# rail was fed from one end only. The rows stop NOTCH_ROW_GAP short of the notch: route-19's last
+# markers were M2 and M4 wires too close to the obstruction, at pins of the tap cells and cells that
+# ended each row against it.
 set site [[lindex [$block getRows] 0] getSite]
 set notch [list [expr {round($half_width * $dbu)}] [expr {round($half_height * $dbu)}] \
   [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]
@@ -41,7 +43,7 @@ foreach row [$block getRows] {
   set name [$row getName]
   set orient [$row getOrient]
   odb::dbRow_destroy $row
-  set sites [expr {([lindex $notch 0] - [lindex $origin 0]) / [$site getWidth]}]
+  set sites [expr {([lindex $notch 0] - round($::env(NOTCH_ROW_GAP) * $dbu) - [lindex $origin 0]) / [$site getWidth]}]
   odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites [$site getWidth]
 }
 odb::dbBlockage_create $block {*}$notch

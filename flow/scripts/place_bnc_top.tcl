@@ -203,3 +203,12 @@ foreach bterm [$block getBTerms] {
 }
 puts "ports by data flow: $moved_buffers port buffers, $moved_registers other port registers, $moved_heads head registers,\
  $moved_gates gates, $moved_skids skid registers moved to their pins"
+
+# TIE CELLS
+# Synthesis maps the top's constants to one tie cell of each kind, and their loads lie far apart:
+# route-19a's TIELO net reached 20 register pins over 711 um (2,751 ps of slew), which repair_design
+# leaves alone. Each load gets a tie cell of its own beside it.
+foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
+  lassign $tie cell port
+  repair_tie_fanout -separation 1 [lindex [get_lib_pins */$cell/$port] 0]
+}
