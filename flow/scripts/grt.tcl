@@ -172,7 +172,11 @@ proc repair_setup_and_hold {allow congestion} {
   if {$::env(SETUP_REPAIR)} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_pin_swap
   }
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin 0 -max_buffer_percent 30
+  set hold_margin $::env(HOLD_MARGIN_PS)
+  if {[info exists ::env(GRT_HOLD_MARGIN_PS)] && $::env(GRT_HOLD_MARGIN_PS) ne ""} {
+    set hold_margin $::env(GRT_HOLD_MARGIN_PS)
+  }
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 30
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental {*}$allow -congestion_report_file [fresh_report $congestion]
