@@ -372,10 +372,11 @@ of odd length delivers its input inverted.
      - 1,199
 
 Memory BIST is started by writing RUN over the TAP. One March C- pass covers
-all 30 macros at speed on ``clk`` in about 2,600 cycles, and the result is read
+all 30 macros at speed on ``clk`` within 2,573 cycles of the Update-DR that sets RUN (cache idle), and the result is read
 from MBIST_STATUS (done, fail, one fail bit per macro, the first failing
-macro and address). Clearing RUN ends or aborts BIST and invalidates every
-line. The request ports refuse traffic from the moment RUN is seen until it
+macro and address). Clearing RUN after the pass has begun ends or aborts it
+and invalidates every line. Clearing it before then leaves the lines as they
+are. The request ports refuse traffic from the moment RUN is seen until it
 is cleared. The registers and macro numbers are given in the interface
 specification, section "TAP", and the chains in the scan notes ("Scan"). The
 TAP and BIST simulation passes 29 of 29 checks on the final netlists of run

@@ -41,6 +41,19 @@ The three clocks are asynchronous to each other. Every reset input enters a
 two-stage synchronizer in its own domain, except ``trst_n``, which clears the
 TAP asynchronously.
 
+Sign-off times ``clk`` at up to 850 MHz, ``hclk`` at up to 400 MHz and
+``tck`` at up to 50 MHz, with ``clk`` and ``hclk`` at 100 MHz in scan shift.
+Any clock may run slower, within these ratios:
+
+* ``hclk`` at least 1/20 of the ``clk`` frequency. Event batches are loaded
+  at most 12 ``hclk`` plus 9 ``clk`` cycles apart, which is 249 ``clk``
+  cycles at that ratio, and an accumulator of 9 bits holds 511 events.
+* ``hclk`` at most twice the ``clk`` frequency, so that the core sees the
+  configuration request fall during the shortest ``hresetn`` before the
+  fabric side loads a new copy.
+* ``tck`` at most twice the ``clk`` frequency, so that DONE has fallen in
+  MBIST_STATUS before a new pass changes the other bits.
+
 Minimum reset lengths:
 
 .. list-table::
@@ -62,10 +75,13 @@ Minimum reset lengths:
 No port accepts a transfer while the logic behind it is in reset. Because
 ``rst_n`` passes a two-stage synchronizer, ``reqN_ready`` falls within two
 ``clk`` cycles after ``rst_n`` falls; a request accepted in those cycles is
-dropped with every other request in flight. After
+dropped with every other request in flight. A word presented on a return port
+when ``rst_n`` falls can still be transferred at the next ``clk`` edge, and it
+is a valid result. ``retN_valid`` is low after that edge. After
 ``rst_n`` rises, ``reqN_ready`` stays low until every bank has cleared its
 valid bits and the configuration has been copied again from the fabric
-registers, which takes about 12 ``clk`` cycles plus four ``hclk`` cycles.
+registers, which takes at most 13 ``clk`` cycles plus 4 ``hclk`` cycles while
+TEST_MODE and RUN are clear.
 ``ahb_hreadyout`` is high while ``hresetn`` is low, and the master must drive
 IDLE then, as AMBA AHB requires. The AHB registers stay in reset until the
 second ``hclk`` edge after ``hresetn`` rises. A transfer whose address phase
@@ -83,20 +99,25 @@ What a reset of one domain alone does:
      - Every request in flight is dropped without a return. All cache lines
        become invalid, the miss table empties, and AXI reads in flight are
        abandoned; the L2 side of the link must be reset by the same signal.
-       Events already handed to the fabric side in a batch are counted;
-       events still in the core's accumulators, or arriving during the reset,
-       are lost. The core copy of the configuration is cleared and is copied
+       An event recorded longer before ``rst_n`` falls than the counter lag
+       given under "AHB-Lite registers" is counted. A later one can be lost.
+       The core copy of the configuration is cleared and is copied
        again from the AHB registers before request ready rises. The AHB
-       registers and counters keep their values.
+       registers and counters keep their values. With MBIST_CTRL.RUN set,
+       the pass restarts once the cache is idle, and requests stay refused
+       until RUN is cleared.
    * - ``hresetn`` alone
      - The AHB registers return to their reset values and every counter
        becomes zero. The core keeps serving requests with the configuration
        that it holds, then takes the reset values through the normal
        configuration transfer, which waits for the cache to be idle. Events
-       that the core hands over after the reset are counted.
+       that the core hands over after the reset are counted. A
+       CTRL.INVALIDATE that has not been applied when ``hresetn`` asserts
+       (STATUS.CFG_BUSY still 1) can be lost. Write it again after the reset.
    * - ``trst_n`` alone
      - The TAP returns to Test-Logic-Reset, the instruction register to
-       IDCODE, and ``SCAN_CFG`` and ``MBIST_CTRL`` to zero. A memory BIST in
+       IDCODE, and ``SCAN_CFG`` and ``MBIST_CTRL`` to zero, as they do when
+       TMS takes the TAP to Test-Logic-Reset. A memory BIST in
        progress is aborted, which invalidates every cache line. Functional
        traffic is not otherwise disturbed.
 
@@ -148,11 +169,13 @@ transfer edge.
      - returned unchanged
 
 The node lives in bank ``node[1:0]``, set ``node[7:2]``, with tag
-``node[33:8]``. Each bank has ``ENTRIES`` entries (16); ``entry`` and
+``node[33:8]``. Each bank has ``ENTRIES`` entries (12); ``entry`` and
 ``parent`` must be below ``ENTRIES``. A node's children lie in its own bank:
 child ``i`` is node ``base + 4*i``. Entries belong to the traversal. The
 cache holds at most one request for a given (bank, entry) at a time, over all
-four lanes.
+four lanes. After power-up or a core reset, an entry must be written by a
+request before a request names it as ``parent``. Entries are kept through
+BIST, CTRL.INVALIDATE and TEST_MODE without CG_OVERRIDE.
 
 Ordering rules at the request ports. A request is unfinished from the edge
 at which its port accepts it until its result is taken at its return port.
@@ -199,6 +222,7 @@ There are four return ports, ``ret0`` to ``ret3``. Port ``N`` returns the
 results of requests that arrived on request port ``N``. A transfer happens on
 a rising edge of ``clk`` with ``retN_valid`` and ``retN_ready`` high. The
 port holds its word while ready is low and never withdraws it.
+``retN_ready`` must not wait for a transfer on any request port.
 
 .. list-table::
    :header-rows: 1
@@ -370,8 +394,9 @@ different IDs may interleave; the beats of one ID arrive in order. Bytes 48 to
 63 of each slot are read and ignored. If any beat of a read answers SLVERR or
 DECERR, the line is not installed, and every request waiting for it returns
 with ``error`` set. A later request for the same node reads L2 again.
-``m_axi_rready`` may be low for a few cycles while a bank writes the previous
-beat.
+``m_axi_rready`` is low while two beats wait in the block and the first
+waits for its bank to finish writing an earlier beat. It is never low for more
+than 5 ``clk`` cycles in a row.
 
 AHB-Lite registers
 ------------------
@@ -438,7 +463,7 @@ narrower write writes the whole word.
    * - 0x008
      - ``STATUS``
      - RO
-     - 0
+     - CFG_BUSY reads 1 until the reset values have been applied in the core. READY and BIST follow the core.
      - bit 0 READY: the core accepts requests; bit 1 CFG_BUSY: a configuration or invalidate has not yet been applied; bit 2 BIST: memory BIST owns the macros
    * - 0x010
      - ``SCENE_X``
@@ -459,15 +484,20 @@ narrower write writes the whole word.
      - ``SCENE_EXP``
      - RW
      - 0
-     - exponents: x at [3:0], y at [7:4], z at [11:8]
+     - exponents: x at [3:0], y at [7:4], z at [11:8]. Bits [31:12] read 0.
    * - 0x100 + 0x20*b + 4*k
      - ``COUNT``
      - RO
      - 0
      - event counter ``k`` of bank ``b`` (32 bits, wraps)
 
-Counters, for each bank: 0 hits, 1 misses, 2 merges (misses that joined an
-outstanding read), 3 replays, 4 stall cycles (``clk`` cycles in which a result of the bank is in a return
+Counters, for each bank: 0 hits (requests found on their first lookup, as
+the return's ``hit`` bit), 1 misses (lookups that miss, and a miss that is
+sent back for want of a free miss-table slot or way counts again at each
+retry that misses), 2 merges (misses that joined an
+outstanding read), 3 replays (requests sent back into their slot once their
+line was filled or failed, not counting those sent back for want of a slot
+or way), 4 stall cycles (``clk`` cycles in which a result of the bank is in a return
 port's registers, presented or one of the two behind the presented one,
 while that port presents a word with ``retN_ready`` low; one count a cycle
 however many results wait, and none for a result that waits in the bank for
@@ -476,7 +506,8 @@ the return crossbar), 5 AXI errors (reads answered with an error),
 
 Configuration transfer: a write to a ``SCENE_*`` register or to
 ``CTRL.INVALIDATE`` marks the configuration changed, and STATUS.CFG_BUSY
-rises. The whole configuration is then copied to the core, which holds every
+reads 1 from the read whose address phase is the write's data phase. The
+whole configuration is then copied to the core, which holds every
 ``reqN_ready`` low until no request is in flight, applies the new scene box,
 carries out the invalidate if one was asked for, and then accepts requests
 again. STATUS.CFG_BUSY falls when the core has applied the copy. Writes made
@@ -485,9 +516,16 @@ before the write is decoded with the old scene box; one accepted after
 CFG_BUSY has fallen uses the new one. Between the two, the order is free.
 
 Events counted in the core are handed to the fabric counters in batches.
-None is lost while ``hclk`` runs at least 1/20 of the ``clk`` frequency. A
-counter can lag its events by up to 25 ``clk`` cycles at the nominal clocks. ``CTRL.CLEAR`` clears
-the counters; events in a batch that arrives after the clear are counted.
+None is lost at the clock ratios allowed under "Clocks and resets". Counter
+``k`` shows an event at most 11 ``clk`` cycles plus 17 + ``k`` ``hclk``
+cycles after the ``clk`` cycle in which the core records it, at any allowed
+ratio (at most 60 ``clk`` cycles at the nominal clocks). The core records a
+hit, miss, merge, replay or parity error before the request's return is
+presented, a stall in the stall cycle itself, and an AXI error within 6
+``clk`` cycles of the transfer of the read's last beat. Events recorded
+longer ago than this when ``rst_n`` asserts are counted. ``CTRL.CLEAR``
+clears the counters. Events in a batch that arrives after the clear are
+counted.
 
 TAP
 ---
@@ -541,8 +579,9 @@ bits; Capture-IR loads 0b0001. There is no boundary register.
 
 ``SCAN_CFG`` and ``MBIST_CTRL`` take the shifted value on the falling edge
 of TCK in Update-DR, as the instruction register does in Update-IR, and
-capture their current value on Capture-DR. TEST_MODE keeps every
-``reqN_ready`` and ``m_axi_arvalid`` low. CG_OVERRIDE holds every clock
+capture their current value on Capture-DR. Test-Logic-Reset, whether
+reached by ``trst_n`` or by TMS, clears SCAN_CFG and MBIST_CTRL. TEST_MODE
+keeps every ``reqN_ready`` and ``m_axi_arvalid`` low. CG_OVERRIDE holds every clock
 gate open, but only while TEST_MODE is also set, because most registers take
 their enable from their clock gate alone. With TEST_MODE clear it has no
 effect. Register and cache contents are not kept through TEST_MODE with
@@ -552,9 +591,10 @@ Memory BIST: setting RUN starts one March C- pass over all 30 macros, once
 the cache is idle; requests are refused from the moment RUN is seen.
 The pass writes and reads every word of every macro: {w0} up; {r0, w1} up;
 {r1, w0} up; {r0, w1} down; {r1, w0} down; {r0} up, with all-zero and
-all-one words. It takes about 2,600 ``clk`` cycles. Clearing RUN ends BIST
-(or aborts it) and invalidates every line before requests are accepted
-again.
+all-one words. With no request in flight, DONE is set at most 2,573 ``clk``
+cycles after the Update-DR that sets RUN. Clearing RUN after the pass has begun
+ends or aborts it and invalidates every line before requests are accepted
+again. Clearing it before then leaves the lines as they are.
 
 .. list-table:: MBIST_STATUS
    :header-rows: 1
@@ -571,6 +611,10 @@ again.
      - first failing macro
    * - [44:37]
      - first failing address
+
+Every bit of MBIST_STATUS reads 0 while DONE is 0, which is the case after a
+core reset, from a new RUN until its pass finishes, and after an aborted pass.
+The results of a finished pass can still be read after RUN is cleared.
 
 Macro numbers: bank ``b`` has tag ways 0 to 3 as ``7b`` to ``7b+3`` and line
 macros 0 to 2 as ``7b+4`` to ``7b+6``; the waiting store's two macros are 28

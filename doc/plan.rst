@@ -38,7 +38,7 @@ Levels
      - 2 x ``fakeram7_128x64`` (waiting requests)
 
 The bank has ``ENTRIES`` request slots and parent-box entries, set in
-``bnc_pkg`` to 16. The accepted range is 12 to 20. The cell counts of the
+``bnc_pkg`` to 12. The accepted range is 12 to 20. The cell counts of the
 first synthesis and the final choice are recorded under "Sizes" below.
 
 Clocks and modes
