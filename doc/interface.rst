@@ -72,10 +72,9 @@ Minimum reset lengths:
      - 20 ns
      - asynchronous clear of the TAP; TCK may be stopped
 
-No port accepts a transfer while the logic behind it is in reset. Because
-``rst_n`` passes a two-stage synchronizer, ``reqN_ready`` falls within two
-``clk`` cycles after ``rst_n`` falls; a request accepted in those cycles is
-dropped with every other request in flight. A word presented on a return port
+No port accepts a transfer while the logic behind it is in reset. The
+synchronizer of ``rst_n`` clears asynchronously, so ``reqN_ready`` falls with
+``rst_n``, and every request in flight is dropped. A word presented on a return port
 when ``rst_n`` falls can still be transferred at the next ``clk`` edge, and it
 is a valid result. ``retN_valid`` is low after that edge. After
 ``rst_n`` rises, ``reqN_ready`` stays low until every bank has cleared its
