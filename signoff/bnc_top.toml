@@ -103,8 +103,8 @@ reason = "scan flops are swapped in and chains stitched after placement"
 # CONSTANT OUTPUTS
 [[allow]]
 what = "constant_output"
-names = ["m_axi_arlen", "m_axi_arsize", "m_axi_arburst", "m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]", "ahb_hreadyout", "ahb_hresp"]
-reason = "fixed burst shape and 64-byte-aligned node address on AXI; zero-wait-state OKAY-only AHB-Lite slave"
+names = ["m_axi_arlen", "m_axi_arsize", "m_axi_arburst", "m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]", "ahb_hresp"]
+reason = "fixed burst shape and 64-byte-aligned node address on AXI; OKAY-only AHB-Lite slave"
 
 # POWER
 [power]

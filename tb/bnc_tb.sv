@@ -154,6 +154,7 @@ module bnc_tb;
   logic [107:0] scene_now;                  // scene box the core must use
   logic [107:0] scene_other;                // second candidate while a copy is on its way
   bit           scene_window = 1'b0;
+  bit           ahb_waits = 1'b0;           // the master honours HREADYOUT low
 
   `include "bnc_tb_decode.svh"
   `include "bnc_tb_host.svh"
@@ -196,6 +197,9 @@ module bnc_tb;
     longint       seen_edge;
     int           prev_writer;
     int           parent_writer;
+    int           parent_other;             // writer of the other order, for a conflict accepted at one edge
+    logic         other_order;
+    int           box_writer;               // writer whose box the return matched
     logic [107:0] scene_a;
     logic [107:0] scene_b;
     logic         returned;
@@ -234,8 +238,10 @@ module bnc_tb;
   logic [447:0] ret_held [4];
   longint ret_first_seen [4];
   longint port_stall_cycles [4];
+  longint bank_stall_cycles [4];            // cycles in which some port holds a word of the bank unready
 
   bit     expect_all_hits = 1'b0;
+  bit     conflict_checks = 1'b0;           // a later conflicting request must return after the earlier one
   longint inval_edge = 0;
   longint fill_ok_edge [longint];
   longint error_edge [longint];             // RLAST of the latest read that answered an error
@@ -371,6 +377,7 @@ module bnc_tb;
     end
     for (int b = 0; b < 4; b++) begin
       returns_per_bank[b] = 0;
+      bank_stall_cycles[b] = 0;
       hit_returns[b] = 0;
       miss_returns[b] = 0;
       error_returns[b] = 0;
@@ -389,6 +396,23 @@ module bnc_tb;
   endtask
 
   // ACCEPT
+
+  // Conflicting requests accepted at one edge are unordered, so a child among them may decode
+  // against the parent box from before or after the other request.
+  task automatic same_edge_conflicts(input int id);
+    int writer;
+    writer = rq[id].parent_writer;
+    if (!rq[id].root && writer >= 0 && rq[writer].accept_edge == rq[id].accept_edge) begin
+      rq[id].parent_other = rq[writer].prev_writer;
+      rq[id].other_order = 1'b1;
+    end
+    for (int k = id - 1; k >= 0 && rq[k].accept_edge == rq[id].accept_edge; k--) begin
+      if (rq[k].bank == rq[id].bank && !rq[k].root && rq[k].parent == rq[id].entry) begin
+        rq[k].parent_other = id;
+        rq[k].other_order = 1'b1;
+      end
+    end
+  endtask
 
   task automatic accept_request(input int lane);
     int    id;
@@ -415,6 +439,9 @@ module bnc_tb;
     rq[id].accept_edge = cycle + 1;
     rq[id].prev_writer = last_writer[bank][head.entry];
     rq[id].parent_writer = head.root ? -1 : last_writer[bank][head.parent];
+    rq[id].parent_other = -1;
+    rq[id].box_writer = -1;
+    same_edge_conflicts(id);
     rq[id].quiet = outstanding == 0 && reads.size() == 0 && !core_in_reset && !lane_committed[0]
                    && !lane_committed[1] && !lane_committed[2] && !lane_committed[3];
     accept_edges.push_back(cycle + 1);
@@ -445,19 +472,25 @@ module bnc_tb;
 
   // RETURN CHECK
 
-  // A hit met no conflict when the cache was empty at its acceptance and nothing else entered until it was seen.
+  // A hit met no conflict when the cache was empty at its acceptance and nothing else entered, at
+  // its own edge or later, until it was seen.
   function automatic bit isolated_hit(input int id);
     longint a;
     longint seen;
     int     lane;
+    int     same_edge;
     a = rq[id].accept_edge;
     seen = rq[id].seen_edge;
     lane = int'(rq[id].lane);
+    same_edge = 0;
     if (!rq[id].quiet || ret_last_low[lane] >= a) begin
       return 1'b0;
     end
     foreach (accept_edges[k]) begin
-      if (accept_edges[k] > a && accept_edges[k] <= seen) begin
+      if (accept_edges[k] == a) begin
+        same_edge++;
+      end
+      if ((accept_edges[k] > a && accept_edges[k] <= seen) || same_edge > 1) begin
         return 1'b0;
       end
     end
@@ -478,8 +511,10 @@ module bnc_tb;
     logic [107:0] own;
     logic [107:0] own_b;
     logic [107:0] parent_box;
+    logic [107:0] other_box;
     logic [383:0] node_word;
     int           state;
+    int           other_state;
     longint       node;
     int           bank;
 
@@ -523,6 +558,26 @@ module bnc_tb;
       end
     end else begin
       state = box_of(rq[id].parent_writer, parent_box);
+      if (rq[id].other_order) begin
+        other_state = box_of(rq[id].parent_other, other_box);
+        if (state > 0) begin
+          decode_node(node_word, parent_box, expected, own);
+        end
+        if (other_state > 0 && !(state > 0 && word[435:0] === expected)) begin
+          decode_node(node_word, other_box, expected_b, own_b);
+          if (word[435:0] === expected_b) begin
+            rq[id].box = own_b;
+            rq[id].box_writer = rq[id].parent_other;
+            rq[id].ok = 1'b1;
+            rq[id].resolved = 1'b1;
+            return;
+          end
+        end
+        if (state == 0 || (other_state == 0 && word[435:0] !== expected)) begin
+          deferred.push_back(id);
+          return;
+        end
+      end
       if (state == 0) begin
         deferred.push_back(id);
         return;
@@ -531,6 +586,7 @@ module bnc_tb;
         fail($sformatf("request %0d decodes against an undefined parent box", id));
       end
       decode_node(node_word, parent_box, expected, own);
+      rq[id].box_writer = rq[id].parent_writer;
       if (word[435:0] !== expected) begin
         fail($sformatf("request %0d node %h lane %0d bank %0d entry %0d parent %0d: return %h, expected %h (parent box %h from request %0d)",
                        id, node, rq[id].lane, bank, rq[id].entry, rq[id].parent, word[435:0], expected,
@@ -548,11 +604,36 @@ module bnc_tb;
     pending = deferred;
     deferred.delete();
     foreach (pending[k]) begin
-      if (box_of(rq[pending[k]].parent_writer, unused) == 0) begin
+      if (box_of(rq[pending[k]].parent_writer, unused) == 0
+          && !(rq[pending[k]].other_order && box_of(rq[pending[k]].parent_other, unused) != 0)) begin
         deferred.push_back(pending[k]);
       end else begin
         resolve(pending[k]);
-        context_returned(pending[k]);
+        if (rq[pending[k]].resolved) begin
+          context_returned(pending[k]);
+        end
+      end
+    end
+  endtask
+
+  function automatic bit conflicting(input int a, input int b);
+    return rq[a].bank == rq[b].bank
+           && (rq[a].entry == rq[b].entry || (!rq[a].root && rq[a].parent == rq[b].entry)
+               || (!rq[b].root && rq[b].parent == rq[a].entry));
+  endfunction
+
+  task automatic check_conflict_order(input int id);
+    int bank;
+    int other;
+    bank = int'(rq[id].bank);
+    for (int e = 0; e < 32; e++) begin
+      foreach (inflight[bank][e][k]) begin
+        other = inflight[bank][e][k];
+        if (other != id && rq[other].accept_edge < rq[id].accept_edge && conflicting(id, other)) begin
+          fail($sformatf("bank %0d: request %0d (entry %0d, parent %0d, root %0d, accepted %0d) returned before the earlier conflicting request %0d (entry %0d, parent %0d, root %0d, accepted %0d)",
+                         bank, id, rq[id].entry, rq[id].parent, rq[id].root, rq[id].accept_edge, other,
+                         rq[other].entry, rq[other].parent, rq[other].root, rq[other].accept_edge));
+        end
       end
     end
   endtask
@@ -587,6 +668,9 @@ module bnc_tb;
         fail($sformatf("bank %0d entry %0d: request %0d returned before the earlier request %0d",
                        bank, entry, id, inflight[bank][entry][k]));
       end
+    end
+    if (conflict_checks) begin
+      check_conflict_order(id);
     end
     inflight[bank][entry].delete(position);
     if (word[447:445] !== rq[id].tag) begin
@@ -982,7 +1066,8 @@ module bnc_tb;
   end
 
   task automatic core_cycle();
-    pend_t request;
+    pend_t      request;
+    logic [3:0] stalled_banks;
 
     // reset window
     if (!rst_n && !core_in_reset) begin
@@ -1012,6 +1097,15 @@ module bnc_tb;
       end
     end
     #0.02;
+    stalled_banks = '0;
+    for (int l = 0; l < 4; l++) begin
+      if (ret_valid[l] === 1'b1 && !ret_ready[l]) begin
+        stalled_banks[ret_data[l][439:438]] = 1'b1;
+      end
+    end
+    for (int b = 0; b < 4; b++) begin
+      bank_stall_cycles[b] += longint'(stalled_banks[b]);
+    end
     for (int l = 0; l < 4; l++) begin
       if (bench_checks && core_in_reset && reset_flushed && ret_valid[l]) begin
         fail($sformatf("ret%0d_valid high during core reset", l));
@@ -1119,7 +1213,8 @@ module bnc_tb;
   bit         tap_skip = 1'b1;
 
   always @(negedge hclk) begin
-    if (bench_checks && !random_start && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+    if (bench_checks && !random_start
+        && ((ahb_hreadyout !== 1'b1 && !(ahb_waits && ahb_hreadyout === 1'b0)) || ahb_hresp !== 1'b0)) begin
       fail($sformatf("AHB hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
     end
   end

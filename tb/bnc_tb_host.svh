@@ -82,12 +82,90 @@ task automatic ahb_ignored_write(input logic [11:0] address, input logic [31:0] 
   ahb_hwdata = $urandom();
 endtask
 
+task automatic read_stall_counters(output longint values [4]);
+  logic [31:0] data;
+  for (int b = 0; b < 4; b++) begin
+    ahb_read(count_address(b, 4), data);
+    values[b] = longint'(data);
+  end
+endtask
+
 task automatic ahb_expect(input logic [11:0] address, input logic [31:0] expected, input string what);
   logic [31:0] data;
   ahb_read(address, data);
   if (data !== expected) begin
     fail($sformatf("AHB %s at 0x%03h: read %h, expected %h", what, address, data, expected));
   end
+endtask
+
+// Back-to-back transfers that honour HREADYOUT, the first address phase driven at once. A wait
+// state holds both the address phase and the data phase on the bus.
+localparam int AHB_MAX_WAITS = 8;
+
+task automatic ahb_transfers(input logic [11:0] address [$], input bit write [$], input logic [31:0] data [$],
+                             output logic [31:0] read_data [$], output int waits);
+  int   address_phase;
+  int   data_phase;
+  int   held;
+  logic ready;
+
+  read_data.delete();
+  foreach (address[k]) begin
+    read_data.push_back('0);
+  end
+  waits = 0;
+  held = 0;
+  ahb_waits = 1'b1;
+  address_phase = 0;
+  data_phase = -1;
+  ahb_hsel = 1'b1;
+  ahb_haddr = address[0];
+  ahb_htrans = 2'b10;
+  ahb_hwrite = write[0];
+  ahb_hsize = 3'd2;
+  ready = ahb_hreadyout;
+  ahb_hready = ready;
+
+  forever begin
+    @(posedge hclk);
+    @(negedge hclk);
+
+    // next phases
+    if (ready === 1'b1) begin
+      data_phase = address_phase;
+      address_phase = (address_phase >= 0 && address_phase + 1 < address.size()) ? address_phase + 1 : -1;
+      ahb_hsel = address_phase >= 0;
+      ahb_haddr = address_phase >= 0 ? address[address_phase] : 12'h000;
+      ahb_htrans = address_phase >= 0 ? 2'b10 : 2'b00;
+      ahb_hwrite = address_phase >= 0 ? write[address_phase] : 1'b0;
+      ahb_hwdata = (data_phase >= 0 && write[data_phase]) ? data[data_phase] : $urandom();
+      held = 0;
+    end
+    if (data_phase < 0) begin
+      break;
+    end
+
+    // data phase
+    ready = ahb_hreadyout;
+    ahb_hready = ready;
+    if (ahb_hresp !== 1'b0) begin
+      fail($sformatf("AHB transfer %0d at 0x%03h: HRESP %b", data_phase, address[data_phase], ahb_hresp));
+    end
+    if (ready === 1'b1) begin
+      if (!write[data_phase]) begin
+        read_data[data_phase] = ahb_hrdata;
+      end
+    end else begin
+      waits++;
+      held++;
+      if (held > AHB_MAX_WAITS) begin
+        fail($sformatf("AHB transfer %0d at 0x%03h: more than %0d wait states", data_phase, address[data_phase],
+                       AHB_MAX_WAITS));
+      end
+    end
+  end
+  ahb_idle();
+  ahb_waits = 1'b0;
 endtask
 
 // Wait until STATUS shows READY and no configuration pending.

@@ -1070,6 +1070,9 @@ task automatic test_order();
   parent_hold_sweep();
   rounding_sweep();
   error_race(16, 1);
+
+  // parent boxes in acceptance order
+  test_parent_box();
 endtask
 
 // AXI
@@ -1445,6 +1448,9 @@ task automatic test_regs();
   // stalled hits and every set
   stalled_hits();
   set_sweep(1);
+
+  // stall counter against the held cycles
+  test_stall_count();
 endtask
 
 // Every listed node must miss once and then hit.
@@ -1826,7 +1832,6 @@ task automatic test_reset_other();
   longint       hits_before [4];
   longint       hits_after [4];
   longint       nodes [$];
-  logic [31:0]  data;
 
   // fabric reset in mid-traffic
   start_walks(0);
@@ -1837,17 +1842,7 @@ task automatic test_reset_other();
   wait_cycles(100);
   scene_other = '0;
   scene_window = 1'b1;
-  fork
-    fabric_reset(8);
-    begin
-      repeat (4) @(posedge hclk);
-      ahb_read(REG_ID, data);
-      if (data !== 32'h0) begin
-        fail($sformatf("ID read during hresetn gave %h", data));
-      end
-      ahb_write(REG_SCENE_X, 32'h5A5A5A5A);
-    end
-  join
+  fabric_reset(8);
   wait_cycles(100);
   for (int b = 0; b < 4; b++) begin
     hits_after[b] = hit_returns[b];
@@ -1964,6 +1959,434 @@ task automatic test_reset_all();
   wait_cycles(800);
   finish_walks();
   probe_latency(ENTRIES - 2);
+
+  // first transfers after hresetn
+  test_ahb_first();
+endtask
+
+// PARENT BOX ORDER
+
+localparam int ORDER_ENTRIES = ENTRIES - 4;   // the top four entries hold cached nodes
+
+function automatic int accepted_id(input int lane, input int entry, input longint node, input int from);
+  for (int id = from; id < next_id; id++) begin
+    if (int'(rq[id].lane) == lane && int'(rq[id].entry) == entry && longint'(rq[id].node) == node) begin
+      return id;
+    end
+  end
+  return -1;
+endfunction
+
+task automatic wait_accepted(input int lane, input int entry, input longint node, input int from, output int id);
+  int waited;
+  waited = 0;
+  id = accepted_id(lane, entry, node, from);
+  while (id < 0) begin
+    wait_cycles(1);
+    waited++;
+    if (waited > 500) begin
+      fail($sformatf("lane %0d: request for node %h into entry %0d was not accepted", lane, node, entry));
+    end
+    id = accepted_id(lane, entry, node, from);
+  end
+endtask
+
+// The child must return first, decoded against the box that its parent entry held before the writer.
+task automatic expect_old_parent(input string what, input int child, input int writer, input logic [107:0] old_box);
+  logic [435:0] expected;
+  logic [435:0] newer;
+  logic [107:0] own;
+  decode_node(l2_node(longint'(rq[child].node)), old_box, expected, own);
+  decode_node(l2_node(longint'(rq[child].node)), rq[writer].box, newer, own);
+  if (newer === expected) begin
+    fail($sformatf("%s: the old and new parent boxes give one decode", what));
+  end
+  if (!(rq[writer].return_edge > rq[child].return_edge)) begin
+    fail($sformatf("%s: writer %0d returned at %0d, not after the child %0d at %0d", what, writer,
+                   rq[writer].return_edge, child, rq[child].return_edge));
+  end
+  if (rq[child].word[436] || rq[child].word[435:0] !== expected) begin
+    fail($sformatf("%s: child %0d returned %h (hit %0d, error %0d), expected the decode against the old parent box %h",
+                   what, child, rq[child].word[435:0], rq[child].word[437], rq[child].word[436], old_box));
+  end
+endtask
+
+task automatic cache_order_nodes(input int bank);
+  for (int k = 0; k < 4; k++) begin
+    send(bank, hot_root[bank] + 4 * k, ORDER_ENTRIES + k, 0, 1'b1);
+  end
+  drain();
+endtask
+
+// Lane a holds a child for entry q in its head register, behind a miss into q. Lane w then writes
+// the child's parent entry p.
+task automatic parent_order_head();
+  int           bank;
+  int           lane_a;
+  int           lane_w;
+  int           p;
+  int           q;
+  int           first;
+  int           x;
+  int           child;
+  int           writer;
+  longint       miss_node;
+  logic [107:0] old_box;
+
+  for (int d = 5; d <= 25; d++) begin
+    bank = d % 4;
+    lane_a = (d / 4) % 4;
+    lane_w = (lane_a + 1 + d % 3) % 4;
+    p = d % ORDER_ENTRIES;
+    q = (d + 5) % ORDER_ENTRIES;
+    l2_latency_min = 12;
+    l2_latency_spread = 0;
+    cache_order_nodes(bank);
+    send(lane_a, hot_root[bank], p);
+    send(lane_w, hot_root[bank] + 12, q);
+    drain();
+    if (box_of(last_writer[bank][p], old_box) <= 0) begin
+      fail("parent order: entry p has no box");
+    end
+
+    l2_latency_min = 300;
+    first = next_id;
+    miss_node = next_fresh(bank);
+    send(lane_a, miss_node, q);
+    send(lane_a, hot_root[bank] + 8, q, p, 1'b0);
+    wait_accepted(lane_a, q, miss_node, first, x);
+    wait_cycles(d - 1);
+    send(lane_w, hot_root[bank] + 4, p);
+    drain();
+    child = accepted_id(lane_a, q, hot_root[bank] + 8, first);
+    writer = accepted_id(lane_w, p, hot_root[bank] + 4, first);
+    if (rq[child].accept_edge != rq[x].accept_edge + 1 || rq[writer].accept_edge <= rq[child].accept_edge) begin
+      fail($sformatf("parent order: accepted at %0d, %0d and %0d, not in the planned order", rq[x].accept_edge,
+                     rq[child].accept_edge, rq[writer].accept_edge));
+    end
+    expect_old_parent($sformatf("head, bank %0d lanes %0d and %0d, writer %0d cycles after the miss", bank, lane_a,
+                                lane_w, rq[writer].accept_edge - rq[x].accept_edge), child, writer, old_box);
+  end
+endtask
+
+// The child waits in the skid entry of lane a, behind a head for another bank whose entry is in
+// flight. A root or non-root request for the child's parent entry then arrives on lane w.
+task automatic parent_order_skid();
+  int           bank;
+  int           other;
+  int           lane_a;
+  int           lane_w;
+  int           p;
+  int           q;
+  int           e;
+  int           s;
+  bit           root;
+  int           first;
+  int           child;
+  int           writer;
+  longint       miss_node;
+  logic [107:0] old_box;
+
+  for (int k = 0; k < 8; k++) begin
+    bank = k % 4;
+    other = (bank + 1 + k / 4) % 4;
+    lane_a = (k + 2) % 4;
+    lane_w = (lane_a + 1 + k % 3) % 4;
+    p = (3 + k) % ORDER_ENTRIES;
+    q = (7 + k) % ORDER_ENTRIES;
+    e = (11 + k) % ORDER_ENTRIES;
+    s = (5 + k) % ORDER_ENTRIES;
+    root = k % 2 == 0;
+    l2_latency_min = 12;
+    l2_latency_spread = 0;
+    cache_order_nodes(bank);
+    cache_order_nodes(other);
+    send(lane_a, hot_root[bank], p);
+    send(lane_w, hot_root[bank] + 4, s);
+    drain();
+    if (box_of(last_writer[bank][p], old_box) <= 0) begin
+      fail("parent order: entry p has no box");
+    end
+
+    l2_latency_min = 300;
+    first = next_id;
+    miss_node = next_fresh(other);
+    send(lane_a, miss_node, e);
+    send(lane_a, hot_root[other], e);
+    send(lane_a, hot_root[bank] + 8, q, p, 1'b0);
+    wait_accepted(lane_a, q, hot_root[bank] + 8, first, child);
+    wait_cycles(2);
+    if (req_ready[lane_a] !== 1'b0) begin
+      fail($sformatf("parent order: port %0d ready with its head and skid entry full", lane_a));
+    end
+    wait_cycles(1 + 5 * k);
+    send(lane_w, hot_root[bank] + 12, p, s, root);
+    drain();
+    writer = accepted_id(lane_w, p, hot_root[bank] + 12, first);
+    expect_old_parent($sformatf("skid, bank %0d lanes %0d and %0d, %s writer", bank, lane_a, lane_w,
+                                root ? "root" : "non-root"), child, writer, old_box);
+  end
+endtask
+
+// Two non-root requests each name the other's entry as parent, accepted on two lanes at offsets
+// around one edge. Both must return, each against a box that acceptance order allows.
+task automatic parent_order_crossed();
+  int     offsets [14] = '{-7, -4, -1, 0, 0, 1, 4, 7, 0, 0, 0, 0, 0, 12};
+  int     bank;
+  int     lane_r;
+  int     lane_w;
+  int     p;
+  int     q;
+  int     first;
+  int     r;
+  int     w;
+  int     d;
+  longint node_r;
+  longint node_w;
+  bit     r_saw_w;
+  bit     w_saw_r;
+  int     one_edge [2];
+
+  one_edge = '{0, 0};
+  for (int k = 0; k < 14; k++) begin
+    d = offsets[k];
+    bank = k % 4;
+    lane_r = k % 4;
+    lane_w = (lane_r + 1 + k % 3) % 4;
+    p = (2 + k) % ORDER_ENTRIES;
+    q = (6 + k) % ORDER_ENTRIES;
+    l2_latency_min = 12;
+    l2_latency_spread = 0;
+    cache_order_nodes(bank);
+    send(lane_r, hot_root[bank], p);
+    send(lane_w, hot_root[bank] + 12, q);
+    drain();
+    // One more grant to lane w turns the bank's round robin, so both orders occur at one edge.
+    if (k % 2 == 1) begin
+      send(lane_w, hot_root[bank], ORDER_ENTRIES);
+      drain();
+    end
+
+    l2_latency_min = 60;
+    node_r = k >= 12 ? next_fresh(bank) : hot_root[bank] + 4;
+    node_w = hot_root[bank] + 8;
+    first = next_id;
+    if (d >= 0) begin
+      send(lane_r, node_r, q, p, 1'b0);
+      wait_cycles(d);
+      send(lane_w, node_w, p, q, 1'b0);
+    end else begin
+      send(lane_w, node_w, p, q, 1'b0);
+      wait_cycles(-d);
+      send(lane_r, node_r, q, p, 1'b0);
+    end
+    drain(2000);
+    r = accepted_id(lane_r, q, node_r, first);
+    w = accepted_id(lane_w, p, node_w, first);
+    if ((d == 0) != (rq[r].accept_edge == rq[w].accept_edge)) begin
+      fail($sformatf("crossed parents: accepted at %0d and %0d with offset %0d", rq[r].accept_edge,
+                     rq[w].accept_edge, d));
+    end
+    if (rq[r].accept_edge >= rq[w].return_edge || rq[w].accept_edge >= rq[r].return_edge) begin
+      fail("crossed parents: one request returned before the other was accepted");
+    end
+    r_saw_w = rq[r].box_writer == w;
+    w_saw_r = rq[w].box_writer == r;
+    if (r_saw_w == w_saw_r) begin
+      fail($sformatf("crossed parents, bank %0d offset %0d: requests %0d and %0d %s", bank, d, r, w,
+                     r_saw_w ? "each decoded against the other's box" : "both decoded against the old boxes"));
+    end
+    if ((r_saw_w && rq[r].return_edge <= rq[w].return_edge) || (w_saw_r && rq[w].return_edge <= rq[r].return_edge)) begin
+      fail($sformatf("crossed parents, bank %0d offset %0d: a request returned before the one whose box it used", bank, d));
+    end
+    if (d == 0) begin
+      one_edge[w_saw_r]++;
+    end
+  end
+  $display("crossed parents at one edge: the writer of p went first %0d times, the writer of q %0d times", one_edge[0],
+           one_edge[1]);
+  if (one_edge[0] == 0 || one_edge[1] == 0) begin
+    fail("crossed parents: only one order occurred at one edge");
+  end
+endtask
+
+task automatic test_parent_box();
+  conflict_checks = 1'b1;
+  parent_order_head();
+  parent_order_skid();
+  parent_order_crossed();
+  conflict_checks = 1'b0;
+  l2_latency_min = 12;
+  l2_latency_spread = 12;
+endtask
+
+// FIRST AHB TRANSFER AFTER HRESETN
+
+localparam logic [31:0] SCENE_X_FIRST = 32'h88C8B69D;
+
+// hresetn low for eight hclk cycles while the master drives IDLE, released offset ns after an edge.
+task automatic fabric_reset_idle(input real offset);
+  @(posedge hclk);
+  #(offset);
+  ahb_idle();
+  hresetn = 1'b0;
+  repeat (8) @(posedge hclk);
+  #(offset);
+  hresetn = 1'b1;
+endtask
+
+task automatic test_ahb_first();
+  real          offsets [4] = '{0.3, 0.9, 1.5, 2.1};
+  logic [11:0]  address [$];
+  bit           write [$];
+  logic [31:0]  data [$];
+  logic [31:0]  read_data [$];
+  logic [107:0] box;
+  string        what;
+  int           waits;
+  int           id_at;
+  int           scene_at;
+  int           status_at;
+
+  drain();
+  for (int k = 0; k < 12; k++) begin
+    if (k % 3 == 1) begin
+      address = '{REG_ID, REG_SCENE_X, REG_SCENE_X, REG_STATUS};
+      write = '{1'b0, 1'b1, 1'b0, 1'b0};
+      data = '{32'h0, SCENE_X_FIRST, 32'h0, 32'h0};
+      id_at = 0;
+    end else begin
+      address = '{REG_SCENE_X, REG_ID, REG_SCENE_X, REG_STATUS};
+      write = '{1'b1, 1'b0, 1'b0, 1'b0};
+      data = '{SCENE_X_FIRST, 32'h0, 32'h0, 32'h0};
+      id_at = 1;
+    end
+    scene_at = 2;
+    status_at = 3;
+    what = $sformatf("hresetn released %.1f ns after an edge, %s first, its address phase ending at the %s edge",
+                     offsets[k / 3], k % 3 == 1 ? string'("ID read") : string'("SCENE_X write"),
+                     k % 3 == 2 ? string'("second") : string'("first"));
+
+    fabric_reset_idle(offsets[k / 3]);
+    if (k % 3 == 2) begin
+      @(posedge hclk);
+      @(negedge hclk);
+    end else begin
+      #0.05;
+    end
+    ahb_transfers(address, write, data, read_data, waits);
+    $display("%s: %0d wait states", what, waits);
+    if (read_data[id_at] !== 32'h424E4301 || read_data[scene_at] !== SCENE_X_FIRST || read_data[status_at][1] !== 1'b1) begin
+      fail($sformatf("%s: ID read %h, SCENE_X %h, STATUS %h, expected 424e4301, %h and CFG_BUSY set", what,
+                     read_data[id_at], read_data[scene_at], read_data[status_at], SCENE_X_FIRST));
+    end
+
+    // the written box reaches the core
+    box = scene_file[0];
+    box[31:0] = SCENE_X_FIRST;
+    scene_other = box;
+    scene_window = 1'b1;
+    ahb_write(REG_SCENE_Y, box[63:32]);
+    ahb_write(REG_SCENE_Z, box[95:64]);
+    ahb_write(REG_SCENE_EXP, {20'd0, box[107:96]});
+    wait_config_applied();
+    scene_now = box;
+    scene_window = 1'b0;
+    for (int b = 0; b < 4; b++) begin
+      send((b + k) % 4, hot_root[b], 1 + k % 8);
+    end
+    drain();
+  end
+  apply_scene(scene_file[0]);
+endtask
+
+// STALL COUNTER
+
+longint stall_before [4];
+longint stall_bench_before [4];
+
+task automatic stall_window_start();
+  drain();
+  wait_cycles(60);
+  read_stall_counters(stall_before);
+  stall_bench_before = bank_stall_cycles;
+endtask
+
+// Counter 4 of every bank must grow by exactly the cycles in which a port held one of its words unready.
+task automatic stall_window_check(input string what);
+  longint after [4];
+  longint grown [4];
+  longint expected [4];
+  drain();
+  wait_cycles(100);
+  read_stall_counters(after);
+  for (int b = 0; b < 4; b++) begin
+    grown[b] = (after[b] - stall_before[b]) & 64'hFFFF_FFFF;
+    expected[b] = bank_stall_cycles[b] - stall_bench_before[b];
+  end
+  $display("%s: stall counters grew by %0d %0d %0d %0d, held cycles %0d %0d %0d %0d", what, grown[0], grown[1],
+           grown[2], grown[3], expected[0], expected[1], expected[2], expected[3]);
+  for (int b = 0; b < 4; b++) begin
+    if (grown[b] != expected[b]) begin
+      fail($sformatf("%s: bank %0d stall counter grew by %0d, expected %0d", what, b, grown[b], expected[b]));
+    end
+  end
+endtask
+
+task automatic test_stall_count();
+  // roots cached
+  for (int b = 0; b < 4; b++) begin
+    send(b, hot_root[b], 0);
+  end
+
+  // one result held at port 0
+  stall_window_start();
+  ret_hold[0] = 1'b1;
+  send(0, hot_root[0], 3, 0, 1'b1, 1'b1);
+  wait_cycles(100);
+  ret_hold[0] = 1'b0;
+  if (bank_stall_cycles[0] - stall_bench_before[0] < 80) begin
+    fail("stall count: the result was not held at port 0");
+  end
+  stall_window_check("one result at port 0");
+
+  // three results, then six, of one bank at one port
+  for (int count = 3; count <= 6; count += 3) begin
+    stall_window_start();
+    ret_hold[0] = 1'b1;
+    for (int e = 0; e < count; e++) begin
+      send(0, hot_root[0], 4 + e, 0, 1'b1, 1'b1);
+    end
+    wait_cycles(100);
+    ret_hold[0] = 1'b0;
+    stall_window_check($sformatf("%0d results at port 0", count));
+  end
+
+  // words of one bank held at two ports in overlapping windows
+  stall_window_start();
+  ret_hold[0] = 1'b1;
+  send(0, hot_root[0], 3, 0, 1'b1, 1'b1);
+  wait_cycles(30);
+  ret_hold[1] = 1'b1;
+  send(1, hot_root[0], 4, 0, 1'b1, 1'b1);
+  wait_cycles(70);
+  ret_hold[0] = 1'b0;
+  wait_cycles(30);
+  ret_hold[1] = 1'b0;
+  stall_window_check("ports 0 and 1");
+
+  // port registers full of bank 1, results of bank 0 in their own queue
+  stall_window_start();
+  ret_hold[2] = 1'b1;
+  for (int e = 0; e < 4; e++) begin
+    send(2, hot_root[1], e, 0, 1'b1, 1'b1);
+  end
+  wait_cycles(20);
+  send(2, hot_root[0], 5, 0, 1'b1, 1'b1);
+  send(2, hot_root[0], 6, 0, 1'b1, 1'b1);
+  wait_cycles(80);
+  ret_hold[2] = 1'b0;
+  stall_window_check("port 2 full of bank 1");
 endtask
 
 // SEQUENCE
@@ -1994,6 +2417,9 @@ initial begin
     "reset_other": test_reset_other();
     "reset_all":   test_reset_all();
     "mbist":       test_mbist();
+    "parent_box":  test_parent_box();
+    "ahb_first":   test_ahb_first();
+    "stall_count": test_stall_count();
     default:       fail($sformatf("unknown test %s", test_name));
   endcase
   drain();
