@@ -2069,6 +2069,52 @@ task automatic parent_order_head();
   end
 endtask
 
+// A root request waits in lane a with its ignored parent field naming entry p. A later request
+// for p on lane w conflicts with nothing and must leave at once.
+task automatic parent_order_root_field();
+  int     bank;
+  int     lane_a;
+  int     lane_w;
+  int     p;
+  int     q;
+  int     first;
+  int     x;
+  int     waiting;
+  int     writer;
+  longint miss_node;
+  longint latency;
+
+  for (int k = 0; k < 8; k++) begin
+    bank = k % 4;
+    lane_a = (k + 1) % 4;
+    lane_w = (lane_a + 1 + k % 3) % 4;
+    p = (2 + k) % ORDER_ENTRIES;
+    q = (6 + k) % ORDER_ENTRIES;
+    l2_latency_min = 12;
+    l2_latency_spread = 0;
+    cache_order_nodes(bank);
+    send(lane_w, hot_root[bank] + 12, p);
+    drain();
+
+    l2_latency_min = 300;
+    first = next_id;
+    miss_node = next_fresh(bank);
+    send(lane_a, miss_node, q);
+    send(lane_a, hot_root[bank] + 8, q, p, 1'b1);
+    wait_accepted(lane_a, q, miss_node, first, x);
+    wait_cycles(4 + k);
+    send(lane_w, hot_root[bank] + 4, p, p, k % 2 == 0);
+    drain();
+    waiting = accepted_id(lane_a, q, hot_root[bank] + 8, first);
+    writer = accepted_id(lane_w, p, hot_root[bank] + 4, first);
+    latency = rq[writer].return_edge - rq[writer].accept_edge;
+    if (rq[writer].accept_edge <= rq[waiting].accept_edge || latency > 14) begin
+      fail($sformatf("root parent field: bank %0d, request for entry %0d on lane %0d accepted %0d edges after a waiting root request whose parent field names it took %0d cycles",
+                     bank, p, lane_w, rq[writer].accept_edge - rq[waiting].accept_edge, latency));
+    end
+  end
+endtask
+
 // The child waits in the skid entry of lane a, behind a head for another bank whose entry is in
 // flight. A root or non-root request for the child's parent entry then arrives on lane w.
 task automatic parent_order_skid();
@@ -2215,6 +2261,7 @@ task automatic test_parent_box();
   parent_order_head();
   parent_order_skid();
   parent_order_crossed();
+  parent_order_root_field();
   conflict_checks = 1'b0;
   l2_latency_min = 12;
   l2_latency_spread = 12;
