@@ -205,7 +205,19 @@ Runs
        (m, l), lane m holds a request for entry 8 of a bank in its skid
        register behind a head that waits for an entry with a slow miss in
        flight, then lane l takes a request for the same (bank, entry) into its
-       head; lane m's must return first.
+       head; lane m's must return first. Last, the parent-box order
+       (``parent_box``, also a run of its own): a child waits in its
+       port's head behind a miss on its own entry while a root request for
+       its parent entry arrives on another lane 5 to 25 cycles later, with
+       L2 answering after 300 cycles; a child waits in a skid entry behind a
+       head for another bank while a root or non-root writer of its parent
+       entry arrives; two non-root requests that name each other's entries
+       are accepted -7 to +12 cycles apart, seven pairs at one edge. A later
+       conflicting request must not return first, each child must decode
+       against the box its order allows, and nothing may hang. A root
+       request whose ignored parent field names an entry must not hold a
+       later request for that entry on any other lane, which returns at hit
+       latency.
      - S1, ordering rules; rounding
    * - ``axi``
      - Random read latency, ARREADY and RVALID stalls, interleaved beats of
@@ -227,6 +239,12 @@ Runs
        invalidate waits for a root request that misses (that request keeps
        the old box), invalidate-all after 1,500 idle cycles (every cached
        node must then miss). Then stalled hits and the set sweep (part 1).
+       Last, the stall counter at stalled ports (``stall_count``, also a
+       run of its own): one result of bank 0 held at port 0 for 100 cycles,
+       three and six results queued there, two ports held in overlapping
+       windows, and a port full of bank 1's words ahead of bank 0's. Each
+       bank's counter 4 must grow by exactly the cycles in which a port
+       held one of its words with ready low, once a cycle.
      - S4, register map; set decode, victim choice
    * - ``tap``
      - IDCODE after ``trst_n``, through Pause-DR, after five TMS highs and
@@ -247,8 +265,9 @@ Runs
        box that only the AHB side kept. Then stalled hits.
      - R3, R4, S5; node FIFO credit
    * - ``reset_other``
-     - ``hresetn`` alone for 8 cycles in mid-traffic (registers and counters
-       restart, traffic goes on, a new scene box is applied); ``trst_n``
+     - ``hresetn`` alone for 8 cycles in mid-traffic, the master idle
+       (registers and counters restart, traffic goes on, a new scene box is
+       applied); ``trst_n``
        alone for 20 ns in mid-BIST (every line invalid afterwards). Then the
        rounding sweep.
      - R3, R7; rounding
@@ -264,6 +283,14 @@ Runs
        again within the first 0.1 ns, before any clock edge, because
        Verilator clears an asynchronously reset flop only on the pin's
        falling edge, while silicon clears it for as long as the pin is low.
+       Last, the first AHB transfers after ``hresetn`` (``ahb_first``, also
+       a run of its own): ``hresetn`` released at four points of the
+       ``hclk`` cycle, then back to back a SCENE_X write, ID, SCENE_X and
+       STATUS reads (or ID first), with the address phase ending at the
+       first or the second edge after the release and the master holding
+       each transfer through wait states. The write must be applied, ID and
+       CFG_BUSY must read back, and root requests must decode against the
+       written box.
      - reset rules, S5
    * - ``mbist``
      - RUN through the TAP, STATUS.BIST, polling DONE, MBIST_STATUS pass,
@@ -388,7 +415,16 @@ Every survivor in the table is explained below: one has a test still to be
 built, and the others change nothing at the ports or only an order that the
 interface leaves free.
 
-Seven survivors of these draws got tests:
+Eight survivors of these draws got tests:
+
+* ``bnc_req_xbar.sv`` (top, seed 1 on the RTL with the parent-box order,
+  control survivor 92): the root qualifier of a waiting head's parent field
+  stuck at 1, so a root request's ignored parent field held a later request
+  for that entry behind it. Only a latency changes, and no case had a root
+  request wait with its parent field naming another lane's entry. The
+  ``parent_box`` case for it, over every ordered pair of lanes, fails with
+  the fault on a copy of the RTL (the later request took 345 cycles), and
+  the draw then gives 28 of 30 and 20 of 20 again, with survivors 5 and 9.
 
 * ``bnc_slots.sv`` (bank, seed 1, survivor 18): the parent check of slot 2
   lost its compare with entry 8, so a child in entry 2 whose parent entry 8

@@ -2084,9 +2084,9 @@ task automatic parent_order_root_field();
   longint miss_node;
   longint latency;
 
-  for (int k = 0; k < 8; k++) begin
+  for (int k = 0; k < 12; k++) begin
     bank = k % 4;
-    lane_a = (k + 1) % 4;
+    lane_a = k / 3;
     lane_w = (lane_a + 1 + k % 3) % 4;
     p = (2 + k) % ORDER_ENTRIES;
     q = (6 + k) % ORDER_ENTRIES;
