@@ -65,7 +65,7 @@ PLATFORM_VARS := VT_LIST SLOW_LIB_FILES MACROS DONT_USE_CELLS SITE TAP_CELL
 # Settings that every stage after synthesis reads through load.tcl.
 WIRE_VARS := CLOCK_WIRE_LAYER SIGNAL_WIRE_LAYER
 
-.PHONY: strip-demand congestion-map synth floorplan pdn place scan cts grt route eco final block-views bank-views views handoff-level abstract bank-abstract early bank-early ci-flow checks tcl image pictures picture signoff clean-level
+.PHONY: strip-demand congestion-map synth floorplan pdn place scan cts grt route eco final block-views bank-views views handoff-level abstract bank-abstract early bank-early checks tcl image pictures picture signoff clean-level
 
 # SYNTHESIS
 synth:
@@ -245,20 +245,21 @@ bank-early:
 	$(MAKE) -f flow/flow.mk LEVEL=bnc_bank BUILD=build/bnc_bank DESIGN_JSON=designs/bnc_bank.json early
 
 # CI
-# The CI runs the bank through placement and fails on an unconstrained endpoint, a constraint that
-# matches nothing, an illegal macro or an unconnected supply pin, in every mode.
-ci-flow:
-	$(MAKE) -f flow/flow.mk LEVEL=bnc_bank place
-	$(MAKE) -f flow/flow.mk LEVEL=bnc_bank checks
-
+# The CI runs the bank through placement (make place), then these checks, which fail on an
+# unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
+# supply pin, in every mode. The three modes run side by side, each in its own session and log; any
+# failure fails the target.
 checks:
 	mkdir -p $(BUILD)/checks
 	for mode in func shift mbist; do \
-	  SIGNOFF_MODE=$$mode STAGE_DIR=$(BUILD)/checks $(OPENROAD) \
-	    -log $(BUILD)/checks/$$mode.log flow/scripts/ci_checks.tcl > /dev/null || \
-	    { tail -20 $(BUILD)/checks/$$mode.log; exit 1; }; \
-	  tail -1 $(BUILD)/checks/$$mode.log; \
-	done
+	  { SIGNOFF_MODE=$$mode STAGE_DIR=$(BUILD)/checks $(OPENROAD) \
+	    -log $(BUILD)/checks/$$mode.log flow/scripts/ci_checks.tcl > /dev/null; \
+	    echo $$? > $(BUILD)/checks/$$mode.rc; } & \
+	done; wait; \
+	status=0; for mode in func shift mbist; do \
+	  if [ "$$(cat $(BUILD)/checks/$$mode.rc 2>/dev/null)" = 0 ]; then tail -1 $(BUILD)/checks/$$mode.log; \
+	  else echo "checks in mode $$mode: failed"; tail -20 $(BUILD)/checks/$$mode.log; status=1; fi; \
+	done; exit $$status
 	python3 scripts/check_floorplan.py --level $(LEVEL)
 
 # ANALYSIS
