@@ -9,18 +9,18 @@ bnc_bank,bench_idle_start_ns,3476.63
 bnc_bank,bench_lookups_per_kcycle,922
 bnc_bank,bench_quarter_end_ns,6636.54
 bnc_bank,bench_quarter_start_ns,3814.14
-bnc_bank,cell_area_um2,7027.15
+bnc_bank,cell_area_um2,7051.79
 bnc_bank,core_area_um2,18524.5
 bnc_bank,die_area_um2,19788.6
 bnc_bank,excepted_endpoints,0
 bnc_bank,exceptions,1
-bnc_bank,hold_slack_ns,0.012571
+bnc_bank,hold_slack_ns,0.011507
 bnc_bank,period_ns,1.176
-bnc_bank,power_mw,23.1611
-bnc_bank,setup_slack_ns,0.037294
+bnc_bank,power_mw,23.1631
+bnc_bank,setup_slack_ns,0.034854
 bnc_bank,synth_cells,38532
 bnc_bank,timed_endpoints,49467
-bnc_bank,wire_length_um,363434
+bnc_bank,wire_length_um,368770
 bnc_top,bench_cycles,8158
 bnc_top,bench_entries,12
 bnc_top,bench_full_load_end_ns,9505.98
