@@ -24,7 +24,7 @@ global placement, and its global route repairs hold with a 45 ps margin.
 Bank (run bank-18)
 ------------------
 
-Flow at commit 2bd4a8f's SDC (commit 900ea7c's settings), on 4 threads, 8
+Flow at commit 900ea7c (the derated SDC and the bank's global-route setting), on 4 threads, 8
 for detailed routing, beside the top's placement and tree.
 
 ==========================  =============================================
