@@ -13,11 +13,12 @@ off.** Figures below come from runs on commit b5724e3 and after, rebuilt
 by make on new machines from an empty build folder (`runs/route_16.rst` to
 `runs/route_19.rst`), unless a row names another run.
 
-- `bnc_bank`: SIGNOFF PASS, 28 checks, run bank-17 (commit 2175f11's
-  flow, rebuilt by make on another new machine, `signoff run --record`):
-  the same layout and the same 22 figures as bank-15 and bank-16 (setup
-  +37.3 ps, hold +12.6 ps), so the flow rebuilds the signed-off bank
-  (`runs/route_17.rst`).
+- `bnc_bank`: SIGNOFF PASS, 28 checks, run bank-18 (commit 900ea7c's
+  flow, rebuilt by make on a new machine, `signoff run --record`), with the
+  SRAMs' setup and hold checks derated by 1.10 as the plan's budgets give
+  for their typical-only views: setup +34.9 ps, hold +11.5 ps
+  (`runs/route_20.rst`). Bank-17, without the check derate, read +37.3 and
+  +12.6 ps.
 - `bnc_top`: run route-19 (commit 6150718's global route, 2395792's
   detailed route) starts from route-17's tree. Its global route reads the
   routed bank's views, repairs slew (repair_design with the stronger scan
@@ -53,7 +54,7 @@ set to zero in generated views).
 
 ![bnc_top after detailed routing, with its four banks (run route-19, before the ECO; upper metal and cells, M1 and M2 hidden)](runs/pictures/bnc_top_route19.png)
 
-![bnc_bank after routing (run bank-16, the layout of route-4 and bank-15)](runs/pictures/bnc_bank_route4.png)
+![bnc_bank after routing (run bank-18)](runs/pictures/bnc_bank_bank18.png)
 
 ## Targets
 
@@ -61,12 +62,12 @@ set to zero in generated views).
 |---|---|---|---|
 | hit latency | at most 14 cycles | 12 cycles | bench, every run (route-3 sign-off) |
 | lookups per bank | min(1, ENTRIES/14) per cycle (857 per 1,000 at ENTRIES 12) | 922 per 1,000 cycles | bench `test=workload` (route-3 sign-off) |
-| setup and hold, every mode, SS and FF (bank) | no negative slack | met: 54 of 54 sign-off items; setup +37.3 ps, hold +12.6 ps (route-4 without the ECO's repair: +6.3 ps, +10.1 ps) | bank-15, `signoff run --record` (commit 2d5aeb9's flow) |
-| slew and capacitance (bank) | Liberty limits | met: 19 of 19 electrical items | route-4, `signoff run` (d60de6c) |
-| port skew (bank) | at most 5% of the period | met: 33.6 ps | route-4, `signoff run` (d60de6c) |
-| gate-level bench (bank) | passes from random starts and all ones | 24 of 24 | route-4, `signoff run` (d60de6c) |
-| bank die area | at most 19,789 um2 (goal) | 19,788.6 um2 | route-4, `signoff run` (d60de6c) |
-| sign-off (bank) | SIGNOFF PASS | SIGNOFF PASS, 28 checks | bank-17, `signoff run --record` (2175f11, rebuilt on another new machine; same figures as bank-15 and bank-16) |
+| setup and hold, every mode, SS and FF (bank) | no negative slack | met: 54 of 54 sign-off items; setup +34.9 ps, hold +11.5 ps, with the SRAM checks derated | bank-18, `signoff run --record` (commit 900ea7c's flow) |
+| slew and capacitance (bank) | Liberty limits | met: 19 of 19 electrical items | bank-18, `signoff run` (900ea7c) |
+| port skew (bank) | at most 5% of the period | met: 28.4 ps | bank-18, `signoff run` (900ea7c) |
+| gate-level bench (bank) | passes from random starts and all ones | 24 of 24 | bank-18, `signoff run` (900ea7c) |
+| bank die area | at most 19,789 um2 (goal) | 19,788.6 um2 | bank-18, `signoff run` (900ea7c) |
+| sign-off (bank) | SIGNOFF PASS | SIGNOFF PASS, 28 checks | bank-18, `signoff run --record` (900ea7c, rebuilt on a new machine) |
 | setup and hold (top) | no negative slack | open: route-19a on the ECO stage's extracted wires (no ECO repair): setup -103.2 ps at SS, hold -28.7 ps at SS and -29.2 ps at FF; its global route: setup -51.0 ps at SS, hold met by 10 ps at SS and FF; route-17a: setup -113.5 ps, hold -43.8 ps at FF | route-19a (2395792), `runs/route_19.rst` |
 | slew, capacitance and clock checks (top) | Liberty limits, clock slew 60 ps, port skew 5% | open: 161 pins over the 320 ps slew limit on route-19a's extracted wires (route-17a: 2,230), led by two tie cells' nets (20 and 36 loads); no capacitance violation; 26 clock nets with a clock pin over 55 ps at SS; route-3's sign-off: port skew 131.3 ps, clock slew 153.3 ps | route-19a (2395792); route-3, `signoff run` |
 | LVS and DRC (top) | clean | open: not reported on route-16a (sign-off still in its DRC windows at this commit); route-16's 10 router markers, 6 of them shorts, are in its GDS; route-3: 536 shorts, 1,862 DRC markers | route-16a; route-3, `signoff run` |
@@ -79,9 +80,9 @@ set to zero in generated views).
 | quarter-load power | at most 40% of full load | open: 41.2% (same estimate; 40.3% with the SRAM estimate) | `make check-power`, route-16a |
 | memory enables | none in idle, none on a cycle without an access | met: 0 of 2,400 idle cycles, 0 enables without a macro clock edge at any load | `make check-power`, route-16a |
 | design power at full load | for information | 121.4 mW at TT: 84.7 mW standard cells, 36.7 mW SRAM (estimate) | `make check-power`, route-16a |
-| bank power at full load | for information | 23.2 mW (SRAM figures are estimates) | route-4, `signoff run` (d60de6c) |
+| bank power at full load | for information | 23.2 mW (SRAM figures are estimates) | bank-18, `signoff run` (900ea7c) |
 | flops behind clock gates | at least 90% | 98.9% over the design (bank 99.8%, top 96.4%; bank-17 and route-19a finals) | `make check-gating`, route-19a |
-| static IR drop, bank | 0.4% at full load (its share of 3% at 1.25x) | 0.227% in the combined check (SRAM figures are estimates); 0.225% in sign-off | `make check-ir`, route-16a; route-4, `signoff run` (d60de6c) |
+| static IR drop, bank | 0.4% at full load (its share of 3% at 1.25x) | 0.227% in the combined check (SRAM figures are estimates); 0.253% in sign-off | `make check-ir`, route-16a; bank-18, `signoff run` (900ea7c) |
 | static IR drop, top | 2.0% at full load (its share) | met: 1.262% on VDD, 1.261% on VSS (combined check; the M8 straps between the bump rows) | `make check-ir`, route-16a |
 | static IR drop, combined | 3% at 1.25 times full load | met: 1.860% worst (bank 0's pins, VDD) | `make check-ir`, route-16a |
 | static IR drop, top grid only | 2.5% at 1.25x full load | 1.84% worst (VSS, channel between banks 2 and 3) | `ir-grid-2` (see `doc/floorplan.rst`) |
@@ -187,7 +188,7 @@ only its SIGNOFF PASS counts as signed off. `make model` needs `rumur`
 
 ## Use
 
-    make test                                   # the CI checks (about 10 minutes on 15 cores)
+    make test                                   # the CI checks (about 12 minutes on 15 cores)
     make own-checks                             # the project's own checks (see doc/own_checks.rst)
     make -f flow/flow.mk signoff                # both levels to GDS, sign-off and own checks (hours)
     make -f flow/flow.mk LEVEL=bnc_bank place   # one level through placement
