@@ -176,7 +176,19 @@ proc repair_setup_and_hold {allow congestion} {
   if {[info exists ::env(GRT_HOLD_MARGIN_PS)] && $::env(GRT_HOLD_MARGIN_PS) ne ""} {
     set hold_margin $::env(GRT_HOLD_MARGIN_PS)
   }
+  # A level may ask for more hold margin on the paths into its hardened blocks' pins alone
+  # (GRT_BLOCK_HOLD_MARGIN_PS on GRT_BLOCK_CLOCK_PINS), as a hold uncertainty on the blocks' clock
+  # pins that lasts for this repair only and is not written into the stage's SDC.
+  set block_pins {}
+  if {[env_list GRT_BLOCK_HOLD_MARGIN_PS] ne ""} {
+    set block_pins [get_pins $::env(GRT_BLOCK_CLOCK_PINS)]
+    if {[llength $block_pins] == 0} { error "global route: no pin matches GRT_BLOCK_CLOCK_PINS" }
+    set_clock_uncertainty -hold $::env(GRT_BLOCK_HOLD_MARGIN_PS) $block_pins
+  }
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 30
+  if {[llength $block_pins]} {
+    unset_clock_uncertainty -hold $block_pins
+  }
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental {*}$allow -congestion_report_file [fresh_report $congestion]
