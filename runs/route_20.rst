@@ -68,3 +68,69 @@ Against bank-17: setup +34.9 ps (was +37.3), hold +11.5 ps (was +12.6),
 cell area 7,051.8 um2 (was 7,027.2), power 23.163 mW (was 23.161). The
 figures are in ``runs/signoff.csv``. The picture is
 ``runs/pictures/bnc_bank_bank18.png``.
+
+Top (run route-20): placement and tree
+--------------------------------------
+
+Commit 900ea7c's flow and RTL, on 4 threads, rebuilt by make from an empty
+build folder, with the bank's early views (bank-18's global route).
+
+==========================  =============================================
+stage                       result
+==========================  =============================================
+floorplan and grid          rows end 1.08 um short of the notch
+                            (``NOTCH_ROW_GAP``); 17 s and 667 s
+placement                   setup -124.1 ps at SS on its estimate
+                            (target -59 ps: missed); 35 ``TIEHIx1`` and
+                            23 ``TIELOx1``, one for each tie load
+                            (route-19a: two tie cells led the slew
+                            misses); 607 s
+scan                        121 s
+tree (cts)                  14 late port registers moved past a delay
+                            buffer (latest 77.6 to 50.5 ps after the
+                            mean), 357 port delay buffers; setup repair
+                            to -42.4 ps at SS; hold repair stopped at 95
+                            buffers with RSZ-0064 ("unable to repair all
+                            hold checks within margin"), leaving -146.5
+                            ps at SS and -190.4 ps at FF, worst at the
+                            scan input of ``m_axi_arid[2]``'s register;
+                            6,749 s
+==========================  =============================================
+
+Top: global route
+-----------------
+
+The first start used a hold margin of 45 ps on every endpoint
+(``GRT_HOLD_MARGIN_PS``, commit 0bfcc7a). Its first global route left 177
+overflow gcells, all on one net (``net28613``, between two long-wire
+buffers of ``scan_out[9]``'s chain below bank 1), routed through a column
+over bank 1 where the capacity is zero; ``GRT_OVERFLOW_ALLOWED`` = 1 leaves
+them to the detailed router. Then::
+
+    slow: setup WNS -200.7 ps, hold WNS -80.5 ps
+    fast: setup WNS  +60.9 ps, hold WNS -65.9 ps
+    slew repair: 652 slew violations, 347 resized, 645 buffers in 396 nets
+    setup repair: 2,441 endpoints, -196.8 -> -78.2 ps on the estimate
+    hold repair: 14,818 endpoints below the 45 ps margin
+
+The hold repair printed nothing after its first line. The start was ended
+by the machine's stop after about 100 minutes in it, and a second start was
+stopped after 12 minutes in it, at the same point. The 14,818 endpoints are
+most of the design's short paths, while route-19's gap between the global
+route and extraction lay on paths into the banks' pins (scene_box into bank
+3 at SS, request data into bank 0 at FF). Commit 30634e2 puts the extra
+35 ps only there, as a hold uncertainty on the banks' clock pins during
+the repair, over the general 10 ps (``HOLD_MARGIN_PS``). A small case on
+the tree's database showed the uncertainty acting: the worst hold slack at
+bank 0's pins (``ret_take``) went from +16.8 to -10.2 ps, with "35.00
+clock uncertainty" in the path's required time.
+
+Because ``flow/scripts/grt.tcl`` is an input of the bank's global route
+too, the next start of the top's global route by make redid the bank's
+global route (its netlist came out identical to bank-18's route netlist,
+with the same slack at both corners, since the new code acts only where
+``GRT_BLOCK_HOLD_MARGIN_PS`` is set) and started the bank's detailed route,
+which was stopped after 17 minutes. The bank's route, ECO, final and views
+folders are bank-18's; this build folder's bank route stage has lost its
+stamp, so make would route the bank again there. The top's global route
+then ran with ``-o bank-views -o bank-early -o bank-abstract``.
