@@ -38,13 +38,19 @@ by make on new machines from an empty build folder (`runs/route_16.rst` to
 - The top's sign-off on route-16a: see "Sign-off of the top" below.
 
 RTL froze at commit 5e4087d (see `doc/plan.rst`, "RTL freeze and
-outlines"). Four changes have followed, each with its report as reason:
+outlines"). Five changes have followed, each with its report as reason:
 the clock-gate override's crossing (review case L3, commit 985d3a9), the
 return port's clock-gate enables (L4, commit e47c120), the request ports'
 bank flags for the wake paths (L5, commit 54680fd) and the reset of the
 BIST engine's sequence registers, whose unknown address bit failed the
-four-state TAP and BIST run (L7, commit 4551679). The bank has no RTL
-change after route-4.
+four-state TAP and BIST run (L7, commit 4551679), and three mends in the
+top (commits 2d62911 and 51eb596): a writer of an entry is held while an
+earlier-accepted child that waits in another lane's port register still has
+to read that entry's box, the AHB slave inserts a wait state while its
+synchronized reset is low, and counter 4 counts results held in the return
+crossbar's and ports' registers. Route-19a and every earlier top layout
+predate these three mends and the SRAM check derate; route-20 is the first
+top built with them. The bank has no RTL change after route-4.
 
 The views stage writes every view with `scan_en` free, so that the views
 carry the chains' `scan_out` arcs, and writes each corner's view in a
