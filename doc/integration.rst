@@ -385,11 +385,13 @@ TAP and BIST simulation passes 29 of 29 checks on the final netlists of run
 Open items
 ----------
 
-``bnc_bank`` is signed off (run ``bank-17``, the layout of ``route-4`` and
-``bank-15``). ``bnc_top`` is not. The items below are open, each with its
+``bnc_bank`` is signed off (run ``bank-18``, with the SRAM checks
+derated). ``bnc_top`` is not. The items below are open, each with its
 figure in ``signoff/pending``. The figures are from run ``route-19a``, the
-newest routed top, whose hand-off views have not been written; the sections
-above still give route-3's figures where they name no other run.
+newest routed top, whose hand-off views have not been written; it predates
+the top's three RTL mends of the request crossbar, the AHB slave's reset
+wait state and counter 4, and the SRAM check derate. The sections above
+still give route-3's figures where they name no other run.
 
 .. list-table::
    :header-rows: 1
