@@ -134,3 +134,37 @@ which was stopped after 17 minutes. The bank's route, ECO, final and views
 folders are bank-18's; this build folder's bank route stage has lost its
 stamp, so make would route the bank again there. The top's global route
 then ran with ``-o bank-views -o bank-early -o bank-abstract``.
+
+The third start (commit 30634e2's settings, 4 threads) ran 4,084 s::
+
+    first global route: 177 overflow gcells, as in the first start
+    slew repair:   652 violations; 347 resized, 645 buffers in 396 nets
+    setup repair:  2,441 endpoints, -196.8 -> -78.2 ps on the estimate
+                   (327 buffers removed, 1,568 resized, 85 inserted, 32 cloned)
+    hold repair:   288 endpoints (10 ps, and 45 ps into the banks' pins),
+                   -80.5 -> +10.0 ps with 333 buffers
+    after the incremental route's end: setup -94.0 ps, hold +1.2 ps
+    repair round 2: 15 rebuffers in chains removed, setup -139.3 ps;
+                   setup repair on 1,721 endpoints
+    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed.
+                     (839, 427) usage=65535 limit=3400
+
+The router stopped inside the second round's setup repair, in its first
+iteration, while rerouting nets incrementally. A usage of 65,535 is an
+unsigned count that went below zero; an OpenROAD pull request ("grt: fix
+underflow in usage calculation", #4864) mended one such underflow in the
+incremental route in 2024, and the installed OpenROAD is newer, so this is
+another way into it, not found here. No database was written after the
+first global route's ``failed.odb``. The resizer's "Removed 342 buffers"
+before the error is its running count (327 in the first round and the 15
+rebuffers).
+
+The 177 overflow gcells are not understood either: the congestion report
+names ``net28613`` for all of them, in a column at x = 71.25 um from y = 302
+to 356 um, over bank 1, while that net's six guides in ``failed.odb`` lie
+near its two pins below bank 1 (x 34.8 to 69.5 um, y 214.9 to 224.0 um).
+Route-15's global route had 177 such gcells on ``scan_out[8]``.
+
+Route-20 therefore has no routed top. Its first round's figures (setup
+-94.0 ps and hold +1.2 ps after the incremental route's end) compare with
+route-19's first round (setup -152.4 ps, hold -6.6 ps at FF).
