@@ -146,6 +146,8 @@ export GRT_FINAL_VIEWS := 1
 # Route-18's setup repair reached -51.0 ps on its own estimate and read -152.4 ps after the incremental
 # route's end; a second round repairs on the routes as laid.
 export GRT_REPAIR_ROUNDS := 2
+# The second round repairs without removing rebuffer chains first (see grt.tcl, "LATER ROUNDS").
+export GRT_REMOVE_REBUFFER_CHAINS := 0
 # Hold into the banks' pins is repaired at the global route with 35 ps more than HOLD_MARGIN_PS:
 # route-19's global route read +10.1 ps at SS and +10.0 ps at FF, and its extracted wires -28.7 ps
 # (scene_box into bank 3) and -29.2 ps (request data into bank 0), both into bank pins. A margin of
@@ -157,7 +159,7 @@ export GRT_BLOCK_CLOCK_PINS := u_bank*/clk
 # the global route (route-15: 177 overflow markers on scan_out[8] over bank 1).
 export GRT_STRAIGHTEN_CHAINS := 1
 GRT_VARS := GRT_STRAIGHTEN_CHAINS ROUTING_ADJUSTMENTS SETUP_MARGIN_PS HOLD_MARGIN_PS SETUP_REPAIR GRT_CONGESTION_ITERATIONS GRT_OVERFLOW_ALLOWED GRT_REPAIR GRT_REPAIR_DESIGN GRT_CLOCK_NDR \
-  GRT_SLEW_MARGIN GRT_USE_CELLS GRT_FINAL_VIEWS GRT_REPAIR_ROUNDS GRT_HOLD_MARGIN_PS GRT_BLOCK_HOLD_MARGIN_PS GRT_BLOCK_CLOCK_PINS
+  GRT_SLEW_MARGIN GRT_USE_CELLS GRT_FINAL_VIEWS GRT_REPAIR_ROUNDS GRT_HOLD_MARGIN_PS GRT_BLOCK_HOLD_MARGIN_PS GRT_BLOCK_CLOCK_PINS GRT_REMOVE_REBUFFER_CHAINS
 
 # ECO
 # Timing repair on the routed database, against the routed bank's views, with a change bounded to 3%

@@ -229,17 +229,22 @@ if {$::env(GRT_REPAIR)} {
   # The setup repair reads its changes' wires from the router's quick incremental routes, and the
   # incremental route's end can lay them otherwise: route-18's repair reached -51.0 ps on its own
   # estimate and read -152.4 ps after the end. Where the level sets GRT_REPAIR_ROUNDS above 1, each
-  # further round reads the routes as they are, removes chains of single-load rebuffers, and repairs
+  # further round reads the routes as they are, removes chains of single-load rebuffers where GRT_REMOVE_REBUFFER_CHAINS is not 0, and repairs
   # setup and hold again.
   set rounds [env_list GRT_REPAIR_ROUNDS]
   for {set round 2} {$rounds ne "" && $round <= $rounds} {incr round} {
     estimate_parasitics -global_routing
     puts [format "global route: repair round %d from setup %.1f ps, hold %.1f ps" $round \
       [sta::worst_slack -max] [sta::worst_slack -min]]
-    global_route -start_incremental
-    remove_rebuffer_chains [ord::get_db_block]
-    global_route -end_incremental {*}$allow -congestion_report_file [fresh_report $congestion]
-    estimate_parasitics -global_routing
+    # Removing the chains first cost setup in both runs that did it (route-19: -152.4 to -250.4 ps;
+    # route-20: -94.0 to -139.3 ps, after which the router stopped on GRT-0229 in the repair's
+    # incremental route); a level turns it off with GRT_REMOVE_REBUFFER_CHAINS = 0.
+    if {[env_list GRT_REMOVE_REBUFFER_CHAINS] ne "0"} {
+      global_route -start_incremental
+      remove_rebuffer_chains [ord::get_db_block]
+      global_route -end_incremental {*}$allow -congestion_report_file [fresh_report $congestion]
+      estimate_parasitics -global_routing
+    }
     repair_setup_and_hold $allow $congestion
   }
 }
