@@ -229,8 +229,8 @@ if {$::env(GRT_REPAIR)} {
   # The setup repair reads its changes' wires from the router's quick incremental routes, and the
   # incremental route's end can lay them otherwise: route-18's repair reached -51.0 ps on its own
   # estimate and read -152.4 ps after the end. Where the level sets GRT_REPAIR_ROUNDS above 1, each
-  # further round reads the routes as they are, removes chains of single-load rebuffers unless
-  # GRT_REMOVE_REBUFFER_CHAINS is 0, and repairs setup and hold again.
+  # further round reads the routes as they are, removes chains of single-load rebuffers where GRT_REMOVE_REBUFFER_CHAINS is not 0, and repairs
+  # setup and hold again.
   set rounds [env_list GRT_REPAIR_ROUNDS]
   for {set round 2} {$rounds ne "" && $round <= $rounds} {incr round} {
     estimate_parasitics -global_routing
