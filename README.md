@@ -8,10 +8,13 @@ master, and has AHB-Lite registers, a TAP and memory BIST. It is hardened in
 ASAP7 at 850 MHz as four copies of one bank partition (`bnc_bank`) and an
 L-shaped top (`bnc_top`).
 
-**Status: `bnc_bank` is signed off; `bnc_top` is routed but not signed
-off.** Figures below come from runs on commit b5724e3 and after, rebuilt
-by make on new machines from an empty build folder (`runs/route_16.rst` to
-`runs/route_19.rst`), unless a row names another run.
+**Status: `bnc_bank` is signed off; `bnc_top` is not.** The bank's
+figures come from bank-18 (commit 900ea7c); the top's routed figures come
+from route-19a (commit 2395792), which predates the top's RTL mends and
+the SRAM check derate, and its newer figures from route-20 (commits 900ea7c
+to 9f3ae41). All were rebuilt by make on new machines from an empty build
+folder (`runs/route_16.rst` to `runs/route_20.rst`), unless a row names
+another run.
 
 - `bnc_bank`: SIGNOFF PASS, 28 checks, run bank-18 (commit 900ea7c's
   flow, rebuilt by make on a new machine, `signoff run --record`), with the
@@ -19,22 +22,26 @@ by make on new machines from an empty build folder (`runs/route_16.rst` to
   for their typical-only views: setup +34.9 ps, hold +11.5 ps
   (`runs/route_20.rst`). Bank-17, without the check derate, read +37.3 and
   +12.6 ps.
-- `bnc_top`: run route-19 (commit 6150718's global route, 2395792's
-  detailed route) starts from route-17's tree. Its global route reads the
-  routed bank's views, repairs slew (repair_design with the stronger scan
-  flops free) and then setup and hold in two rounds, the second on the
-  routes as laid: setup -51.0 ps at SS, hold +10.1 ps at SS and +10.0 ps at
-  FF, 74 pins over the slew limit (route-17: -53.6 ps, -18.3 ps at FF,
-  1,089 pins). Its detailed route ended 24 passes with 4 markers, all
-  spacing to the notch's obstruction at its left edge, and no short.
-  Route-19a is that routed database through the ECO stage without timing
-  repair and finishing: on extracted wires setup -103.2 ps at SS, hold
-  -28.7 ps at SS and -29.2 ps at FF, 161 pins over the slew limit
-  (route-17a: -113.5 ps, -43.8 ps at FF, 2,230 pins). The top's last
-  sign-off figures are still route-16a's (branch `route16a`, commit
-  c5ea79e); a sign-off run on route-17a was stopped for memory beside
-  route-18's detailed route after 11 checks had passed (lock to
-  placement).
+- `bnc_top`: not signed off, and not yet routed at the mended RTL.
+  Route-20 is the first top built with the three RTL mends below and the
+  SRAM check derate (`runs/route_20.rst`): placement with one tie cell a
+  tie load and rows 1.08 um short of the notch, then the tree (setup
+  -42.4 ps at SS; hold left at -190.4 ps at FF by the tree's repair, on
+  the port registers' scan inputs). Its global route with a 45 ps hold
+  margin on every endpoint never finished its hold repair; with the extra
+  35 ps only on paths into the banks' pins, the first repair round reached
+  setup -94.0 ps and hold +1.2 ps (route-19's first round: -152.4 ps,
+  -6.6 ps), and the second round stopped on a router error (GRT-0229, an
+  edge usage of 65,535). A second start without the chain removal was
+  running in its global route at this commit.
+- The newest routed top is route-19a (older RTL and SDC; commit 6150718's
+  global route, 2395792's detailed route, from route-17's tree): global
+  route setup -51.0 ps, hold +10.1 ps at SS and +10.0 ps at FF; detailed
+  route 4 markers, all spacing to the notch's obstruction, no short; on
+  extracted wires without the ECO's timing repair setup -103.2 ps at SS,
+  hold -28.7 ps at SS and -29.2 ps at FF, 161 pins over the slew limit
+  (`runs/route_19.rst`). The top's last sign-off figures are still
+  route-16a's (branch `route16a`, commit c5ea79e).
 - The top's sign-off on route-16a: see "Sign-off of the top" below.
 
 RTL froze at commit 5e4087d (see `doc/plan.rst`, "RTL freeze and
@@ -121,19 +128,31 @@ misses are in `signoff/pending`.
 
 ## Open
 
-- **The top is not signed off.** Route-16a is the last routed top that
-  reached sign-off's later checks (without the ECO's timing repair); its
-  results are in "Sign-off of the top" below, and each failing item has
-  its row in `signoff/pending`. Route-19a is what this commit's records
-  describe: its global route met hold and reached setup -51.0 ps, but on
-  extracted wires it reads setup -103.2 ps and hold -29.2 ps, with 161
-  slew pins and 4 router markers.
+- **The top is not signed off**, and no top with the RTL mends and the
+  SRAM check derate has been routed: route-20 stopped in its global route
+  (see the status above). Route-16a is the last routed top that reached
+  sign-off's later checks (without the ECO's timing repair); its results
+  are in "Sign-off of the top" below, and each failing item has its row in
+  `signoff/pending`. Route-19a, at the older RTL and SDC, met hold at the
+  global route and reached setup -51.0 ps, but on extracted wires it reads
+  setup -103.2 ps and hold -29.2 ps, with 161 slew pins and 4 router
+  markers.
+- Route-20's global route: the router stopped with GRT-0229 (an edge usage
+  of 65,535, an unsigned count below zero) in the second round's
+  incremental route, after the rebuffer chains were removed; the removal
+  is now off at the top. Its first global route leaves 177 overflow
+  gcells in a column over bank 1 that the congestion report gives to a net
+  whose guides lie elsewhere; the cause is not known.
 - Global route against extraction: route-19's global route met hold by
   10 ps against the routed bank's views, and extraction reads -28.7 ps at
   SS into bank 3's `scene_box` pins and -29.2 ps at FF into bank 0's
   request pins; setup moves from -51.0 to -103.2 ps, led by bank 0's
   `miss_ack` into the miss table (677.7 ps from the bank's clock pin in
-  its view). The global route's margins (10 ps) do not cover that gap.
+  its view). The global route's margins (10 ps) did not cover that gap;
+  route-20's global route adds 35 ps on the paths into the banks' pins
+  alone, and its effect on extracted wires is not yet measured. Route-20's
+  tree stage left hold at -190.4 ps at FF (the port registers' scan
+  inputs), which only its global route repairs.
 - The ECO's timing repair at the top fails in all three ways tried: from
   route-16's incremental route (its end never finished), route-17's whole
   global route (1,112 markers, setup -278.3 ps) and, on route-19, the
@@ -149,12 +168,15 @@ misses are in `signoff/pending`.
 - Routing at the notch: 4 markers after route-19's 24 passes, all spacing
   between a wire and the notch's obstruction along its left edge, where
   each row ends in an edge tap cell against the notch (one on M2, three on
-  M4); no short. The rows or the obstruction need a gap there.
+  M4); no short. Since route-20 the rows end 1.08 um short of the notch;
+  no top has been routed with that gap.
 - Electrical: route-19a's 161 pins over the slew limit are led by two tie
   cells' nets (a `TIELOx1` with 20 register D pins over 711 um, 2,751 ps,
-  and a `TIEHIx1` with 36 loads), which repair_design leaves; the flow has
-  no tie-fanout repair yet. Clock pins over 55 ps at SS remain on 26 nets,
-  among them the port-balancing delay buffers' nets.
+  and a `TIEHIx1` with 36 loads), which repair_design leaves. Since
+  route-20 each tie load gets its own tie cell after global placement (35
+  `TIEHIx1`, 23 `TIELOx1`); no top has been routed with them. Clock pins
+  over 55 ps at SS remain on 26 nets, among them the port-balancing delay
+  buffers' nets.
 - Setup at SS: the AXI master's beat-slice clock gates' enables from
   `m_axi_rvalid` miss by about 50 ps after every repair (route-19's global
   route -51.0 ps); review case L8 gives the RTL fix, which follows L4 and
