@@ -168,3 +168,38 @@ Route-15's global route had 177 such gcells on ``scan_out[8]``.
 Route-20 therefore has no routed top. Its first round's figures (setup
 -94.0 ps and hold +1.2 ps after the incremental route's end) compare with
 route-19's first round (setup -152.4 ps, hold -6.6 ps at FF).
+
+The fourth start (commit 9f3ae41: the second round without removing the
+rebuffer chains first) ran 5,439 s on 4 threads. Its first round repeats
+the third start's exactly; then::
+
+    global route: repair round 2 from setup -94.0 ps, hold 1.2 ps
+    setup repair: 1,726 endpoints, to -72.3 ps on the estimate
+                  (342 buffers removed in all, 964 resized, 138 inserted, 25 cloned)
+    hold repair:  9 endpoints, 9 buffers
+    slow: setup WNS -79.9 ps TNS -15,145.0 ps, hold WNS +11.0 ps
+    fast: setup WNS +147.9 ps, hold WNS +9.8 ps
+
+No router error. The 177 overflow gcells of the first global route remain
+in the congestion report. The worst setup paths all run from the
+``ret3_ready`` input into the enables of port 3's ``ret3_data`` registers
+(-79.9 to -77.6 ps); route-19's global route had that path at -40.6 ps,
+behind the AXI beat-slice enables (-51.0 ps). The return crossbar's stall
+register (counter 4's mend) is among ``ret3_ready``'s new loads; how much of
+the 39 ps it takes has not been measured.
+
+=========================================  ============  ============
+after the global route stage                route-19      route-20
+=========================================  ============  ============
+setup WNS at SS                             -51.0 ps      -79.9 ps
+setup TNS at SS                             -1,235.6 ps   -15,145.0 ps
+setup WNS at FF                             +170.5 ps     +147.9 ps
+hold WNS at SS / FF                         +10.1/+10.0   +11.0/+9.8
+extra hold margin into the banks' pins      none          35 ps
+overflow gcells (first global route)        1             177
+=========================================  ============  ============
+
+The picture after the global route is
+``runs/pictures/bnc_top_route20_grt.png``. Its detailed route was started
+by make (``make final -o bank-views -o bank-early -o bank-abstract``, 12
+threads) at the end of this record's last commit.

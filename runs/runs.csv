@@ -70,3 +70,4 @@ route-19a,2395792,bnc_top,final,-0.1032,-13.5875,-0.0292,,4,72265,90745,route-19
 route-19,2395792,bnc_top,eco,-0.2250,-7.0747,-0.2592,,9921,,,ECO with repair on a copy of route-19's routed database: clock slew 6 sized and 20 copies; 55 slew buffers; threshold-voltage swaps -103.2 to -63.2 ps (337 cells); 679 hold buffers to +5.0 ps; 1489 nets from the incremental route's end; detailed route 22289 11483 10900 10064 9954 9933 9921 9921 markers (4884 shorts; 6382 in the vertical strip); after it setup -225.0 ps and hold -254.0 ps SS/-259.2 ps FF; first start killed for memory (34 GB); not taken on
 bank-18,900ea7c,bnc_bank,final,+0.0349,0,+0.0115,9,0,,7051.8,SRAM checks derated by 1.10 late and early; fresh make on a new machine; cts 8818 hold buffers; grt 9 overflow gcells at the macros' pin edge left to the detailed router; detailed route 21959 to 0 markers in 12 passes (10657 s on 8 threads); ECO 15 hold buffers 305-8-7-1-1-0; SIGNOFF PASS (28 checks)
 route-20,30634e2,bnc_top,grt,-0.0940,,+0.0012,177,,,,first round: slew repair 645 buffers; setup repair -196.8 to -78.2 ps; hold repair 333 buffers (10 ps; 45 ps into the banks' pins) to +10.0 ps; -94.0 ps and +1.2 ps after the incremental route's end; second round stopped by GRT-0229 (edge usage 65535) in its setup repair after 4084 s; no database written; the two starts before with a 45 ps hold margin on every endpoint (14818 endpoints) were stopped in their hold repair
+route-20,9f3ae41,bnc_top,grt,-0.0799,-15.1450,+0.0098,177,,,,second round without removing rebuffer chains: setup repair 1726 endpoints to -72.3 ps on the estimate; 9 hold buffers; -79.9 ps SS +147.9 ps FF; hold +11.0/+9.8 ps; worst ret3_ready into ret3_data enables; 5439 s on 4 threads

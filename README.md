@@ -32,8 +32,11 @@ another run.
   35 ps only on paths into the banks' pins, the first repair round reached
   setup -94.0 ps and hold +1.2 ps (route-19's first round: -152.4 ps,
   -6.6 ps), and the second round stopped on a router error (GRT-0229, an
-  edge usage of 65,535). A second start without the chain removal was
-  running in its global route at this commit.
+  edge usage of 65,535) after removing the rebuffer chains. Without that
+  removal the second round ran through: setup -79.9 ps at SS (`ret3_ready`
+  into port 3's data register enables), hold +11.0 ps at SS and +9.8 ps at
+  FF (route-19: -51.0 ps, +10.1 and +10.0 ps). Its detailed route was
+  running at this commit.
 - The newest routed top is route-19a (older RTL and SDC; commit 6150718's
   global route, 2395792's detailed route, from route-17's tree): global
   route setup -51.0 ps, hold +10.1 ps at SS and +10.0 ps at FF; detailed
@@ -58,6 +61,8 @@ synchronized reset is low, and counter 4 counts results held in the return
 crossbar's and ports' registers. Route-19a and every earlier top layout
 predate these three mends and the SRAM check derate; route-20 is the first
 top built with them. The bank has no RTL change after route-4.
+
+![bnc_top after global routing (run route-20; upper metal and cells, M1 and M2 hidden)](runs/pictures/bnc_top_route20_grt.png)
 
 The views stage writes every view with `scan_en` free, so that the views
 carry the chains' `scan_out` arcs, and writes each corner's view in a
@@ -129,20 +134,22 @@ misses are in `signoff/pending`.
 ## Open
 
 - **The top is not signed off**, and no top with the RTL mends and the
-  SRAM check derate has been routed: route-20 stopped in its global route
-  (see the status above). Route-16a is the last routed top that reached
+  SRAM check derate has been routed: route-20's detailed route had not
+  ended at this commit (see the status above). Route-16a is the last routed top that reached
   sign-off's later checks (without the ECO's timing repair); its results
   are in "Sign-off of the top" below, and each failing item has its row in
   `signoff/pending`. Route-19a, at the older RTL and SDC, met hold at the
   global route and reached setup -51.0 ps, but on extracted wires it reads
   setup -103.2 ps and hold -29.2 ps, with 161 slew pins and 4 router
   markers.
-- Route-20's global route: the router stopped with GRT-0229 (an edge usage
-  of 65,535, an unsigned count below zero) in the second round's
+- Route-20's global route: the router stopped once with GRT-0229 (an edge
+  usage of 65,535, an unsigned count below zero) in the second round's
   incremental route, after the rebuffer chains were removed; the removal
-  is now off at the top. Its first global route leaves 177 overflow
-  gcells in a column over bank 1 that the congestion report gives to a net
-  whose guides lie elsewhere; the cause is not known.
+  is now off at the top, and the rerun ended. Its first global route
+  leaves 177 overflow gcells in a column over bank 1 that the congestion
+  report gives to a net whose guides lie elsewhere; the cause is not
+  known. Its setup at SS, -79.9 ps, is 29 ps worse than route-19's, led by
+  `ret3_ready` into port 3's data register enables.
 - Global route against extraction: route-19's global route met hold by
   10 ps against the routed bank's views, and extraction reads -28.7 ps at
   SS into bank 3's `scene_box` pins and -29.2 ps at FF into bank 0's
