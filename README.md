@@ -135,8 +135,9 @@ misses are in `signoff/pending`.
 
 - **The top is not signed off**, and no top with the RTL mends and the
   SRAM check derate has been routed: route-20's detailed route had not
-  ended at this commit (see the status above). Route-16a is the last routed top that reached
-  sign-off's later checks (without the ECO's timing repair); its results
+  ended at this commit (see the status above). Route-16a is the last
+  routed top that reached sign-off's later checks (without the ECO's
+  timing repair); its results
   are in "Sign-off of the top" below, and each failing item has its row in
   `signoff/pending`. Route-19a, at the older RTL and SDC, met hold at the
   global route and reached setup -51.0 ps, but on extracted wires it reads
