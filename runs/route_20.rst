@@ -203,3 +203,8 @@ The picture after the global route is
 ``runs/pictures/bnc_top_route20_grt.png``. Its detailed route was started
 by make (``make final -o bank-views -o bank-early -o bank-abstract``, 12
 threads) at the end of this record's last commit.
+
+Route-20's detailed route, started at 21:14 on 12 threads, had ended
+passes 0 to 2 with 54,480, 17,576 and 14,088 markers at 23:27 (route-19:
+58,389, 19,929 and 16,588 after passes 0 to 2), with pass 3 at 4,633
+markers at 80%. Pass 0 ran beside a CI run. No later figure is recorded.
