@@ -150,12 +150,13 @@ route: grt
 # it on unchanged when clean. A top's ECO and finishing read the blocks' routed views.
 eco: route $(ECO_DEPENDS)
 	$(STAMP) --stage $@ --dir $(BUILD)/eco \
-	  --inputs $(STAGE_COMMON) $(FINAL_VIEWS) $(BUILD)/route/route.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/extract.tcl \
+	  --inputs $(STAGE_COMMON) $(FINAL_VIEWS) $(BUILD)/route/route.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/extract.tcl flow/scripts/vt_swaps.tcl \
 	    flow/scripts/rebuffer_chains.tcl \
 	    flow/scripts/clock_slew.tcl \
 	  --vars $(STAGE_VARS) ECO_TIMING_REPAIR ECO_DRC_REPAIR ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_BUFFER_PERCENT SETUP_REPAIR \
 	    ECO_CLOCK_SLEW_PS ECO_CLOCK_SLEW_MASTER ECO_CLOCK_SLEW_SKIP ECO_ROUTE_ITERATIONS ECO_MARKERS_ALLOWED ECO_CONGESTION_ITERATIONS \
 	    ECO_VT_SWAP_FIRST ECO_SETUP_SEQUENCE ECO_REMOVE_REBUFFER_CHAINS ECO_GLOBAL_ROUTE ROUTING_ADJUSTMENTS \
+	    ECO_SWAP_SETUP_GUARD_PS ECO_SWAP_ROUNDS \
 	  -- sh -c '$(FINAL_VIEWS_ENV) STAGE_DIR=$(BUILD)/eco $(OPENROAD_ROUTE) flow/scripts/eco.tcl'
 
 # FINISHING

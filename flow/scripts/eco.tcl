@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 
 source flow/scripts/eco_route.tcl
 source flow/scripts/rebuffer_chains.tcl
+source flow/scripts/vt_swaps.tcl
 
 # ROUTING REPAIR
 # The router's report names the nets at each marker. Their wires are destroyed and routed again
@@ -92,42 +93,6 @@ proc cell_states {block} {
   return $states
 }
 
-# PIN-COMPATIBLE MASTERS
-# The kit's L, R and SL flavours of a cell differ only in their implant layers, so a swap between them
-# leaves every pin where it was and the cell's wires stay valid. A master's routing shapes (pins and
-# obstructions on the routing layers, and its size) are its signature.
-proc master_signature {master} {
-  if {[info exists ::signatures([$master getName])]} { return $::signatures([$master getName]) }
-  set shapes [list [$master getWidth] [$master getHeight]]
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        set layer [$box getTechLayer]
-        if {$layer eq "NULL" || [$layer getRoutingLevel] == 0} continue
-        lappend shapes [list [$mterm getName] [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  foreach box [$master getObstructions] {
-    set layer [$box getTechLayer]
-    if {$layer eq "NULL" || [$layer getRoutingLevel] == 0} continue
-    lappend shapes [list OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  set ::signatures([$master getName]) [lsort $shapes]
-  return $::signatures([$master getName])
-}
-
-# A cell whose place and orientation stayed, and whose master changed only to a pin-compatible one,
-# keeps its nets' wires.
-proc same_pins {before after} {
-  if {$before eq $after} { return 1 }
-  if {[lrange $before 1 end] ne [lrange $after 1 end]} { return 0 }
-  set db [ord::get_db]
-  set old [$db findMaster [lindex $before 0]]
-  set new [$db findMaster [lindex $after 0]]
-  return [expr {$old ne "NULL" && $new ne "NULL" && [master_signature $old] eq [master_signature $new]}]
-}
-
 set setup_margin $::env(ECO_SETUP_MARGIN_PS)
 set hold_margin $::env(ECO_HOLD_MARGIN_PS)
 set setup [sta::worst_slack -max]
@@ -142,7 +107,38 @@ if {$clock_slew_ps ne ""} {
   set clock_over [dict size [clock_slew_over $clock_slew_ps]]
   puts "eco: $clock_over clock nets with a clock pin over $clock_slew_ps ps at the slow corner on extracted wires"
 }
-if {$::env(ECO_TIMING_REPAIR) && ($setup < $setup_margin || $hold < $hold_margin || $slew || $clock_over)} {
+
+# SWAPS ONLY
+# Where the level sets ECO_TIMING_REPAIR to "swap", setup and hold are mended by threshold-voltage
+# swaps alone (flow/scripts/vt_swaps.tcl): no cell is added, moved or resized, so every wire stays
+# as routed and nothing is routed again. The stage fails if any cell changed otherwise.
+set repair_mode $::env(ECO_TIMING_REPAIR)
+if {$repair_mode eq "swap" && ($setup < $setup_margin || $hold < $hold_margin)} {
+  set start [clock seconds]
+  set cells_before [cell_states $block]
+  # The global router must be loaded for a swap of master on a routed database (see below).
+  global_route -start_incremental
+  if {$::env(SETUP_REPAIR) && $setup < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp -skip_pin_swap
+    puts [format "eco: setup %.1f ps, hold %.1f ps after the setup repair's threshold-voltage swaps" \
+      [sta::worst_slack -max] [sta::worst_slack -min]]
+  }
+  if {[sta::worst_slack -min] < $hold_margin} {
+    hold_vt_swaps $hold_margin $::env(ECO_SWAP_SETUP_GUARD_PS) $::env(ECO_SWAP_ROUNDS)
+  }
+  set swapped 0
+  dict for {name state} [cell_states $block] {
+    if {![dict exists $cells_before $name] || ![same_pins [dict get $cells_before $name] $state]} {
+      error "eco: $name was added, moved or given a master with other pins in a swap-only repair"
+    }
+    if {[dict get $cells_before $name] ne $state} { incr swapped }
+  }
+  if {[dict size [cell_states $block]] != [dict size $cells_before]} {
+    error "eco: cells were removed in a swap-only repair"
+  }
+  puts [format "eco: %d cells swapped in %.1f minutes, no wire changed" $swapped [expr {([clock seconds] - $start) / 60.0}]]
+  write_checkpoint eco
+} elseif {$repair_mode eq "1" && ($setup < $setup_margin || $hold < $hold_margin || $slew || $clock_over)} {
   set start [clock seconds]
   set pins_before [net_pins $block]
   set cells_before [cell_states $block]
