@@ -176,12 +176,14 @@ GRT_VARS := GRT_STRAIGHTEN_CHAINS ROUTING_ADJUSTMENTS SETUP_MARGIN_PS HOLD_MARGI
 # eight passes (4,884 shorts, most in the vertical strip), with setup -225.0 ps and hold -259.2 ps on
 # extracted wires (runs/route_19.rst). Like route-17's whole global route and route-16's incremental
 # route, which never ended, it makes the top worse. From route-20 on, the top's ECO mends timing by
-# threshold-voltage swaps alone (ECO_TIMING_REPAIR = swap, flow/scripts/vt_swaps.tcl): the setup
-# repair's swaps, then hold swaps to a slower flavour on cells with setup slack to spare (more than
-# the guard and twice the hold deficit). No cell is added, moved or resized, so nothing is routed
-# again; slew and clock-slew misses are left as routed.
+# threshold-voltage swaps alone (ECO_TIMING_REPAIR = swap, flow/scripts/vt_swaps.tcl): swaps to a
+# faster flavour on the failing setup paths where hold has more than ECO_SWAP_HOLD_GUARD_PS to spare,
+# then swaps to a slower flavour on the failing hold paths where setup has more than
+# ECO_SWAP_SETUP_GUARD_PS and twice the hold deficit to spare. No cell is added, moved or resized,
+# and no wire is touched, so nothing is routed again; slew and clock-slew misses are left as routed.
 export ECO_TIMING_REPAIR := swap
 export ECO_SWAP_SETUP_GUARD_PS := 20
+export ECO_SWAP_HOLD_GUARD_PS := 10
 export ECO_SWAP_ROUNDS := 10
 export ECO_SETUP_SEQUENCE := vt_swap
 # Single-load rebuffers in series that the global route's setup repair left (route-18: ten chains, one

@@ -110,18 +110,24 @@ if {$clock_slew_ps ne ""} {
 
 # SWAPS ONLY
 # Where the level sets ECO_TIMING_REPAIR to "swap", setup and hold are mended by threshold-voltage
-# swaps alone (flow/scripts/vt_swaps.tcl): no cell is added, moved or resized, so every wire stays
-# as routed and nothing is routed again. The stage fails if any cell changed otherwise.
+# swaps alone (flow/scripts/vt_swaps.tcl), with the global router left unloaded: no cell is added,
+# moved or resized, and no wire is touched, so nothing is routed again. The stage fails if any cell
+# changed otherwise, or if any net that had wires lost them.
+proc routed_nets {block} {
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} { lappend names [$net getName] }
+  }
+  return $names
+}
+
 set repair_mode $::env(ECO_TIMING_REPAIR)
 if {$repair_mode eq "swap" && ($setup < $setup_margin || $hold < $hold_margin)} {
   set start [clock seconds]
   set cells_before [cell_states $block]
-  # The global router must be loaded for a swap of master on a routed database (see below).
-  global_route -start_incremental
+  set routed_before [routed_nets $block]
   if {$::env(SETUP_REPAIR) && $setup < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_last_gasp -skip_pin_swap
-    puts [format "eco: setup %.1f ps, hold %.1f ps after the setup repair's threshold-voltage swaps" \
-      [sta::worst_slack -max] [sta::worst_slack -min]]
+    setup_vt_swaps $setup_margin $::env(ECO_SWAP_HOLD_GUARD_PS) $::env(ECO_SWAP_ROUNDS)
   }
   if {[sta::worst_slack -min] < $hold_margin} {
     hold_vt_swaps $hold_margin $::env(ECO_SWAP_SETUP_GUARD_PS) $::env(ECO_SWAP_ROUNDS)
@@ -136,7 +142,12 @@ if {$repair_mode eq "swap" && ($setup < $setup_margin || $hold < $hold_margin)} 
   if {[dict size [cell_states $block]] != [dict size $cells_before]} {
     error "eco: cells were removed in a swap-only repair"
   }
-  puts [format "eco: %d cells swapped in %.1f minutes, no wire changed" $swapped [expr {([clock seconds] - $start) / 60.0}]]
+  set routed_after [routed_nets $block]
+  if {[llength $routed_after] != [llength $routed_before]} {
+    error "eco: [expr {[llength $routed_before] - [llength $routed_after]}] nets lost their wires in a swap-only repair"
+  }
+  puts [format "eco: %d cells swapped in %.1f minutes; %d nets routed before and after" $swapped \
+    [expr {([clock seconds] - $start) / 60.0}] [llength $routed_after]]
   write_checkpoint eco
 } elseif {$repair_mode eq "1" && ($setup < $setup_margin || $hold < $hold_margin || $slew || $clock_over)} {
   set start [clock seconds]

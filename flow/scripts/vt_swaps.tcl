@@ -54,9 +54,10 @@ proc slower_flavour {name} {
   return $stem$next
 }
 
-# Worst setup slack over a cell's output pins, in ps (a large value where none is timed). The
-# vertices' worst paths are read directly: a pin property query took up to 2 s a pin at the top.
-proc output_setup_slack {sta_inst} {
+# Worst slack over a cell's output pins, in ps, for setup (max) or hold (min); a large value where
+# none is timed. The vertices' worst paths are read directly: a pin property query took up to 2 s a
+# pin at the top.
+proc output_slack {sta_inst min_max} {
   set worst 1e9
   set pins [$sta_inst pin_iterator]
   while {[$pins has_next]} {
@@ -64,7 +65,7 @@ proc output_setup_slack {sta_inst} {
     if {![$pin is_driver]} continue
     foreach vertex [$pin vertices] {
       if {$vertex eq "NULL"} continue
-      set path [sta::vertex_worst_slack_path $vertex max]
+      set path [sta::vertex_worst_slack_path $vertex $min_max]
       if {$path eq "NULL" || $path eq ""} continue
       set slack [expr {[$path slack] * 1e12}]
       if {$slack < $worst} { set worst $slack }
@@ -72,6 +73,97 @@ proc output_setup_slack {sta_inst} {
   }
   $pins finish
   return $worst
+}
+
+proc output_setup_slack {sta_inst} { return [output_slack $sta_inst max] }
+
+# The next faster flavour of a master (R to L, L to SL), or "".
+proc faster_flavour {name} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> stem vt]} { return "" }
+  set next [dict get {R L L SL SL {}} $vt]
+  if {$next eq "" || [[ord::get_db] findMaster $stem$next] eq "NULL"} { return "" }
+  return $stem$next
+}
+
+# The leaf instances on a path end's data path.
+proc path_instances {end} {
+  set insts {}
+  foreach point [get_property $end points] {
+    set sta_inst [[get_property $point pin] instance]
+    if {$sta_inst ne "NULL" && $sta_inst ne "" && [$sta_inst is_leaf]} { lappend insts $sta_inst }
+  }
+  return $insts
+}
+
+# A swap candidate: a placed standard cell with a pin-compatible master of the flavour given by the
+# procedure named (slower_flavour or faster_flavour); "" where there is none.
+proc swap_master {sta_inst flavour} {
+  set inst [sta::sta_to_db_inst $sta_inst]
+  if {$inst eq "NULL" || [$inst isBlock] || [$inst isFixed]} { return "" }
+  set new [$flavour [[$inst getMaster] getName]]
+  if {$new eq "" || [master_signature [$inst getMaster]] ne [master_signature [[ord::get_db] findMaster $new]]} { return "" }
+  return $new
+}
+
+# SETUP REPAIR BY THRESHOLD-VOLTAGE SWAPS
+# Each round takes the endpoints below the setup margin, and swaps every cell on each one's worst
+# path to the next faster flavour where the cell's outputs have more hold slack than the hold guard
+# plus 10 ps. Afterwards a swap whose cell is left with less hold slack than the guard is undone, and
+# the whole round is, where the design's worst hold slack fell more than 0.5 ps below its value at
+# the start (or below the guard, where the start was above it). The resizer's own swaps are not used
+# on a routed database: with the global router's incremental mode open they reroute every net marked
+# dirty and take its wires (about 3,000 nets on the bank's final database for 6 swaps).
+proc setup_vt_swaps {setup_margin hold_guard max_rounds} {
+  set floor [expr {min([sta::worst_slack -min], $hold_guard)}]
+  set swapped 0
+  set undone 0
+  for {set round 1} {$round <= $max_rounds} {incr round} {
+    set ends [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 2000 -endpoint_path_count 1]
+    if {![llength $ends]} break
+    set paths {}
+    foreach end $ends { lappend paths [path_instances $end] }
+    sta::find_requireds
+    set chosen [dict create]
+    foreach insts $paths {
+      foreach sta_inst $insts {
+        set inst [sta::sta_to_db_inst $sta_inst]
+        if {$inst eq "NULL" || [dict exists $chosen [$inst getName]]} continue
+        set new [swap_master $sta_inst faster_flavour]
+        if {$new eq "" || [output_slack $sta_inst min] < $hold_guard + 10.0} continue
+        dict set chosen [$inst getName] [list $inst [[$inst getMaster] getName] $new $sta_inst]
+      }
+    }
+    if {![dict size $chosen]} break
+    dict for {name entry} $chosen {
+      lassign $entry inst old new
+      $inst swapMaster [[ord::get_db] findMaster $new]
+    }
+    sta::find_requireds
+    set kept [dict size $chosen]
+    dict for {name entry} $chosen {
+      lassign $entry inst old new sta_inst
+      if {[output_slack $sta_inst min] < $hold_guard} {
+        $inst swapMaster [[ord::get_db] findMaster $old]
+        dict unset chosen $name
+        incr undone
+        incr kept -1
+      }
+    }
+    if {[sta::worst_slack -min] < $floor - 0.5} {
+      dict for {name entry} $chosen {
+        lassign $entry inst old new
+        $inst swapMaster [[ord::get_db] findMaster $old]
+        incr undone
+      }
+      set kept 0
+    }
+    incr swapped $kept
+    puts [format "eco: setup swap round %d: %d endpoints below %.1f ps, %d cells swapped faster; setup %.1f ps, hold %.1f ps" \
+      $round [llength $ends] $setup_margin $kept [sta::worst_slack -max] [sta::worst_slack -min]]
+    if {$kept == 0} break
+  }
+  puts "eco: $swapped cells swapped to a faster flavour for setup, $undone swaps undone for hold"
+  return $swapped
 }
 
 proc hold_vt_swaps {hold_margin setup_guard max_rounds} {
@@ -86,12 +178,7 @@ proc hold_vt_swaps {hold_margin setup_guard max_rounds} {
     # The path ends are read out first: a slack query below starts a new search, which frees them.
     set paths {}
     foreach end $ends {
-      set insts {}
-      foreach point [get_property $end points] {
-        set sta_inst [[get_property $point pin] instance]
-        if {$sta_inst ne "NULL" && $sta_inst ne "" && [$sta_inst is_leaf]} { lappend insts $sta_inst }
-      }
-      lappend paths [list [expr {$hold_margin - [get_property $end slack]}] $insts]
+      lappend paths [list [expr {$hold_margin - [get_property $end slack]}] [path_instances $end]]
     }
     # Every required time is found once here; queried vertex by vertex, each query ran the search again.
     sta::find_requireds
@@ -103,10 +190,8 @@ proc hold_vt_swaps {hold_margin setup_guard max_rounds} {
       foreach sta_inst $insts {
         set inst [sta::sta_to_db_inst $sta_inst]
         if {$inst eq "NULL" || [dict exists $chosen [$inst getName]]} continue
-        if {[$inst isBlock] || [$inst isFixed]} continue
-        set master [[$inst getMaster] getName]
-        set slower [slower_flavour $master]
-        if {$slower eq "" || [master_signature [$inst getMaster]] ne [master_signature [[ord::get_db] findMaster $slower]]} continue
+        set slower [swap_master $sta_inst slower_flavour]
+        if {$slower eq ""} continue
         set slack [output_setup_slack $sta_inst]
         if {$slack > $best_slack} {
           set best $inst
