@@ -204,7 +204,89 @@ The picture after the global route is
 by make (``make final -o bank-views -o bank-early -o bank-abstract``, 12
 threads) at the end of this record's last commit.
 
-Route-20's detailed route, started at 21:14 on 12 threads, had ended
-passes 0 to 2 with 54,480, 17,576 and 14,088 markers at 23:27 (route-19:
-58,389, 19,929 and 16,588 after passes 0 to 2), with pass 3 at 4,633
-markers at 80%. Pass 0 ran beside a CI run. No later figure is recorded.
+Detailed route
+--------------
+
+The start at 21:14 was ended by the session's stop during pass 3. A new
+start from the same global-route database (``make route -o bank-views -o
+bank-early -o bank-abstract``, commit ebee739, 12 threads) repeated its
+first three passes exactly and ran all 24 passes in 13,091 s::
+
+    54480 17576 14088 1715 379 144 81 69 69 44 42 42
+    31 31 19 19 17 18 18 17 15 15 10 9
+
+Route-19 ended at 4 markers. Route-20's 9:
+
+- 8 within 0.2 um of the notch's left edge (x = 286.848 um) between
+  y = 263.5 and 302.4 um: 4 spacing markers between M2 or M4 wire ends and
+  the notch's obstruction (nets ``cross_slice_q[6]`` of port 3's slice 2,
+  ``net25466``, ``net25424``), and 4 shorts on M2 and M3 near
+  y = 263.8 um, one of them with a clock net of port 3's slice 0. The rows
+  now end 1.08 um short of the notch, so these wires are not at cell pins:
+  the router uses the last tracks beside the obstruction.
+- 1 short on M6 between ``net39137`` and bank 0's obstruction at
+  (201.33, 458.37) um, at the bank's edge.
+
+``ECO_DRC_REPAIR`` is 0 at the top, so the 9 markers pass to sign-off.
+
+ECO: threshold-voltage swaps only
+---------------------------------
+
+On extracted wires before any repair (``build/bnc_top/eco/before.txt``)::
+
+    slow: setup WNS -119.8 ps TNS -30737.8 ps, hold WNS -4.5 ps
+    fast: setup WNS +106.1 ps, hold WNS -10.2 ps TNS -57.0 ps
+    85 pins over the slew limit; 26 clock nets with a pin over 55 ps at SS
+
+Route-19a read setup -103.2 ps and hold -28.7/-29.2 ps (into bank pins)
+at the same point; the global route's 35 ps of extra hold margin into the
+banks' pins came with a smaller hold miss here, which paths these worst
+figures lie on was not read. Setup fell a further 40 ps from the global
+route's estimate (-79.9 ps).
+
+The ECO's timing repair now swaps flavours only (``ECO_TIMING_REPAIR`` =
+swap, commits 9966da2 and 46d3fc5). Its first start used the resizer's
+``vt_swap`` repair for setup with the global router's incremental mode
+open. That repair took the wires of every net it marked dirty: the
+finishing stage then read about 560 more unannotated drivers than the ECO
+(1,628 against 1,066) and hold -23.1 ps at FF where the ECO had read
+-1.0 ps. The unrouted nets were found in the ECO's DEF, and that start's
+sign-off was stopped after its first checks. The second start swaps with
+its own procedures, leaves the global router unloaded, and fails if a net
+loses its wires::
+
+    setup swaps:  533 endpoints, 761 + 11 cells to a faster flavour,
+                  318 endpoints still below 0 ps
+    hold swaps:   40 + 14 + 1 cells to a slower flavour, 4 undone for setup
+    820 cells swapped in 1.4 minutes; 71,422 nets routed before and after
+    slow: setup WNS -119.8 ps TNS -24286.7 ps, hold WNS +19.4 ps
+    fast: setup WNS +106.1 ps, hold WNS -1.0 ps TNS -1.0 ps
+
+Finishing (619 s) read the same figures on its own extraction. The worst
+hold path left is a scan path (``fill_data[126]`` into the AXI beat
+slice's ``head_slice_q[35]`` scan input, -1.0 ps at FF) whose four hold
+buffers are all of the slowest flavour already. 85 pins remain over the
+320 ps slew limit (route-19a: 161), the worst ``_63043_/A2`` at 473.9 ps.
+
+Setup: the worst path
+---------------------
+
+Every endpoint below -100 ps is one of port 3's ``ret3_data`` registers,
+reached from the ``ret3_ready`` input (``build/bnc_top/final/timing.txt``)::
+
+    input reference: u_miss.ar_needed[10] clock pin, 945.0 ps (late)
+    input delay:     470.0 ps
+    data path:       616.0 ps, 16 cells, all SLVT (7 buffers over
+                     the die, then the enable's OA211 and AO21)
+    capture clock:   792.1 ps (early) at ret3_data[289]
+    slack:           -119.8 ps
+
+The input's budget counts from a register near the clock's mean arrival,
+timed late (+5% derate), and the capture register is timed early (-5%),
+with no common-path credit since the launch is an input port. At the
+late derate the capture register's clock arrives about 875 ps, some
+70 ps before the mean: the tree stage had put every port register within
+-19.6 to +41.9 ps of the mean on its estimate. Both the long data path
+(the ``ret3_ready`` pin against its registers' places) and the port
+register's early clock on extracted wires are causes; the swaps cannot
+reach either, since every cell on the path is already SLVT.

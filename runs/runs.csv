@@ -71,3 +71,6 @@ route-19,2395792,bnc_top,eco,-0.2250,-7.0747,-0.2592,,9921,,,ECO with repair on 
 bank-18,900ea7c,bnc_bank,final,+0.0349,0,+0.0115,9,0,,7051.8,SRAM checks derated by 1.10 late and early; fresh make on a new machine; cts 8818 hold buffers; grt 9 overflow gcells at the macros' pin edge left to the detailed router; detailed route 21959 to 0 markers in 12 passes (10657 s on 8 threads); ECO 15 hold buffers 305-8-7-1-1-0; SIGNOFF PASS (28 checks)
 route-20,30634e2,bnc_top,grt,-0.0940,,+0.0012,177,,,,first round: slew repair 645 buffers; setup repair -196.8 to -78.2 ps; hold repair 333 buffers (10 ps; 45 ps into the banks' pins) to +10.0 ps; -94.0 ps and +1.2 ps after the incremental route's end; second round stopped by GRT-0229 (edge usage 65535) in its setup repair after 4084 s; no database written; the two starts before with a 45 ps hold margin on every endpoint (14818 endpoints) were stopped in their hold repair
 route-20,9f3ae41,bnc_top,grt,-0.0799,-15.1450,+0.0098,177,,,,second round without removing rebuffer chains: setup repair 1726 endpoints to -72.3 ps on the estimate; 9 hold buffers; -79.9 ps SS +147.9 ps FF; hold +11.0/+9.8 ps; worst ret3_ready into ret3_data enables; 5439 s on 4 threads
+route-20,ebee739,bnc_top,route,-0.0799,-15.1450,+0.0098,,9,,,24 passes on 12 threads in 13091 s (a first start ended by the session's stop in pass 3 had the same first three passes): 54480 17576 14088 1715 379 144 81 69 69 44 42 42 31 31 19 19 17 18 18 17 15 15 10 9; 8 at the notch's left edge (4 spacing to its obstruction on M2 and M4; 4 shorts on M2 and M3) and 1 M6 short with bank 0's obstruction
+route-20,9966da2,bnc_top,eco,-0.1198,-24.3727,-0.0010,,9,,,first swap ECO with the resizer's vt_swap setup repair under the global router's incremental mode: its repair took the wires of about 560 nets; finishing then read hold -23.1 ps at FF on unannotated nets; its sign-off was stopped; not taken on
+route-20a,46d3fc5,bnc_top,final,-0.1198,-24.2867,-0.0010,,9,69675,90519,ECO by threshold-voltage swaps only on extracted wires (before: setup -119.8 ps SS; hold -4.5 ps SS and -10.2 ps FF; 85 slew pins): 772 cells faster for setup (318 of 533 endpoints left below 0) and 55 slower for hold; 71422 routed nets before and after; hold +19.4 ps SS and -1.0 ps FF (a scan path of slowest-flavour hold buffers); worst setup ret3_ready into ret3_data enables, every cell SLVT; 85 slew pins
