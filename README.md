@@ -9,12 +9,11 @@ ASAP7 at 850 MHz as four copies of one bank partition (`bnc_bank`) and an
 L-shaped top (`bnc_top`).
 
 **Status: `bnc_bank` is signed off; `bnc_top` is not.** The bank's
-figures come from bank-18 (commit 900ea7c); the top's routed figures come
-from route-19a (commit 2395792), which predates the top's RTL mends and
-the SRAM check derate, and its newer figures from route-20 (commits 900ea7c
-to 9f3ae41). All were rebuilt by make on new machines from an empty build
-folder (`runs/route_16.rst` to `runs/route_20.rst`), unless a row names
-another run.
+figures come from bank-18 (commit 900ea7c); the top's from route-20a
+(route from commit ebee739's global route, ECO and finishing at commit
+46d3fc5), the first routed top with the RTL mends and the SRAM check
+derate. Both were rebuilt by make on new machines from an empty build
+folder (`runs/route_20.rst`), unless a row names another run.
 
 - `bnc_bank`: SIGNOFF PASS, 28 checks, run bank-18 (commit 900ea7c's
   flow, rebuilt by make on a new machine, `signoff run --record`), with the
@@ -22,30 +21,19 @@ another run.
   for their typical-only views: setup +34.9 ps, hold +11.5 ps
   (`runs/route_20.rst`). Bank-17, without the check derate, read +37.3 and
   +12.6 ps.
-- `bnc_top`: not signed off, and not yet routed at the mended RTL.
-  Route-20 is the first top built with the three RTL mends below and the
-  SRAM check derate (`runs/route_20.rst`): placement with one tie cell a
-  tie load and rows 1.08 um short of the notch, then the tree (setup
-  -42.4 ps at SS; hold left at -190.4 ps at FF by the tree's repair, on
-  the port registers' scan inputs). Its global route with a 45 ps hold
-  margin on every endpoint never finished its hold repair; with the extra
-  35 ps only on paths into the banks' pins, the first repair round reached
-  setup -94.0 ps and hold +1.2 ps (route-19's first round: -152.4 ps,
-  -6.6 ps), and the second round stopped on a router error (GRT-0229, an
-  edge usage of 65,535) after removing the rebuffer chains. Without that
-  removal the second round ran through: setup -79.9 ps at SS (`ret3_ready`
-  into port 3's data register enables), hold +11.0 ps at SS and +9.8 ps at
-  FF (route-19: -51.0 ps, +10.1 and +10.0 ps). Its detailed route was
-  running at this commit.
-- The newest routed top is route-19a (older RTL and SDC; commit 6150718's
-  global route, 2395792's detailed route, from route-17's tree): global
-  route setup -51.0 ps, hold +10.1 ps at SS and +10.0 ps at FF; detailed
-  route 4 markers, all spacing to the notch's obstruction, no short; on
-  extracted wires without the ECO's timing repair setup -103.2 ps at SS,
-  hold -28.7 ps at SS and -29.2 ps at FF, 161 pins over the slew limit
-  (`runs/route_19.rst`). The top's last sign-off figures are still
-  route-16a's (branch `route16a`, commit c5ea79e).
-- The top's sign-off on route-16a: see "Sign-off of the top" below.
+- `bnc_top`: not signed off. Route-20a on the final extraction: setup
+  -119.8 ps at SS (318 endpoints below zero, all from the `ret3_ready`
+  input into port 3's data register enables, every cell on the path
+  already SLVT), hold +19.4 ps at SS and -1.0 ps at FF (one scan path
+  whose hold buffers are all of the slowest flavour), 85 pins over the
+  slew limit, and 9 router markers after 24 passes (8 at the notch's left
+  edge, 1 M6 short at bank 0's edge). Its ECO swaps threshold-voltage
+  flavours only (820 cells), so every wire stays as routed. Sign-off of
+  route-20a was running at this commit; see "Sign-off of the top".
+- Route-19a (older RTL and SDC, `runs/route_19.rst`) read setup
+  -103.2 ps and hold -29.2 ps on extracted wires, with 161 slew pins and 4
+  markers. The own checks in the table below that name route-19a have not
+  been run on route-20a.
 
 RTL froze at commit 5e4087d (see `doc/plan.rst`, "RTL freeze and
 outlines"). Five changes have followed, each with its report as reason:
@@ -62,7 +50,7 @@ crossbar's and ports' registers. Route-19a and every earlier top layout
 predate these three mends and the SRAM check derate; route-20 is the first
 top built with them. The bank has no RTL change after route-4.
 
-![bnc_top after global routing (run route-20; upper metal and cells, M1 and M2 hidden)](runs/pictures/bnc_top_route20_grt.png)
+![bnc_top after finishing, fill cells shown (run route-20a; M1 and M2 hidden)](runs/pictures/bnc_top_route20a.png)
 
 The views stage writes every view with `scan_en` free, so that the views
 carry the chains' `scan_out` arcs, and writes each corner's view in a
@@ -86,10 +74,10 @@ set to zero in generated views).
 | gate-level bench (bank) | passes from random starts and all ones | 24 of 24 | bank-18, `signoff run` (900ea7c) |
 | bank die area | at most 19,789 um2 (goal) | 19,788.6 um2 | bank-18, `signoff run` (900ea7c) |
 | sign-off (bank) | SIGNOFF PASS | SIGNOFF PASS, 28 checks | bank-18, `signoff run --record` (900ea7c, rebuilt on a new machine) |
-| setup and hold (top) | no negative slack | open: route-19a on the ECO stage's extracted wires (no ECO repair): setup -103.2 ps at SS, hold -28.7 ps at SS and -29.2 ps at FF; its global route: setup -51.0 ps at SS, hold met by 10 ps at SS and FF; route-17a: setup -113.5 ps, hold -43.8 ps at FF | route-19a (2395792), `runs/route_19.rst` |
-| slew, capacitance and clock checks (top) | Liberty limits, clock slew 60 ps, port skew 5% | open: 161 pins over the 320 ps slew limit on route-19a's extracted wires (route-17a: 2,230), led by two tie cells' nets (20 and 36 loads); no capacitance violation; 26 clock nets with a clock pin over 55 ps at SS; route-3's sign-off: port skew 131.3 ps, clock slew 153.3 ps | route-19a (2395792); route-3, `signoff run` |
+| setup and hold (top) | no negative slack | open: route-20a on the final extraction: setup -119.8 ps at SS (`ret3_ready` into `ret3_data` enables; 318 endpoints), hold +19.4 ps at SS and -1.0 ps at FF; before the ECO's swaps -119.8 ps, -4.5 ps and -10.2 ps; route-19a: setup -103.2 ps, hold -29.2 ps at FF | route-20a (46d3fc5), `runs/route_20.rst` |
+| slew, capacitance and clock checks (top) | Liberty limits, clock slew 60 ps, port skew 5% | open: 85 pins over the 320 ps slew limit on route-20a's final extraction (route-19a: 161), the worst 473.9 ps; no capacitance violation listed; 26 clock nets with a clock pin over 55 ps at SS before its ECO; route-3's sign-off: port skew 131.3 ps, clock slew 153.3 ps | route-20a (46d3fc5); route-3, `signoff run` |
 | LVS and DRC (top) | clean | open: not reported on route-16a (sign-off still in its DRC windows at this commit); route-16's 10 router markers, 6 of them shorts, are in its GDS; route-3: 536 shorts, 1,862 DRC markers | route-16a; route-3, `signoff run` |
-| routing (top) | no markers | open: 4 markers after 24 passes, all spacing between a wire and the notch's obstruction at its left edge (one on M2, three on M4), no short (route-17: 3; route-16: 10, 6 of them shorts; route-3: 15,214) | route-19 (2395792), `runs/route_19.rst` |
+| routing (top) | no markers | open: 9 markers after 24 passes: 8 within 0.2 um of the notch's left edge (4 spacing to its obstruction on M2 and M4, 4 shorts on M2 and M3) and 1 M6 short with bank 0's obstruction (route-19: 4; route-17: 3; route-16: 10) | route-20 (ebee739), `runs/route_20.rst` |
 | sign-off (top) | SIGNOFF PASS | no full verdict on route-19a: `--only slack,clocks,electrical` gives slack OPEN (50 of 63 items; setup -103.2 ps at SS, hold -29.2 ps at FF, output setup -54.6 ps at `ret3_data[439]`) and electrical OPEN (10 of 19; 151 slew pins at SS), clocks not reported at this commit; route-17a: 11 checks passed (lock to placement, gatesim 24 of 24) before the run was stopped for memory; route-16a: 13 checks passed before the session ended in its DRC; route-3: FAIL, 21 checks pass | route-19a (2395792), `runs/route_19.rst`; route-17a (1867440); route-16a (c5ea79e), `runs/route_16.rst`; route-3 (branch `r3-signoff`) |
 | flat timing across the hierarchy | no negative slack in any mode | fails: func and mbist setup -132.6 ps at SS, hold -64.1 ps at SS and -43.4 ps at FF; shift hold -64.1 ps at SS and -57.1 ps at FF (route-19a, no ECO repair; route-17a: setup -174.8 ps, hold -50.8 ps at FF) | `make check-flat-timing`, route-19a |
 | root clock-gate enables (review case R6) | met at SS and FF | met in every bank: setup +497.9 ps, hold +484.4 ps (SS); +791.6 ps, +263.9 ps (FF) | `make check-flat-timing`, route-19a |
@@ -119,6 +107,12 @@ cell ceiling for the top (1.5 times the locked 32,000) is met.
 
 ## Sign-off of the top
 
+`signoff run signoff/bnc_top.toml -j 8 --record` on route-20a (commit
+46d3fc5's final layout) was running when this commit was made. Its known
+misses are in `signoff/pending`: slack, electrical and routing from the
+flow's own figures, and DRC and LVS from the router's markers. The older
+runs below are on layouts that predate the RTL mends.
+
 `signoff run signoff/bnc_top.toml -j 6 --record` on route-16a (branch
 `route16a`, commit c5ea79e): the first start was ended by the machine's
 out-of-memory killer beside the project's own checks. The second had
@@ -133,58 +127,52 @@ misses are in `signoff/pending`.
 
 ## Open
 
-- **The top is not signed off**, and no top with the RTL mends and the
-  SRAM check derate has been routed: route-20's detailed route had not
-  ended at this commit (see the status above). Route-16a is the last
-  routed top that reached sign-off's later checks (without the ECO's
-  timing repair); its results
-  are in "Sign-off of the top" below, and each failing item has its row in
-  `signoff/pending`. Route-19a, at the older RTL and SDC, met hold at the
-  global route and reached setup -51.0 ps, but on extracted wires it reads
-  setup -103.2 ps and hold -29.2 ps, with 161 slew pins and 4 router
-  markers.
-- Route-20's global route: the router stopped once with GRT-0229 (an edge
-  usage of 65,535, an unsigned count below zero) in the second round's
-  incremental route, after the rebuffer chains were removed; the removal
-  is now off at the top, and the rerun ended. Its first global route
-  leaves 177 overflow gcells in a column over bank 1 that the congestion
-  report gives to a net whose guides lie elsewhere; the cause is not
-  known. Its setup at SS, -79.9 ps, is 29 ps worse than route-19's, led by
-  `ret3_ready` into port 3's data register enables.
-- Global route against extraction: route-19's global route met hold by
-  10 ps against the routed bank's views, and extraction reads -28.7 ps at
-  SS into bank 3's `scene_box` pins and -29.2 ps at FF into bank 0's
-  request pins; setup moves from -51.0 to -103.2 ps, led by bank 0's
-  `miss_ack` into the miss table (677.7 ps from the bank's clock pin in
-  its view). The global route's margins (10 ps) did not cover that gap;
-  route-20's global route adds 35 ps on the paths into the banks' pins
-  alone, and its effect on extracted wires is not yet measured. Route-20's
+- **The top is not signed off.** Route-20a misses setup by 119.8 ps at
+  SS and hold by 1.0 ps at FF, has 85 slew pins and 9 router markers
+  (see the status above); sign-off's verdict on it is in "Sign-off of the
+  top". Each failing item has its row in `signoff/pending`.
+- Setup at SS on route-20a: every endpoint below -100 ps is a `ret3_data`
+  register reached from the `ret3_ready` input. The data path takes
+  616 ps through 16 cells, all SLVT, with seven buffers across the die;
+  and the capture register's clock, timed early, arrives 153 ps before
+  the input's reference register, timed late (about 70 ps before the
+  mean at one derate), where the tree stage had every port register
+  within -19.6 to +41.9 ps of the mean on its estimate. Neither cause is
+  within the ECO's reach. Route-20's global route read -79.9 ps on this
+  path (route-19: -40.6 ps); the return crossbar's stall register (counter
+  4's mend) is among `ret3_ready`'s new loads, and its share is not
+  measured.
+- Global route against extraction: setup moved from -79.9 ps at the
+  global route to -119.8 ps on extracted wires (route-19: -51.0 to
+  -103.2 ps). Hold before the ECO read -4.5 ps at SS and -10.2 ps at FF
+  (route-19a: -28.7 and -29.2 ps into bank pins), after 35 ps of extra
+  margin on paths into the banks' pins at the global route. Route-20's
   tree stage left hold at -190.4 ps at FF (the port registers' scan
   inputs), which only its global route repairs.
-- The ECO's timing repair at the top fails in all three ways tried: from
-  route-16's incremental route (its end never finished), route-17's whole
-  global route (1,112 markers, setup -278.3 ps) and, on route-19, the
-  incremental route with every other net's guides kept (754 new cells,
-  1,489 nets rerouted, 9,921 markers after eight passes, 4,884 of them
-  shorts, setup -225.0 ps and hold -259.2 ps). Its repairs themselves work
-  (threshold-voltage swaps alone took setup from -103.2 to -63.2 ps, 679
-  hold buffers hold to +5.0 ps), but the strips have no room to reroute
-  about 1,500 nets beside the existing wires. The repair is off at the top
-  (`ECO_TIMING_REPAIR` 0); the timing left must be met before detailed
-  routing, by margins in the global route that cover its gap to
-  extraction (about 50 ps of setup and 40 ps of hold on route-19).
-- Routing at the notch: 4 markers after route-19's 24 passes, all spacing
-  between a wire and the notch's obstruction along its left edge, where
-  each row ends in an edge tap cell against the notch (one on M2, three on
-  M4); no short. Since route-20 the rows end 1.08 um short of the notch;
-  no top has been routed with that gap.
-- Electrical: route-19a's 161 pins over the slew limit are led by two tie
-  cells' nets (a `TIELOx1` with 20 register D pins over 711 um, 2,751 ps,
-  and a `TIEHIx1` with 36 loads), which repair_design leaves. Since
-  route-20 each tie load gets its own tie cell after global placement (35
-  `TIEHIx1`, 23 `TIELOx1`); no top has been routed with them. Clock pins
-  over 55 ps at SS remain on 26 nets, among them the port-balancing delay
-  buffers' nets.
+- The ECO repairs timing by threshold-voltage swaps only: the buffer and
+  sizing repairs, tried from route-16 to route-19, rerouted about 1,500
+  nets beside the existing wires and left up to 9,921 markers. The
+  resizer's own `vt_swap` repair is not used on the routed database: with
+  the global router's incremental mode open it took the wires of about
+  560 nets (route-20's first swap ECO), so the stage now swaps with its
+  own procedures and fails if a net loses its wires.
+- Routing: route-20's 9 markers. 8 lie within 0.2 um of the notch's left
+  edge, where the router uses the last tracks beside the obstruction
+  (the rows now end 1.08 um short, so no cell pin is there); 1 is an M6
+  short against bank 0's obstruction. The top's ECO does not reroute
+  markers (`ECO_DRC_REPAIR` 0; on route-16 such a repair took 10 markers
+  to 150). Route-20's first global route left 177 overflow gcells in a
+  column over bank 1 on one net (`net28613`, between two long-wire
+  buffers of `scan_out[9]`'s chain below bank 1), whose cause is not
+  known; the router stopped once with GRT-0229 (edge usage 65,535) after
+  removing rebuffer chains, and that removal is off at the top.
+- Electrical: 85 pins over the slew limit on route-20a (the worst 473.9 ps
+  at `_63043_/A2`), which the swap-only ECO does not repair; since route-20
+  each tie load has its own tie cell. Clock pins over 55 ps at SS remain
+  on 26 nets, among them the port-balancing delay buffers' nets.
+- Resets: sign-off does not time a reset's assertion through the
+  synchronizers' asynchronous clear pins, and the project has no check of
+  its own for it.
 - Setup at SS: the AXI master's beat-slice clock gates' enables from
   `m_axi_rvalid` miss by about 50 ps after every repair (route-19's global
   route -51.0 ps); review case L8 gives the RTL fix, which follows L4 and
