@@ -105,6 +105,37 @@ proc swap_master {sta_inst flavour} {
   return $new
 }
 
+# A round's swaps: each chosen cell takes its new master. Then each swap whose cell is left with less
+# slack than the guard on the other side (min after setup swaps, max after hold swaps) is undone, and
+# the whole round is, where the design's worst slack on that side fell more than the tolerance below
+# the floor. Returns the number of swaps undone; the chosen dictionary keeps the swaps that stand.
+proc apply_round {chosen_var side guard floor tolerance} {
+  upvar $chosen_var chosen
+  dict for {name entry} $chosen {
+    lassign $entry inst old new
+    $inst swapMaster [[ord::get_db] findMaster $new]
+  }
+  sta::find_requireds
+  set undone 0
+  dict for {name entry} $chosen {
+    lassign $entry inst old new sta_inst
+    if {[output_slack $sta_inst $side] < $guard} {
+      $inst swapMaster [[ord::get_db] findMaster $old]
+      dict unset chosen $name
+      incr undone
+    }
+  }
+  if {[sta::worst_slack -$side] < $floor - $tolerance} {
+    dict for {name entry} $chosen {
+      lassign $entry inst old new
+      $inst swapMaster [[ord::get_db] findMaster $old]
+      incr undone
+    }
+    set chosen [dict create]
+  }
+  return $undone
+}
+
 # SETUP REPAIR BY THRESHOLD-VOLTAGE SWAPS
 # Each round takes the endpoints below the setup margin, and swaps every cell on each one's worst
 # path to the next faster flavour where the cell's outputs have more hold slack than the hold guard
@@ -134,29 +165,8 @@ proc setup_vt_swaps {setup_margin hold_guard max_rounds} {
       }
     }
     if {![dict size $chosen]} break
-    dict for {name entry} $chosen {
-      lassign $entry inst old new
-      $inst swapMaster [[ord::get_db] findMaster $new]
-    }
-    sta::find_requireds
+    incr undone [apply_round chosen min $hold_guard $floor 0.5]
     set kept [dict size $chosen]
-    dict for {name entry} $chosen {
-      lassign $entry inst old new sta_inst
-      if {[output_slack $sta_inst min] < $hold_guard} {
-        $inst swapMaster [[ord::get_db] findMaster $old]
-        dict unset chosen $name
-        incr undone
-        incr kept -1
-      }
-    }
-    if {[sta::worst_slack -min] < $floor - 0.5} {
-      dict for {name entry} $chosen {
-        lassign $entry inst old new
-        $inst swapMaster [[ord::get_db] findMaster $old]
-        incr undone
-      }
-      set kept 0
-    }
     incr swapped $kept
     puts [format "eco: setup swap round %d: %d endpoints below %.1f ps, %d cells swapped faster; setup %.1f ps, hold %.1f ps" \
       $round [llength $ends] $setup_margin $kept [sta::worst_slack -max] [sta::worst_slack -min]]
@@ -167,9 +177,7 @@ proc setup_vt_swaps {setup_margin hold_guard max_rounds} {
 }
 
 proc hold_vt_swaps {hold_margin setup_guard max_rounds} {
-  set block [ord::get_db_block]
-  set start_setup [sta::worst_slack -max]
-  set floor [expr {min($start_setup, $setup_guard)}]
+  set floor [expr {min([sta::worst_slack -max], $setup_guard)}]
   set swapped 0
   set undone 0
   for {set round 1} {$round <= $max_rounds} {incr round} {
@@ -205,31 +213,8 @@ proc hold_vt_swaps {hold_margin setup_guard max_rounds} {
       }
     }
     if {![dict size $chosen]} break
-    dict for {name entry} $chosen {
-      lassign $entry inst old new
-      $inst swapMaster [[ord::get_db] findMaster $new]
-    }
-    # Swaps whose cell now has less setup slack at its outputs than the guard are undone together;
-    # if the design's worst setup slack is still more than 1 ps below the floor, the whole round is.
-    sta::find_requireds
+    incr undone [apply_round chosen max $setup_guard $floor 1.0]
     set kept [dict size $chosen]
-    dict for {name entry} $chosen {
-      lassign $entry inst old new sta_inst
-      if {[output_setup_slack $sta_inst] < $setup_guard} {
-        $inst swapMaster [[ord::get_db] findMaster $old]
-        dict unset chosen $name
-        incr undone
-        incr kept -1
-      }
-    }
-    if {[sta::worst_slack -max] < $floor - 1.0} {
-      dict for {name entry} $chosen {
-        lassign $entry inst old new
-        $inst swapMaster [[ord::get_db] findMaster $old]
-        incr undone
-      }
-      set kept 0
-    }
     set setup [sta::worst_slack -max]
     set hold [sta::worst_slack -min]
     incr swapped $kept
