@@ -286,7 +286,17 @@ timed late (+5% derate), and the capture register is timed early (-5%),
 with no common-path credit since the launch is an input port. At the
 late derate the capture register's clock arrives about 875 ps, some
 70 ps before the mean: the tree stage had put every port register within
--19.6 to +41.9 ps of the mean on its estimate. Both the long data path
-(the ``ret3_ready`` pin against its registers' places) and the port
+-19.6 to +41.9 ps of the mean on its estimate.
+
+The data path's length comes from placement (read from the final DEF and
+netlist): the ``ret3_ready`` pin stands at (496.3, 264.0) um on the
+notch's lower edge, and the ``ret3_data`` registers beside it (289 at
+(515.3, 260.8) um), but the OR2 that combines ``ret3_ready`` with
+``ret3_valid`` for their enables stands at (249.5, 281.3) um, beside the
+``ret3_valid`` output register (248.2, 281.1) um, about 250 um from its
+own pin (496.2, 264.0) um. ``ret3_ready`` thus crosses about 250 um to
+the west and the enable about 265 um back, through 7 buffers; the
+``ret3_valid`` register reaches the OR2 through 12 buffers, most of them
+hold buffers. Both the far-placed output register and the port
 register's early clock on extracted wires are causes; the swaps cannot
 reach either, since every cell on the path is already SLVT.

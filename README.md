@@ -133,8 +133,11 @@ misses are in `signoff/pending`.
   top". Each failing item has its row in `signoff/pending`.
 - Setup at SS on route-20a: every endpoint below -100 ps is a `ret3_data`
   register reached from the `ret3_ready` input. The data path takes
-  616 ps through 16 cells, all SLVT, with seven buffers across the die;
-  and the capture register's clock, timed early, arrives 153 ps before
+  616 ps through 16 cells, all SLVT: the `ret3_valid` output register,
+  with the OR2 that forms the data registers' enables from it and
+  `ret3_ready`, is placed about 250 um west of its pin, so `ret3_ready`
+  goes there and the enable comes back to the `ret3_data` registers beside
+  the pins, through seven buffers. The capture register's clock, timed early, arrives 153 ps before
   the input's reference register, timed late (about 70 ps before the
   mean at one derate), where the tree stage had every port register
   within -19.6 to +41.9 ps of the mean on its estimate. Neither cause is
