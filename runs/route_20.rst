@@ -297,6 +297,10 @@ notch's lower edge, and the ``ret3_data`` registers beside it (289 at
 own pin (496.2, 264.0) um. ``ret3_ready`` thus crosses about 250 um to
 the west and the enable about 265 um back, through 7 buffers; the
 ``ret3_valid`` register reaches the OR2 through 12 buffers, most of them
-hold buffers. Both the far-placed output register and the port
+hold buffers. The placement step that takes port registers to their pins
+(``flow/scripts/place_bnc_top.tcl``, "PORTS BY DATA FLOW") moves an output
+register only where it reaches the port buffer through single-fanout
+gates; ``ret3_valid``'s output also feeds the enable logic, so global
+placement's place stood. Both the far-placed output register and the port
 register's early clock on extracted wires are causes; the swaps cannot
 reach either, since every cell on the path is already SLVT.

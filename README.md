@@ -137,7 +137,9 @@ misses are in `signoff/pending`.
   with the OR2 that forms the data registers' enables from it and
   `ret3_ready`, is placed about 250 um west of its pin, so `ret3_ready`
   goes there and the enable comes back to the `ret3_data` registers beside
-  the pins, through seven buffers. The capture register's clock, timed early, arrives 153 ps before
+  the pins, through seven buffers (the placement step that takes port
+  registers to their pins skips an output register with other loads).
+  The capture register's clock, timed early, arrives 153 ps before
   the input's reference register, timed late (about 70 ps before the
   mean at one derate), where the tree stage had every port register
   within -19.6 to +41.9 ps of the mean on its estimate. Neither cause is
