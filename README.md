@@ -108,9 +108,13 @@ cell ceiling for the top (1.5 times the locked 32,000) is met.
 ## Sign-off of the top
 
 `signoff run signoff/bnc_top.toml -j 8 --record` on route-20a (commit
-46d3fc5's final layout) was running when this commit was made. Its known
-misses are in `signoff/pending`: slack, electrical and routing from the
-flow's own figures, and DRC and LVS from the router's markers. The older
+46d3fc5's final layout) was running when this commit was made, 70 minutes
+in: lock, size, design, structure, equiv, bench (17 of 17), coverage,
+rtl, gatesim (24 of 24), mutants (survivors 5 and 9) and placement had
+passed; antenna is not applicable (the kit has no antenna rules); the
+other checks had not reported. Its known misses are in `signoff/pending`:
+slack, electrical and routing from the flow's own figures, and DRC and LVS
+from the router's markers. The older
 runs below are on layouts that predate the RTL mends.
 
 `signoff run signoff/bnc_top.toml -j 6 --record` on route-16a (branch
