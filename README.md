@@ -32,8 +32,8 @@ folder (`runs/route_20.rst`), unless a row names another run.
   route-20a was running at this commit; see "Sign-off of the top".
 - Route-19a (older RTL and SDC, `runs/route_19.rst`) read setup
   -103.2 ps and hold -29.2 ps on extracted wires, with 161 slew pins and 4
-  markers. The own checks in the table below that name route-19a have not
-  been run on route-20a.
+  markers. Of the own checks in the table below, flat timing, power and
+  IR have not been run on route-20a; their figures are older runs'.
 
 RTL froze at commit 5e4087d (see `doc/plan.rst`, "RTL freeze and
 outlines"). Five changes have followed, each with its report as reason:
@@ -78,25 +78,25 @@ set to zero in generated views).
 | slew, capacitance and clock checks (top) | Liberty limits, clock slew 60 ps, port skew 5% | open: 85 pins over the 320 ps slew limit on route-20a's final extraction (route-19a: 161), the worst 473.9 ps; no capacitance violation listed; 26 clock nets with a clock pin over 55 ps at SS before its ECO; route-3's sign-off: port skew 131.3 ps, clock slew 153.3 ps | route-20a (46d3fc5); route-3, `signoff run` |
 | LVS and DRC (top) | clean | open: not reported on route-16a (sign-off still in its DRC windows at this commit); route-16's 10 router markers, 6 of them shorts, are in its GDS; route-3: 536 shorts, 1,862 DRC markers | route-16a; route-3, `signoff run` |
 | routing (top) | no markers | open: 9 markers after 24 passes: 8 within 0.2 um of the notch's left edge (4 spacing to its obstruction on M2 and M4, 4 shorts on M2 and M3) and 1 M6 short with bank 0's obstruction (route-19: 4; route-17: 3; route-16: 10) | route-20 (ebee739), `runs/route_20.rst` |
-| sign-off (top) | SIGNOFF PASS | no full verdict on route-19a: `--only slack,clocks,electrical` gives slack OPEN (50 of 63 items; setup -103.2 ps at SS, hold -29.2 ps at FF, output setup -54.6 ps at `ret3_data[439]`) and electrical OPEN (10 of 19; 151 slew pins at SS), clocks not reported at this commit; route-17a: 11 checks passed (lock to placement, gatesim 24 of 24) before the run was stopped for memory; route-16a: 13 checks passed before the session ended in its DRC; route-3: FAIL, 21 checks pass | route-19a (2395792), `runs/route_19.rst`; route-17a (1867440); route-16a (c5ea79e), `runs/route_16.rst`; route-3 (branch `r3-signoff`) |
+| sign-off (top) | SIGNOFF PASS | no verdict yet on route-20a: 11 checks passed (lock, size, design, structure, equiv, bench 17 of 17, coverage, rtl, gatesim 24 of 24, mutants, placement) when this commit was made, the rest still running; route-19a: `--only slack,clocks,electrical` gave slack OPEN (setup -103.2 ps at SS, hold -29.2 ps at FF) and electrical OPEN (151 slew pins at SS) | route-20a (46d3fc5), `signoff run --record`; route-19a (2395792), `runs/route_19.rst` |
 | flat timing across the hierarchy | no negative slack in any mode | fails: func and mbist setup -132.6 ps at SS, hold -64.1 ps at SS and -43.4 ps at FF; shift hold -64.1 ps at SS and -57.1 ps at FF (route-19a, no ECO repair; route-17a: setup -174.8 ps, hold -50.8 ps at FF) | `make check-flat-timing`, route-19a |
 | root clock-gate enables (review case R6) | met at SS and FF | met in every bank: setup +497.9 ps, hold +484.4 ps (SS); +791.6 ps, +263.9 ps (FF) | `make check-flat-timing`, route-19a |
-| SLVT share | at most 35% of cells | bank 8.1%, top 9.6%, design 8.5% (bank-17 and route-19a finals) | `make check-vt`, route-19a |
+| SLVT share | at most 35% of cells | bank 8.1%, top 11.8% (after the ECO's 772 swaps to a faster flavour), design 9.0% (bank-18 and route-20a finals) | `make check-vt`, route-20a |
 | idle standard-cell power | at most 15% of full load | 8.2% (estimate: bench activity by register name on the final databases with SPEF, clock tree included; 6.6% of the banks' pins and 9.1% of the top's set from the dump, the rest propagated) | `make check-power`, route-16a |
 | quarter-load power | at most 40% of full load | open: 41.2% (same estimate; 40.3% with the SRAM estimate) | `make check-power`, route-16a |
 | memory enables | none in idle, none on a cycle without an access | met: 0 of 2,400 idle cycles, 0 enables without a macro clock edge at any load | `make check-power`, route-16a |
 | design power at full load | for information | 121.4 mW at TT: 84.7 mW standard cells, 36.7 mW SRAM (estimate) | `make check-power`, route-16a |
 | bank power at full load | for information | 23.2 mW (SRAM figures are estimates) | bank-18, `signoff run` (900ea7c) |
-| flops behind clock gates | at least 90% | 98.9% over the design (bank 99.8%, top 96.4%; bank-17 and route-19a finals) | `make check-gating`, route-19a |
+| flops behind clock gates | at least 90% | 98.9% over the design (bank 99.8%, top 96.4%; bank-18 and route-20a finals) | `make check-gating`, route-20a |
 | static IR drop, bank | 0.4% at full load (its share of 3% at 1.25x) | 0.227% in the combined check (SRAM figures are estimates); 0.253% in sign-off | `make check-ir`, route-16a; bank-18, `signoff run` (900ea7c) |
 | static IR drop, top | 2.0% at full load (its share) | met: 1.262% on VDD, 1.261% on VSS (combined check; the M8 straps between the bump rows) | `make check-ir`, route-16a |
 | static IR drop, combined | 3% at 1.25 times full load | met: 1.860% worst (bank 0's pins, VDD) | `make check-ir`, route-16a |
 | static IR drop, top grid only | 2.5% at 1.25x full load | 1.84% worst (VSS, channel between banks 2 and 3) | `ir-grid-2` (see `doc/floorplan.rst`) |
 | partition utilization | 54% | bank outline set at 54%, 63% routed | route-3 |
 | channels between partitions | at most 12 um | 5.4 um | floorplan check |
-| scan shift through every chain | passes on the final netlist | bank: 2 chains of 3,828 pass (bank-17 final); top: chains 8 to 10 (4,904, 4,904, 1,199 flops) pass on route-19a's final netlist; the banks' chain inputs pass `make check-scan-inputs` (route-16a) | `make check-scan`, route-19a and bank-17 |
-| TAP and memory BIST on the final top netlist | pass | 29 of 29 on route-19a's final top netlist with bank-17's finals (route-16a's finals: 21 of 29, review case L7) | `make check-tap-mbist`, route-19a |
-| four-state run (Icarus): no control output unknown after reset | pass | FOURSTATE PASS on route-19a's final top netlist with bank-17's finals | `make check-fourstate`, route-19a |
+| scan shift through every chain | passes on the final netlist | bank: 2 chains of 3,828 pass (bank-18 final); top: chains 8 to 10 (4,906, 4,906, 1,200 flops) pass on route-20a's final netlist; the banks' chain inputs pass `make check-scan-inputs` (route-16a) | `make check-scan`, route-20a and bank-18 |
+| TAP and memory BIST on the final top netlist | pass | 29 of 29 on route-20a's final top netlist with bank-18's finals | `make check-tap-mbist`, route-20a |
+| four-state run (Icarus): no control output unknown after reset | pass | FOURSTATE PASS on route-20a's final top netlist with bank-18's finals | `make check-fourstate`, route-20a |
 | coverage, mutants | 90% lines and branches; mutant bars | pass at both levels (survivors listed in `doc/verification.rst`) | route-3 sign-off, CI |
 
 The bank synthesizes to 38,532 cells at `ENTRIES` = 12 against an estimate of
